@@ -1,0 +1,510 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : Tawny-TNR specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==========================================
+Tawny-TNR stripe temporal noise reduction
+==========================================
+
+1 Design
+========
+
+Tawny-TNR is the temporal noise-reduction block of an 8K camera SoC. It reads
+the current frame and the previous output frame over AXI4, filters every 8x8
+luma block against a motion-compensated block of the previous output, and
+writes the result, which becomes the next frame's reference.
+
+Eight identical engines (``tnr_engine``) each own one 960-column stripe of a
+7680-column frame. The top (``tnr_top``) holds the AXI masters, stripe address
+generation, the spine slices that distribute tiles, the seam exchange between
+neighbouring stripes, and the register ring root. The engine is hardened once
+and placed eight times.
+
+The block runs at 1.0625 GHz (941 ps) in ASAP7. At one block every 112 cycles
+per engine it filters 4.86 Gpixel/s, so an 8K frame at 120 frames per second
+loads it to 82%.
+
+2 Function
+==========
+
+This section defines the result. The reference model (``model/tnr_model.py``)
+implements it for a whole frame and knows nothing of stripes, so every engine
+and the top must match it bit for bit, at the seams too.
+
+2.1 Frames and samples
+----------------------
+
+A frame is 7680 luma columns wide and ``8 x R`` lines high, where R is the
+number of block rows (1 to 540). Samples are 10-bit unsigned. Chroma is 4:2:0:
+Cb and Cr are each 3840 x ``4 x R``. Block (r, C) covers luma lines ``8r`` to
+``8r + 7`` and columns ``8C`` to ``8C + 7``, with C from 0 to 959, and chroma
+lines ``4r`` to ``4r + 3``, columns ``4C`` to ``4C + 3``. Engine e owns block
+columns ``120e`` to ``120e + 119``, and its local block column is
+``c = C - 120e``.
+
+2.2 First frame
+---------------
+
+The first frame after configuration (``FLAGS.first_frame`` = 1) has no
+reference. Every output sample equals its input sample, no reference tile is
+read, and no search is made.
+
+2.3 Candidates
+--------------
+
+A candidate is a whole-sample vector (dx, dy). It is valid for block (r, C)
+when every condition below holds.
+
+=======================  ==========================================
+condition                meaning
+=======================  ==========================================
+``-32 <= dx <= 32``      horizontal range
+``-8 <= dy <= 8``        vertical range
+``8C + dx >= 0``         left frame edge
+``8C + dx + 7 <= 7679``  right frame edge
+``8r + dy >= 0``         top frame edge
+``8r + dy + 7 <= 8R-1``  bottom frame edge
+=======================  ==========================================
+
+Its cost is the sum of absolute differences over the 64 luma samples,
+``sum |cur[8r+y][8C+x] - ref[8r+dy+y][8C+dx+x]|``, with x and y from 0 to 7.
+The reference is the previous output frame. A cost fits in 16 bits.
+
+2.4 Predictors, refinements and the winner
+------------------------------------------
+
+Seven predictors are evaluated in the order of the table below. ``vec(q, k)``
+is the final vector of block (q, k) of the current frame, or (0, 0) when q < 0
+or k lies outside 0 to 959. A predictor that is not a valid candidate is
+replaced by (0, 0).
+
+=====  ==================  =======================================
+order  predictor           note
+=====  ==================  =======================================
+P0     (0, 0)
+P1     ``vec(r-2, C)``
+P2     ``vec(r-1, C)``
+P3     ``vec(r-1, C+1)``
+P4     ``vec(r-1, C+2)``   from the right neighbour at c = 118, 119
+P5     ``vec(r-1, C-1)``   from the left neighbour at c = 0
+P6     ``vec(r-1, C-2)``   from the left neighbour at c = 0, 1
+=====  ==================  =======================================
+
+The same order holds for every block, in the model and in every engine, so
+ties are broken alike across the seams. The left neighbour's vectors come last,
+which gives the seam link the most time at a row start.
+
+Row r never supplies its own predictors, so no stripe waits for a neighbour's
+current row.
+
+The best predictor ``Pb`` is the first one of lowest cost. Four refinements
+follow in this order: ``Pb + (-1, 0)``, ``Pb + (+1, 0)``, ``Pb + (0, -1)``,
+``Pb + (0, +1)``. Each is clamped into the valid range of 2.3: dx into
+``[max(-32, -8C), min(32, 7672 - 8C)]`` and dy into
+``[max(-8, -8r), min(8, 8R - 8 - 8r)]``. Refinements are always taken from
+``Pb``, never from a better refinement.
+
+The final vector is the first of the eleven candidates, in evaluation order,
+with the lowest cost. A later candidate replaces the running best only when its
+cost is strictly lower.
+
+2.5 Block noise
+---------------
+
+Each block carries a 10-bit noise estimate,
+
+``noise(r, C) = ((cost >> 6) + noise_above + 1) >> 1``
+
+where cost is the final cost and ``noise_above`` is ``noise(r-1, C)``, or the
+register ``NOISE_INIT`` (reset value 16) in block row 0.
+
+2.6 Blend
+---------
+
+Every sample of the block is filtered against the reference at the final
+vector. Luma sample (y, x) uses ``p = ref[8r+dy+y][8C+dx+x]``. Cb and Cr sample
+(y, x), with x and y from 0 to 3, use the chroma vector ``(dx >>> 1, dy >>> 1)``
+(arithmetic shift, so rounded towards minus infinity), which always stays in
+the frame, and ``p = refC[4r+(dy>>>1)+y][4C+(dx>>>1)+x]``.
+
+With ``c`` the input sample:
+
+=============================================  ===============================
+step                                           definition
+=============================================  ===============================
+difference                                     ``d = p - c`` (11-bit signed)
+magnitude                                      ``a = abs(d)``
+noise scale                                    ``nb`` = bit length of the block
+                                               noise (0 for 0, 1 for 1, 2 for
+                                               2 and 3, up to 10)
+curve index                                    ``idx = min(15, (a << 2) >> nb)``
+weight                                         ``w = CURVE[idx]`` (8-bit)
+output                                         ``out = c + ((w * d) >>> 8)``
+=============================================  ===============================
+
+The output always lies between c and p, so it needs no clipping. The noise of
+the block itself (2.5) is used. The 16-entry curve is loaded over the ring. Its
+reset values are 192, 176, 160, 144, 128, 112, 96, 80, 64, 48, 32, 24, 16, 8,
+4 and 0, from index 0 up.
+
+2.7 Motion state
+----------------
+
+Each block's state is a 38-bit record. It is kept per block for two block rows,
+sent across the seams and held in the motion-state macros in a 64-bit entry
+with bits 63:38 zero.
+
+=======  =====  ========================================
+bits     field  meaning
+=======  =====  ========================================
+6:0      dx     signed horizontal vector
+11:7     dy     signed vertical vector
+27:12    cost   final cost
+37:28    noise  block noise of 2.5
+=======  =====  ========================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are given below. They are asynchronous to each other.
+
+=========  ==============  ===============  ================================
+clock      func period     shift period     drives
+=========  ==============  ===============  ================================
+clk_core   0.941 ns        10 ns            everything but the ring
+clk_ring   10 ns           10 ns            ring nodes and their registers
+=========  ==============  ===============  ================================
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both
+are 1 and every register shifts at 100 MHz.
+
+3.2 Resets
+----------
+
+Each domain has an active-low reset (``rst_core_n``, ``rst_ring_n``). It is
+asserted asynchronously and released through a reset synchronizer in every
+engine and in the top. All other flip-flops use a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset.
+
+Every functional clock gate is enabled while its domain's local reset is
+asserted, so that registers behind a closed gate still load their reset values.
+
+The minimum lengths below count cycles of a running clock.
+
+==========  ====================  =============================================
+reset       minimum assertion     what the length covers
+==========  ====================  =============================================
+rst_core_n  32 clk_core cycles    reset synchronizer (2), longest reset
+                                  pipeline through a gated clock (4), the AXI
+                                  interface of the NoC port, which is reset by
+                                  the same signal (16 cycles of ARESETn)
+rst_ring_n  8 clk_ring cycles     reset synchronizer (2), one ring byte time,
+                                  and the other domain's reset synchronizer
+                                  (asynchronous assertion)
+==========  ====================  =============================================
+
+The effect of each reset is given below.
+
+==========================  ==================================================
+event                       effect
+==========================  ==================================================
+rst_core_n alone            All clk_core state returns to reset. The AXI
+                            masters drop every open transaction, and the NoC
+                            port, reset by the same signal as AXI requires of
+                            ARESETn, drops its own. Ring registers keep their
+                            values. A ring command that was written during the
+                            core reset is discarded.
+rst_ring_n alone            Ring registers return to their reset values. The
+                            core keeps the configuration of the running frame,
+                            and takes the reset values at the next frame start
+                            only. No frame start, done or interrupt event is
+                            raised by the reset.
+both                        Everything returns to reset.
+==========================  ==================================================
+
+While either domain's reset is asserted, no port of that domain accepts a
+transfer: ready outputs and valid outputs are 0.
+
+3.3 Crossings
+-------------
+
+Every crossing between clk_core and clk_ring is either a toggle with held data
+(the receiver samples the data when the synchronized toggle changes, and the
+sender holds it until acknowledged) or a two-flop synchronizer of a level. Each
+is bounded by a maximum delay of one clk_core period.
+
+Each domain receives the other domain's reset through its own synchronizer. A
+receiver raises no event while the sending domain is in reset and for two
+cycles after. After its own reset, a receiver loads its edge history from the
+settled, synchronized toggle before it enables events, so that a toggle left at
+1 by the sender is never seen as an edge.
+
+4 Memory format and bandwidth
+=============================
+
+Frames are stored block-tiled, so every AXI burst is a whole tile. Tile (r, C)
+of a frame with base address B lies at ``B + (960 r + C) x 128``. Its 96
+samples are the 64 luma samples in raster order, then 16 Cb and 16 Cr samples,
+each in raster order. They fill eight 128-bit words, twelve samples to a word:
+sample ``s`` is in word ``s / 12`` at bits ``10(s mod 12) + 9`` to
+``10(s mod 12)``, and bits 127:120 are 0. A tile is one 4-beat burst of the
+256-bit bus, beat j carrying words ``2j`` (bits 127:0) and ``2j + 1``
+(bits 255:128).
+
+The traffic at the planned rate, for 8 engines at one block per 112 cycles,
+is given below.
+
+=====================================  ====================  =================
+stream                                 per engine and block  AXI beats a cycle
+=====================================  ====================  =================
+current tile                           1 tile                0.29 (read)
+reference tiles (row r+2, 128 to 120)  1.07 tiles            0.30 (read)
+output tile                            1 tile                0.29 (write)
+=====================================  ====================  =================
+
+5 Engine
+========
+
+5.1 Units
+---------
+
+The engine's units are listed below, each with at least one clock gate.
+
+=============  =================  =============================================
+instance       module             function
+=============  =================  =============================================
+u_win_in       tnr_win_in         tile requests by credit, window unpacking,
+                                   current-block buffer (6 entries)
+u_line_store   tnr_line_store     12 macros in 6 pairs, per-line word
+                                   assemblers, shared-word merges, read port
+u_aligner      tnr_aligner        cuts 8 samples from two adjacent words
+u_sad          tnr_sad            8 absolute-difference lanes, adder tree, row
+                                   accumulation
+u_search       tnr_search         block schedule, predictors, refinements,
+                                   best-vector compare, read addresses
+u_mstate       tnr_mstate         two fakeram_256x64, predictor fetch, seam in
+                                   and out
+u_blend        tnr_blend          BLEND_LANES recursive-filter lanes, curve
+u_out          tnr_out            packs filtered tiles onto the output link
+u_ring_node    tnr_ring_node      ring node, registers in clk_ring, crossings
+u_ctrl         tnr_engine_ctrl    frame, row and block sequencing, gate enables
+=============  =================  =============================================
+
+The wrappers are ``tnr_sram_256x128``, ``tnr_sram_256x64``, ``tnr_clock_gate``
+(ICGx1, test enable from scan_en), ``tnr_sync`` and ``tnr_reset_sync``. The
+kit's behavioural models of both SRAMs OR a write into the old word, so the
+project's own overwriting models (``tb/models/``) replace them in every
+simulation and in sign-off.
+
+``BLEND_LANES`` is set by the engine's own default (8, legal 4 to 8, dividing
+96), never by an instance parameter.
+
+5.2 Line store
+--------------
+
+A line holds 1024 samples: stripe columns -32 to 991, so line column ``j`` is
+stripe column ``j - 32``. Lines are packed contiguously at twelve samples to a
+word. Pair p holds six lines (slots 0 to 5, 6144 samples, 512 words). Word w
+of a pair is in the even macro at address ``w / 2`` when w is even, and in the
+odd macro otherwise. Sample j of slot s is sample ``1024 s + j`` of the pair.
+
+Luma lines use pairs 0 to 3. Luma line ``l`` of the frame is kept in line slot
+``l mod 24``, which is pair ``(l mod 24) / 6``, slot ``(l mod 24) mod 6``.
+Chroma lines use pairs 4 and 5. Chroma line ``m`` holds Cb and Cr interleaved
+(Cb0, Cr0, Cb1, Cr1, ...), 512 chroma columns from -16 to 495, and is kept in
+slot ``m mod 12``, pair ``4 + (m mod 12) / 6``.
+
+Any eight consecutive samples of a line lie in two adjacent words, which are in
+different macros, so one candidate row of eight samples is read in one cycle.
+
+Four words of each pair (85, 170, 341 and 426) hold the end of one line and the
+start of the next. The macros have no write mask, so a write into a shared word
+is a read, merge and write, made in a cycle in which the search does not read
+that pair. The neighbouring line's samples are kept.
+
+Tiles of the stripe are numbered -4 to 123 (halo tiles -4 to -1 and 120 to
+123 belong to the neighbours' stripes). Stripe 0 has no tiles -4 to -1 and
+stripe 7 no tiles 120 to 123. The liveness rules below decide when a reference
+tile may be written and so when it is requested.
+
+=======================================  ======================================
+tile of reference row r+2                written from the start of
+=======================================  ======================================
+t from -4 to 113                         block (r, t + 6)
+t from 114 to 123                        block (r + 1, 1)
+rows 0 and 1                             the frame start, before block (0, 0)
+=======================================  ======================================
+
+Block (r, c) reads tiles c-4 to c+4 of rows r-1, r and r+1, and block (r, t+4)
+is blended in period (r, t+5), so tile t of row r-1 is free from the start of
+period (r, t+6).
+
+5.3 Block schedule
+------------------
+
+The single read port of the line store sets the block period. The phases of
+block b's period are listed below, in order.
+
+=============================================  ===========  ==================
+phase                                          reads        cycles
+=============================================  ===========  ==================
+predictive rows of block b                     7 x 8        56
+turnaround, last predictive row to first       none         at most 10
+refinement row in the SAD lanes
+refinement rows of block b                     4 x 8        32
+blend reads of block b-1 (vector final)        96 / L       12 at 8 lanes
+slack (shared-word merges)                     none         2
+=============================================  ===========  ==================
+
+With L blend lanes the period is ``100 + 96 / L`` cycles: 112 at 8 lanes and
+124 at 4. A block row is 120 blocks, so a row takes ``120 x 112`` cycles and
+blocks are blended in the period after their search. At the end of a frame one
+drain period carries the blend reads of the last block.
+
+The 10-cycle turnaround is the critical loop. Counted in clock edges from the
+last predictive row in the SAD input register, the table below gives its
+steps. The read address goes from the centre register straight to the macro
+pins through a mux with the pair's write address, which leaves one cycle in
+hand. An RTL assertion in ``tnr_search`` holds the bound.
+
+====  ==========================================================
+edge  step
+====  ==========================================================
+1     last predictive row in the SAD input register
+2     lanes and adder tree
+3     row accumulation and compare
+4     refinement vector and read address, registered in the centre
+5     macro samples the address
+6     read data in the bank channel's capture register
+7     bank 3:1 select
+8     centre 2:1 select and aligner
+9     SAD input register
+====  ==========================================================
+
+5.4 Current-block buffer
+------------------------
+
+The current-block buffer holds six tiles: block b-1 (being blended), block b
+(being searched) and four requested ahead. Block b-1 is freed at the end of
+period b, and block b+5 is requested then and needed four periods later. The
+read latency from an engine's request to its complete tile may therefore be up
+to ``4 x 112 = 448`` cycles (421 ns) at full rate, and up to
+``4 x 136.6 = 546`` cycles (514 ns) while still sustaining 8K120. Section 7
+states this as an integration requirement.
+
+5.5 Seam exchange
+-----------------
+
+After block (r, 0) and (r, 1) are final, the engine sends their state to its
+left neighbour. After block (r, 118) and (r, 119) it sends them to its right
+neighbour. The engine stalls block (r, 0) until the left neighbour's state of
+blocks (r-1, 118) and (r-1, 119) has arrived, and block (r, 118) until the
+right neighbour's (r-1, 0) and (r-1, 1) have, except at the frame edges. The
+engines therefore run within one block row of their neighbours, and the seam
+receiver needs four entries for each direction.
+
+6 Top
+=====
+
+The top's units are listed below.
+
+============  ============  ====================================================
+instance      module        function
+============  ============  ====================================================
+u_axi_rd      tnr_axi_rd    256-bit AR and R, ARID = engine, in order per engine
+u_axi_wr      tnr_axi_wr    256-bit AW, W and B, one 4-beat burst per tile
+u_addr_gen    tnr_addr_gen  tile addresses from frame bases, stripe and kind
+u_slice_0..3  tnr_slice     R buffers (3 beats per engine), credits, window and
+                            output links of one engine column
+u_seam        tnr_seam      seam message routing between neighbours
+u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
+                            ring_irq
+============  ============  ====================================================
+
+A new frame starts only after every write response of the previous frame has
+returned and every engine has reported done.
+
+7 Integration requirements
+==========================
+
+The SoC must meet the conditions below.
+
+==============================  ==============================================
+condition                       value
+==============================  ==============================================
+rst_core_n                      also resets the NoC port of both AXI masters
+loaded read latency             at most 421 ns from AR to the last R beat of a
+                                tile, at 1.0625 GHz, for the 112-cycle period
+AXI clock                       clk_core, with no latency agreement beyond the
+                                port budgets of the specification
+==============================  ==============================================
+
+8 Floorplan and clocking
+========================
+
+8.1 Engine
+----------
+
+The engine is a rectangle of about 240 x 178 um, sized from the scan netlist to
+56% starting utilization (standard cells plus macros over the core area). All
+pins lie on the south (spine) edge, grouped by interface, with clk_core at the
+middle. Signal pins are on M5 and M3, and clock pins on M6 off the reserved
+tracks.
+
+==========  ==============  ===================================================
+region      position        contents
+==========  ==============  ===================================================
+west bank   x 0 to 80       pairs 0 to 2, a pair to a column, pins facing east,
+                            10 um pin channel east of each column
+east bank   x 160 to 240    pairs 3 to 5, mirrored
+centre      x 80 to 160     aligner, SAD, search, blend, current-block buffer;
+                            motion-state macros at the north end
+south strip 10 um tall      port registers, request, seam and ring logic
+==========  ==============  ===================================================
+
+8.2 Top
+-------
+
+The top is a rectangle of about 988 x 410 um with four engine columns placed
+west to east. Column k holds ``u_engine_2k`` in the north row (R0, pins south)
+and ``u_engine_2k+1`` in the south row (MX, pins north). Channels between
+engines are 8 um or less. A spine about 40 um tall lies between the rows.
+A 12 um strip along the north edge holds the AXI and clock port buffers.
+
+8.3 Clock tree
+--------------
+
+The AXI output must be valid 941 - 376 - 28 = 537 ps after the clock edge at
+the top pin. The tree is therefore budgeted from the AXI port registers: they
+are clocked at 400 ps or less from the top clock pin, and every other register
+within 100 ps of them. The engine's tree takes at most 250 ps from its pin and
+the top's at most 300 ps to each engine pin, against the 595 ps insertion
+limit. Clock nets that drive buffers or gates run on M5 and M6 in the engine
+and on M6 and M7 at the top.
+
+8.4 Power
+---------
+
+The static drop limit of 3% is shared as 1.0% in the engine and 2.0% at the
+top. SRAM power is 2.5 mW per fakeram_256x128 and 1.5 mW per fakeram_256x64.
+The engine grid has M1 and M2 rails and M5 and M6 straps, its power pins being
+the M6 straps. The top has M7 straps over everything and M8 and M9 straps fed
+from bumps 50 um apart on each rail.
+
+9 Manufacturability rules
+=========================
+
+The rules below are generated by a script from the kit's technology LEF, and
+the same script checks every routed database.
+
+=====================================  ===================  ==================
+rule                                   engine               top
+=====================================  ===================  ==================
+clock nets driving buffers or gates    M5 and M6            M6 and M7
+cells with five or more signal pins    one site of padding  same
+                                       each side
+reserved SoC tracks, index 3 mod 4     M5 and M6            M7
+=====================================  ===================  ==================
