@@ -224,7 +224,9 @@ address  name          kind  reset        function
 ---------------------------------
 
 The engine's registers are listed below. Reset values apply at rst_ring_n. A
-frame uses the values present at its start.
+frame uses the values that reached the core before its start. A write reaches
+the core at most 8 clk_ring cycles after the last byte of its packet enters
+the node, so a frame started later than that uses it.
 
 =======  ============  ====  ===========  =======================================
 address  name          kind  reset        function
