@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, check and sign-off targets of Tawny-TNR
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        := build
+THREADS      ?= 8
+
+export BUILD THREADS
+
+# ============================================================================
+# Tool bindings and stage rules
+# ============================================================================
+
+-include tools/tools.mk
+-include model/model.mk
+-include flow/flow.mk
+
+.PHONY: help ci bench-check early floorplan-check signoff
+
+help:
+	@echo "make ci            checks that CI runs (about 20 minutes)"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: bench-check early floorplan-check
+
+bench-check:
+	signoff run signoff/tnr_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci_engine
+	signoff run signoff/tnr_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top

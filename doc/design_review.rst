@@ -1,0 +1,181 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings of the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=======================
+Tawny-TNR design review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the fix now in the specification (``doc/plan.rst``) and the test
+or run that covers it. A row stays open until that test or run exists and
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 24 24 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - 1
+     - A tile written into the first word of a line slot overwrote the last
+       columns of the neighbouring slot, which a block at c = 119 still reads
+       at dx +25 to +32, because the macros have no write mask.
+     - high
+     - Shared words are read, merged and written in a cycle without a search
+       read of that pair (5.2).
+     - Engine run ``+test=seam`` (case e_seam, five block rows, every slot
+       reused, vectors of 25 to 32 columns at the halo tiles), compared with
+       the model; gate-level runs of the same.
+     - open
+   * - 2
+     - A reference tile of row r+2 was allowed to overwrite row r-1 one block
+       before the block that still needed it was blended, and row-end tiles
+       had no rule.
+     - high
+     - Tile t from block (r, t+6), tiles 114 to 123 from block (r+1, 1) (5.2).
+     - Engine run ``+test=upleft`` (case e_upleft, zero-latency memory) and
+       the workload runs with long latency, compared with the model.
+     - open
+   * - 3
+     - Blend reads placed between the predictive and the refinement reads gave
+       a 23-cycle turnaround against the bound of 10.
+     - medium
+     - Order: predictive, turnaround, refinement, blend, slack (5.3).
+     - RTL assertion in ``tnr_search``, live in every run; block_cycles of the
+       engine workload at 112.
+     - open
+   * - 4
+     - With a bank address register ahead of the macro the turnaround loop
+       had no cycle in hand.
+     - medium
+     - The centre's read address goes straight to the macro pins through the
+       write-address mux (5.3).
+     - The RTL assertion of finding 3, and signed-off timing of the
+       centre-to-macro address paths at SS.
+     - open
+   * - 5
+     - A 2-beat R buffer per engine stalled the whole R channel when two
+       same-ID bursts came back to back.
+     - medium
+     - A 3-beat buffer per engine in each slice, and a bound of 4 cycles of
+       RREADY low (6).
+     - Top run ``+test=workload`` with back-to-back same-ID bursts and long
+       latency, block_cycles against the locked load goal.
+     - open
+   * - 6
+     - The last block of a frame was never blended, so the frame never ended.
+     - high
+     - A drain period at each frame end (5.3).
+     - Engine and top frame runs, back-to-back frames of 1, 2 and more block
+       rows, every tile written once and done raised.
+     - open
+   * - 7
+     - A reset of one domain alone looked like a toggle transfer to the other
+       domain.
+     - medium
+     - Each domain synchronizes the other's reset and raises no event while
+       the sender is in reset and two cycles after (3.3).
+     - Engine and top reset runs: each reset alone in mid-traffic and in each
+       cycle of a crossing transfer, with an access in the first cycle after
+       each reset.
+     - open
+   * - 8
+     - The south strip could not hold the current-block buffer and the port
+       registers.
+     - medium
+     - The buffer and output staging sit in the centre (8.1).
+     - Density map of the first placed engine and the floorplan check in CI.
+     - open
+   * - 9
+     - Engine clock pins on M5 forced clock wiring below M6 at the top.
+     - medium
+     - Clock pins on M6 off the reserved tracks, the top clock port on M7
+       (8.1, 8.2).
+     - Rule report of the routed engine and top.
+     - open
+   * - 10
+     - The kit's SRAM models OR a write into the old word, so reused line and
+       state slots read garbage.
+     - medium
+     - Overwriting models of both macros in every simulation and in sign-off
+       (5.1).
+     - Engine run ``+test=seam`` over five block rows on RTL and on both
+       netlists.
+     - open
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements gave the cases below. The
+table gives the cause found and what now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 24 24 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - A core reset in mid-traffic left AXI transactions open, and old R
+       beats could reach the next frame.
+     - high
+     - rst_core_n is also the NoC port's ARESETn, as AXI requires one reset
+       for both sides; the masters leave reset with no open transaction
+       (3.2, 7).
+     - Top run with a core reset during open reads and a half-sent W burst,
+       then a clean frame compared with the model.
+     - open
+   * - R2
+     - A clock tree of 550 ps to the registers leaves no time for the AXI
+       output budget at the top pin.
+     - medium
+     - The tree is budgeted from the AXI port registers, at 400 ps or less
+       from the top pin (8.3).
+     - Clock latency of the AXI registers in the top's tree report (not built
+       yet).
+     - open
+   * - R3
+     - A core reset alone could replay the last ring command, such as a frame
+       start, depending on the parity of earlier commands.
+     - high
+     - A receiver loads its edge history from the settled toggle after its own
+       reset; commands written during core reset are discarded (3.2, 3.3).
+     - Top run with a core reset after an odd number of frame starts, and a
+       START written during core reset.
+     - open
+   * - R4
+     - Evaluating the left neighbour's predictors last broke ties differently
+       from the listed order, so seams differed from a full-frame run.
+     - medium
+     - One predictor order for every block and in the model (2.4).
+     - Engine run ``+test=ties`` (case e_ties, predictor ties at the seams).
+     - open
+   * - R5
+     - Two tiles in flight limited the read latency to about 257 ns at 8K120,
+       and no latency was budgeted.
+     - medium
+     - Six current-block entries, and a loaded latency of at most 421 ns
+       stated to the SoC (5.4, 7).
+     - Top workload with a read latency of a few hundred cycles.
+     - open
+   * - R6
+     - Registers behind a closed clock gate never saw a synchronous reset.
+     - high
+     - Every functional clock gate is enabled while its domain's reset is
+       asserted (3.2).
+     - Engine and top reset runs in mid-traffic, output compared with the
+       model after reset.
+     - open
