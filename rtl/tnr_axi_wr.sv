@@ -1,0 +1,345 @@
+// ----------------------------------------------------------------------------
+// tnr_axi_wr.sv : AXI write master, one burst per output tile
+// ----------------------------------------------------------------------------
+
+module tnr_axi_wr (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // AXI write address
+  output logic               axi_awvalid,
+  input  logic               axi_awready,
+  output logic [3:0]         axi_awid,
+  output logic [39:0]        axi_awaddr,
+  output logic [7:0]         axi_awlen,
+  output logic [2:0]         axi_awsize,
+  output logic [1:0]         axi_awburst,
+
+  // AXI write data
+  output logic               axi_wvalid,
+  input  logic               axi_wready,
+  output logic [255:0]       axi_wdata,
+  output logic [31:0]        axi_wstrb,
+  output logic               axi_wlast,
+
+  // AXI write response; responses are counted, not matched by ID
+  input  logic               axi_bvalid,
+  output logic               axi_bready,
+  input  logic               axi_bid_high,
+  input  logic [1:0]         axi_bresp,
+
+  // output tiles held in the slices
+  input  logic [7:0]         tile_ready,
+  output logic               wcmd_valid,
+  output logic [2:0]         wcmd_engine,
+  output logic [1:0]         wcmd_beat,
+  input  logic [3:0][255:0]  wbeat_data,
+
+  // address generation
+  output logic               pick_valid,
+  output logic [2:0]         pick_engine,
+  input  logic               addr_valid,
+  input  logic [2:0]         addr_engine,
+  input  logic [39:0]        addr,
+
+  output logic               writes_idle,
+  output logic               resp_err
+);
+
+  // Tiles chosen and not yet given an address: the next and port registers
+  localparam logic [1:0] AW_SLOTS = 2'd2;
+
+  // Beats asked of the slices and not yet sent: three queue entries and WDATA
+  localparam logic [2:0] W_SLOTS  = 3'd4;
+
+  // Tiles chosen and not yet answered on B
+  localparam int         OPEN_BITS = 6;
+
+  // ==========================================================================
+  // Round-robin choice
+  // ==========================================================================
+
+  function automatic logic [2:0] rr_choose(input logic [7:0] request,
+                                           input logic [2:0] last);
+    logic [2:0] index;
+    logic [2:0] choice;
+    logic       found;
+    choice = last;
+    found  = 1'b0;
+    for (int step = 1; step <= 8; step++) begin
+      index = last + 3'(step);
+      if (!found && request[index]) begin
+        choice = index;
+        found  = 1'b1;
+      end
+    end
+    return choice;
+  endfunction
+
+  // ==========================================================================
+  // Tile choice and beat commands
+  // ==========================================================================
+
+  logic [7:0]           chosen_q;
+  logic [7:0]           eligible;
+  logic [2:0]           last_tile_q;
+  logic [2:0]           choice;
+  logic                 select;
+  logic                 active_q;
+  logic [2:0]           tile_engine_q;
+  logic [1:0]           beat_q;
+  logic                 issue;
+  logic [1:0]           aw_used_q;
+  logic [2:0]           w_used_q;
+  logic [OPEN_BITS-1:0] open_q;
+  logic                 aw_fire;
+  logic                 w_fire;
+  logic                 b_in;
+
+  // A chosen tile stays masked until its slice has released it
+  assign eligible = tile_ready & ~chosen_q;
+  assign choice   = rr_choose(eligible, last_tile_q);
+  assign select   = ~active_q & (|eligible) & (aw_used_q != AW_SLOTS) & ~(&open_q);
+  assign issue    = active_q & (w_used_q != W_SLOTS);
+  assign aw_fire  = axi_awvalid & axi_awready;
+  assign w_fire   = axi_wvalid & axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_q    <= 8'd0;
+      last_tile_q <= 3'd7;
+      active_q    <= 1'b0;
+      beat_q      <= 2'd0;
+      pick_valid  <= 1'b0;
+      wcmd_valid  <= 1'b0;
+      aw_used_q   <= 2'd0;
+      w_used_q    <= 3'd0;
+      open_q      <= '0;
+    end else begin
+      chosen_q   <= tile_ready & (chosen_q | ({7'd0, select} << choice));
+      pick_valid <= select;
+      wcmd_valid <= issue;
+
+      if (select) begin
+        last_tile_q <= choice;
+        active_q    <= 1'b1;
+        beat_q      <= 2'd0;
+      end else if (issue) begin
+        beat_q <= beat_q + 2'd1;
+        if (beat_q == 2'd3) begin
+          active_q <= 1'b0;
+        end
+      end
+
+      aw_used_q <= aw_used_q + {1'b0, select} - {1'b0, aw_fire};
+      w_used_q  <= w_used_q + {2'd0, issue} - {2'd0, w_fire};
+      open_q    <= open_q + OPEN_BITS'(select) - OPEN_BITS'(b_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      tile_engine_q <= choice;
+      pick_engine   <= choice;
+    end
+    if (issue) begin
+      wcmd_engine <= tile_engine_q;
+      wcmd_beat   <= beat_q;
+    end
+  end
+
+  // ==========================================================================
+  // Beats from the slices
+  // ==========================================================================
+
+  // A slice loads its beat register in the cycle after a command
+  logic         beat_valid_q;
+  logic [1:0]   beat_slice_q;
+  logic         beat_last_q;
+  logic [255:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= wcmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wcmd_valid) begin
+      beat_slice_q <= wcmd_engine[2:1];
+      beat_last_q  <= (wcmd_beat == 2'd3);
+    end
+  end
+
+  assign beat_data = wbeat_data[beat_slice_q];
+
+  // ==========================================================================
+  // Beat queue
+  // ==========================================================================
+
+  logic [1:0]   queue_wr_q;
+  logic [1:0]   queue_rd_q;
+  logic [1:0]   queue_count_q;
+  logic [255:0] queue_data [3];
+  logic [2:0]   queue_last;
+  logic [255:0] head_data;
+  logic         head_last;
+  logic         w_free;
+  logic         pop;
+
+  for (genvar i = 0; i < 3; i++) begin : g_queue
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic         last_q;
+
+    tnr_clock_gate u_cg_entry (
+      .clk     (clk),
+      .en      ((beat_valid_q & (queue_wr_q == 2'(i))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= beat_data;
+      last_q <= beat_last_q;
+    end
+
+    assign queue_data[i] = data_q;
+    assign queue_last[i] = last_q;
+  end
+
+  always_comb begin
+    case (queue_rd_q)
+      2'd1:    begin head_data = queue_data[1]; head_last = queue_last[1]; end
+      2'd2:    begin head_data = queue_data[2]; head_last = queue_last[2]; end
+      default: begin head_data = queue_data[0]; head_last = queue_last[0]; end
+    endcase
+  end
+
+  // The port register loads whenever it is empty or being accepted
+  assign w_free = ~axi_wvalid | axi_wready;
+  assign pop    = w_free & (queue_count_q != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_wr_q    <= 2'd0;
+      queue_rd_q    <= 2'd0;
+      queue_count_q <= 2'd0;
+      axi_wvalid    <= 1'b0;
+    end else begin
+      if (beat_valid_q) begin
+        queue_wr_q <= (queue_wr_q == 2'd2) ? 2'd0 : queue_wr_q + 2'd1;
+      end
+      if (pop) begin
+        queue_rd_q <= (queue_rd_q == 2'd2) ? 2'd0 : queue_rd_q + 2'd1;
+      end
+      queue_count_q <= queue_count_q + {1'b0, beat_valid_q} - {1'b0, pop};
+      if (w_free) begin
+        axi_wvalid <= (queue_count_q != 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_free) begin
+      axi_wdata <= head_data;
+      axi_wlast <= head_last;
+    end
+  end
+
+  assign axi_wstrb = '1;
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_valid_q && !pop && queue_count_q == 2'd3));
+
+  // ==========================================================================
+  // Write address channel
+  // ==========================================================================
+
+  logic        aw_free;
+  logic        next_valid_q;
+  logic [2:0]  next_id_q;
+  logic [39:0] next_addr_q;
+  logic [2:0]  awid_q;
+
+  assign aw_free = ~axi_awvalid | axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_awvalid  <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      if (aw_free) begin
+        axi_awvalid  <= next_valid_q | addr_valid;
+        next_valid_q <= next_valid_q & addr_valid;
+      end else begin
+        next_valid_q <= next_valid_q | addr_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (addr_valid) begin
+      next_id_q   <= addr_engine;
+      next_addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_free) begin
+      if (next_valid_q) begin
+        awid_q     <= next_id_q;
+        axi_awaddr <= next_addr_q;
+      end else begin
+        awid_q     <= addr_engine;
+        axi_awaddr <= addr;
+      end
+    end
+  end
+
+  assign axi_awid    = {1'b0, awid_q};
+  assign axi_awlen   = 8'd3;
+  assign axi_awsize  = 3'd5;
+  assign axi_awburst = 2'd1;
+
+  a_aw_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(addr_valid && next_valid_q && !aw_free));
+
+  // ==========================================================================
+  // Write responses
+  // ==========================================================================
+
+  logic       bvalid_q;
+  logic       bid_high_q;
+  logic [1:0] bresp_q;
+  logic       bready_was_q;
+
+  always_ff @(posedge clk) begin
+    bvalid_q   <= axi_bvalid;
+    bid_high_q <= axi_bid_high;
+    bresp_q    <= axi_bresp;
+  end
+
+  assign b_in = bvalid_q & bready_was_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_bready   <= 1'b0;
+      bready_was_q <= 1'b0;
+      resp_err     <= 1'b0;
+      writes_idle  <= 1'b0;
+    end else begin
+      axi_bready   <= 1'b1;
+      bready_was_q <= axi_bready;
+      resp_err     <= b_in & ((bresp_q != 2'b00) | bid_high_q);
+      writes_idle  <= (open_q == '0) & ~(|tile_ready);
+    end
+  end
+
+  a_open_range : assert property (@(posedge clk) disable iff (!rst_n)
+    !(b_in && open_q == '0));
+
+endmodule
