@@ -179,3 +179,15 @@ table gives the cause found and what now covers it.
      - Engine and top reset runs in mid-traffic, output compared with the
        model after reset.
      - open
+   * - R7
+     - Every predictor comes from earlier rows of the same frame and starts
+       from (0, 0), so a vector grows by at most one step a block row: in row
+       r, ``|dx| + |dy| <= r + 1``. Fast motion near the top of a frame is not
+       found, and the filter then blends less there.
+     - medium
+     - None in this plan: a temporal predictor from the previous frame's
+       motion state would need more state storage and another review. Listed
+       as a known weakness (2.4).
+     - Model self-check and the case generator, which counts the large
+       vectors it reaches (e_seam and e_upleft are 28 block rows high).
+     - open, accepted

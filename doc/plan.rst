@@ -97,6 +97,12 @@ which gives the seam link the most time at a row start.
 Row r never supplies its own predictors, so no stripe waits for a neighbour's
 current row.
 
+Every predictor comes from the rows above in the same frame, and a refinement
+moves one step, so a final vector in block row r has ``|dx| + |dy| <= r + 1``.
+Motion of 25 columns is found only from block row 24 down. This is a known
+weakness of the predictor set (section 2 of the design review), and the test
+cases that need large vectors are therefore 28 block rows high.
+
 The best predictor ``Pb`` is the first one of lowest cost. Four refinements
 follow in this order: ``Pb + (-1, 0)``, ``Pb + (+1, 0)``, ``Pb + (0, -1)``,
 ``Pb + (0, +1)``. Each is clamped into the valid range of 2.3: dx into
