@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# tools.mk : synthesis, layout, simulation and equivalence tools
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+PICTURE_TOOL := openroad
+
+THREADS      ?= 8
+CPUS         ?= 0-7
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+# Synthesis of one level, by tools/synth.tcl: words are key=value
+SYNTH_RUN    = taskset -c $(CPUS) $(SYNTH_TOOL) tools/synth.tcl threads=$(THREADS)
+
+# One layout stage: the Tcl script of the stage follows
+LAYOUT_RUN   = taskset -c $(CPUS) $(LAYOUT_TOOL) -threads $(THREADS) -exit
+
+# Pictures of a saved DEF, without a display
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit -gui
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+                $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# A stage reruns when the tools change too
+TOOL_STAMP   := tools/tools.mk tools/synth.tcl
