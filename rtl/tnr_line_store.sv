@@ -277,15 +277,26 @@ module tnr_line_store (
   // Per-line word assemblers
   // ==========================================================================
 
-  // Lanes 0 to 7 of the word being built on each line; lanes 8 to 11 always
-  // complete the word, so they go straight into the write queue.
-  logic [39:0]   line_low  [12];
-  logic [39:0]   line_mid  [12];
-  logic [11:0]   line_low_valid;
-  logic [11:0]   line_mid_valid;
+  // Lanes 0 to 7 of the word being built on each of the eight luma and four
+  // chroma lines; lanes 8 to 11 always complete the word, so they go straight
+  // into the write queue.
+  logic [39:0]   luma_low   [8];
+  logic [39:0]   luma_mid   [8];
+  logic [39:0]   chroma_low [4];
+  logic [39:0]   chroma_mid [4];
+  logic [7:0]    luma_low_valid;
+  logic [7:0]    luma_mid_valid;
+  logic [3:0]    chroma_low_valid;
+  logic [3:0]    chroma_mid_valid;
 
   logic          fill_push;
   logic          fill_step;
+  logic [39:0]   held_low;
+  logic [39:0]   held_mid;
+  logic          held_low_valid;
+  logic          held_mid_valid;
+  logic          next_low_valid;
+  logic          next_mid_valid;
   logic [119:0]  push_data;
   logic [2:0]    push_mask;
 
@@ -293,50 +304,67 @@ module tnr_line_store (
   assign fill_step = fill_valid & ~stall;
 
   always_comb begin
+    if (fill_line[3]) begin
+      held_low       = chroma_low[fill_line[1:0]];
+      held_mid       = chroma_mid[fill_line[1:0]];
+      held_low_valid = chroma_low_valid[fill_line[1:0]];
+      held_mid_valid = chroma_mid_valid[fill_line[1:0]];
+    end else begin
+      held_low       = luma_low[fill_line[2:0]];
+      held_mid       = luma_mid[fill_line[2:0]];
+      held_low_valid = luma_low_valid[fill_line[2:0]];
+      held_mid_valid = luma_mid_valid[fill_line[2:0]];
+    end
+
     case (fill_position)
       2'd0: begin
-        push_data = {80'd0, fill_quad};
-        push_mask = 3'b001;
+        push_data      = {80'd0, fill_quad};
+        push_mask      = 3'b001;
+        next_low_valid = ~fill_flush;
+        next_mid_valid = 1'b0;
       end
       2'd1: begin
-        push_data = {40'd0, fill_quad, line_low[fill_line]};
-        push_mask = {2'b01, line_low_valid[fill_line]};
+        push_data      = {40'd0, fill_quad, held_low};
+        push_mask      = {2'b01, held_low_valid};
+        next_low_valid = held_low_valid & ~fill_flush;
+        next_mid_valid = ~fill_flush;
       end
       default: begin
-        push_data = {fill_quad, line_mid[fill_line], line_low[fill_line]};
-        push_mask = {1'b1, line_mid_valid[fill_line], line_low_valid[fill_line]};
+        push_data      = {fill_quad, held_mid, held_low};
+        push_mask      = {1'b1, held_mid_valid, held_low_valid};
+        next_low_valid = 1'b0;
+        next_mid_valid = 1'b0;
       end
     endcase
   end
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      line_low_valid <= '0;
-      line_mid_valid <= '0;
+      luma_low_valid   <= '0;
+      luma_mid_valid   <= '0;
+      chroma_low_valid <= '0;
+      chroma_mid_valid <= '0;
+    end else if (fill_step && fill_line[3]) begin
+      chroma_low_valid[fill_line[1:0]] <= next_low_valid;
+      chroma_mid_valid[fill_line[1:0]] <= next_mid_valid;
     end else if (fill_step) begin
-      case (fill_position)
-        2'd0: begin
-          line_low_valid[fill_line] <= ~fill_flush;
-          line_mid_valid[fill_line] <= 1'b0;
-        end
-        2'd1: begin
-          line_low_valid[fill_line] <= line_low_valid[fill_line] & ~fill_flush;
-          line_mid_valid[fill_line] <= ~fill_flush;
-        end
-        default: begin
-          line_low_valid[fill_line] <= 1'b0;
-          line_mid_valid[fill_line] <= 1'b0;
-        end
-      endcase
+      luma_low_valid[fill_line[2:0]] <= next_low_valid;
+      luma_mid_valid[fill_line[2:0]] <= next_mid_valid;
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (fill_step && fill_position == 2'd0) begin
-      line_low[fill_line] <= fill_quad;
+    if (fill_step && fill_position == 2'd0 && fill_line[3]) begin
+      chroma_low[fill_line[1:0]] <= fill_quad;
     end
-    if (fill_step && fill_position == 2'd1) begin
-      line_mid[fill_line] <= fill_quad;
+    if (fill_step && fill_position == 2'd1 && fill_line[3]) begin
+      chroma_mid[fill_line[1:0]] <= fill_quad;
+    end
+    if (fill_step && fill_position == 2'd0 && !fill_line[3]) begin
+      luma_low[fill_line[2:0]] <= fill_quad;
+    end
+    if (fill_step && fill_position == 2'd1 && !fill_line[3]) begin
+      luma_mid[fill_line[2:0]] <= fill_quad;
     end
   end
 
@@ -420,8 +448,16 @@ module tnr_line_store (
   logic [1:0]    merge_wait;
   logic          merge_busy;
 
+  logic [5:0]    head_pair;
+
+  always_comb begin
+    for (int pair = 0; pair < 6; pair++) begin
+      head_pair[pair] = queue_pair[0] == 3'(pair);
+    end
+  end
+
   assign head_full  = queue_mask[0] == 3'b111;
-  assign head_write = queue_valid[0] & head_full & ~(rd_valid & rd_pair[queue_pair[0]]);
+  assign head_write = queue_valid[0] & head_full & ~(rd_valid & |(rd_pair & head_pair));
   assign head_read  = queue_valid[0] & ~head_full & ~merge_busy & ~rd_valid;
   assign pop        = head_write;
   assign merge      = merge_busy & merge_wait == 2'd3;
@@ -477,10 +513,10 @@ module tnr_line_store (
     logic        read_odd;
 
     assign search_read = rd_valid & rd_pair[pair];
-    assign write_even  = head_write & queue_pair[0] == 3'(pair) & ~queue_odd[0];
-    assign write_odd   = head_write & queue_pair[0] == 3'(pair) & queue_odd[0];
-    assign read_even   = head_read & queue_pair[0] == 3'(pair) & ~queue_odd[0];
-    assign read_odd    = head_read & queue_pair[0] == 3'(pair) & queue_odd[0];
+    assign write_even  = head_write & head_pair[pair] & ~queue_odd[0];
+    assign write_odd   = head_write & head_pair[pair] & queue_odd[0];
+    assign read_even   = head_read & head_pair[pair] & ~queue_odd[0];
+    assign read_odd    = head_read & head_pair[pair] & queue_odd[0];
 
     assign macro_read[2*pair]     = search_read | read_even;
     assign macro_read[2*pair + 1] = search_read | read_odd;

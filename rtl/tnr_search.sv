@@ -116,6 +116,7 @@ module tnr_search #(
   endfunction
 
   logic        search_clk;
+  logic        pipe_busy;
   logic        searching;
   logic        blending;
   logic [6:0]  slot;
@@ -486,6 +487,7 @@ module tnr_search #(
   logic        better;
   logic [3:0]  compare_cand;
   place_t      best_shift_place;
+  place_t      cand_shift_place;
   vector_t     best_shift_vector;
   vector_t     best_vector;
   logic [15:0] best_cost;
@@ -577,7 +579,6 @@ module tnr_search #(
   logic        tag_east  [3];
   logic        tag_first_odd [3];
   logic [3:0]  tag_offset[3];
-  logic        pipe_busy;
 
   assign pipe_busy = rd_valid | tag_valid[0] | tag_valid[1] | tag_valid[2] | tag_valid[3]
                    | setup_valid[0] | setup_valid[1] | setup_valid[2] | cost_valid | final_valid;
@@ -669,7 +670,6 @@ module tnr_search #(
   place_t      addr_shift_place;
   vector_t     cand_vector;
   vector_t     cand_shift_vector;
-  place_t      cand_shift_place;
 
   always_ff @(posedge search_clk) begin
     if (load_refine) begin
