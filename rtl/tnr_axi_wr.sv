@@ -53,7 +53,10 @@ module tnr_axi_wr (
   // Beats asked of the slices and not yet sent: three queue entries and WDATA
   localparam logic [2:0] W_SLOTS  = 3'd4;
 
-  // Tiles chosen and not yet answered on B
+  // Tiles chosen and not yet answered on B. A complete tile is chosen in the
+  // cycle after its slice shows it, or is behind tiles already counted, and
+  // an engine's done reaches the ring root three registers after its last
+  // word, so a count of zero means that no write of the frame is left.
   localparam int         OPEN_BITS = 6;
 
   // ==========================================================================
@@ -335,7 +338,7 @@ module tnr_axi_wr (
       axi_bready   <= 1'b1;
       bready_was_q <= axi_bready;
       resp_err     <= b_in & ((bresp_q != 2'b00) | bid_high_q);
-      writes_idle  <= (open_q == '0) & ~(|tile_ready);
+      writes_idle  <= (open_q == '0);
     end
   end
 
