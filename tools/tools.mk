@@ -22,7 +22,7 @@ SYNTH_RUN    = taskset -c $(CPUS) $(SYNTH_TOOL) tools/synth.tcl threads=$(THREAD
 LAYOUT_RUN   = taskset -c $(CPUS) $(LAYOUT_TOOL) -threads $(THREADS) -exit
 
 # Pictures of a saved DEF, without a display
-PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit -gui
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
                 $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
