@@ -1,0 +1,242 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement of both levels
+# ----------------------------------------------------------------------------
+#
+# Each stage keeps a stamp of its inputs' content in build/<block>/, and
+# reruns only when that content changes.
+
+BUILD        ?= build
+KIT          := $(FLOW_HOME)/platforms/asap7
+KIT_LIB      := $(KIT)/lib/NLDM
+KIT_LEF      := $(KIT)/lef
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/stamp.sh
+RULES        := flow/rules/tnr_rules.py flow/rules/layout.py
+STAMP        := flow/lib/stamp.sh
+PYTHON       ?= python3
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+TECH_LEF     := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAM_LEFS    := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+SRAM_LIBS    := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
+
+kit_libs      = $(foreach flavour,LVT RVT SLVT,\
+                  $(KIT_LIB)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+                  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+                  $(KIT_LIB)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+                  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz \
+                  $(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib)
+SLOW_LIBS    := $(call kit_libs,SS)
+SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+
+.PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
+        top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check early rules-bad-input floorplan-bad-input \
+        engine-picture top-picture tool-versions
+FORCE:
+
+.PRECIOUS: $(BUILD)/rules/%.stamp $(BUILD)/rules/%.tcl
+
+# ============================================================================
+# Manufacturability rules
+# ============================================================================
+
+RULES_ENGINE := $(BUILD)/rules/tnr_engine.rules.tcl
+RULES_TOP    := $(BUILD)/rules/tnr_top.rules.tcl
+
+$(BUILD)/rules/%.stamp: FORCE
+	@$(STAMP) $@ $(RULES) $(TECH_LEF) $(CELL_LEFS) $(SEQ_LIBS)
+
+$(BUILD)/rules/tnr_%.rules.tcl: $(BUILD)/rules/tnr_%.stamp
+	$(PYTHON) flow/rules/tnr_rules.py generate --level $* --tech $(TECH_LEF) --cells $(CELL_LEFS) \
+	    --liberty $(SEQ_LIBS) --tcl $@ --json $(basename $@).json
+
+rules: $(RULES_ENGINE) $(RULES_TOP)
+
+# ============================================================================
+# Engine
+# ============================================================================
+
+ENGINE       := $(BUILD)/tnr_engine
+ENGINE_SDC   := constraints/tnr_engine_func.sdc
+ENGINE_FLOW  := flow/tnr_engine/setup.tcl $(FLOW_LIB)
+
+$(ENGINE)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(ENGINE_SDC) $(TOOL_STAMP)
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.stamp
+	mkdir -p $(ENGINE)
+	$(SYNTH_RUN) top=tnr_engine out=$@ sdc=$(ENGINE_SDC) "files=$(RTL_FILES)" \
+	    "libs=$(SLOW_LIBS)" "macro_libs=$(SRAM_LIBS)" > $(ENGINE)/synth.log 2>&1 \
+	    || { tail -20 $(ENGINE)/synth.log; exit 1; }
+	$(PYTHON) flow/checks/vt_share.py $@ | tee $(ENGINE)/synth.vt.rpt
+
+$(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v $(RULES_ENGINE) FORCE
+	@$(STAMP) $@ $(ENGINE)/synth.v $(ENGINE_FLOW) flow/tnr_engine/floorplan.tcl $(ENGINE_SDC) $(RULES_ENGINE) $(TOOL_STAMP)
+
+$(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/floorplan.odb $(ENGINE_FLOW) flow/tnr_engine/place.tcl $(ENGINE_SDC) $(RULES_ENGINE) $(TOOL_STAMP)
+
+$(ENGINE)/clock.stamp: $(ENGINE)/place.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/place.odb $(ENGINE_FLOW) flow/tnr_engine/clock.tcl $(ENGINE_SDC) $(RULES_ENGINE) $(TOOL_STAMP)
+
+$(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
+$(ENGINE)/place.odb: $(ENGINE)/place.stamp
+$(ENGINE)/clock.odb: $(ENGINE)/clock.stamp
+
+$(ENGINE)/%.odb:
+	$(LAYOUT_RUN) flow/tnr_engine/$*.tcl > $(ENGINE)/$*.log 2>&1 || { tail -30 $(ENGINE)/$*.log; exit 1; }
+
+# A repair round on any saved stage, ECO_FROM (clock by default)
+ECO_FROM ?= clock
+$(ENGINE)/eco.stamp: $(ENGINE)/$(ECO_FROM).odb FORCE
+	@$(STAMP) $@ $(ENGINE)/$(ECO_FROM).odb $(ENGINE_FLOW) flow/tnr_engine/eco.tcl $(ENGINE_SDC) $(RULES_ENGINE) $(TOOL_STAMP)
+$(ENGINE)/eco.odb: $(ENGINE)/eco.stamp
+$(ENGINE)/eco.odb: export ECO_FROM := $(ECO_FROM)
+
+engine-synth: $(ENGINE)/synth.v
+engine-floorplan: $(ENGINE)/floorplan.odb
+engine-place: $(ENGINE)/place.odb
+engine-clock: $(ENGINE)/clock.odb
+engine-eco: $(ENGINE)/eco.odb
+
+# Abstract for the top: LEF, and Liberty written one corner a session
+ENGINE_VIEWS := $(ENGINE)/abstract
+ABSTRACT_FROM ?= place
+
+$(ENGINE_VIEWS)/abstract.stamp: $(ENGINE)/$(ABSTRACT_FROM).odb FORCE
+	@$(STAMP) $@ $(ENGINE)/$(ABSTRACT_FROM).odb flow/tnr_engine/abstract.tcl $(ENGINE_FLOW) $(ENGINE_SDC) $(TOOL_STAMP)
+
+$(ENGINE_VIEWS)/tnr_engine.lef: $(ENGINE_VIEWS)/abstract.stamp
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in slow fast typical; do \
+	    ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_CORNER=$$corner $(LAYOUT_RUN) flow/tnr_engine/abstract.tcl \
+	        > $(ENGINE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -30 $(ENGINE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+engine-abstract: $(ENGINE_VIEWS)/tnr_engine.lef
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP          := $(BUILD)/tnr_top
+TOP_SDC      := constraints/tnr_top_func.sdc
+TOP_FLOW     := flow/tnr_top/setup.tcl $(FLOW_LIB)
+
+$(TOP)/synth.stamp: $(ENGINE_VIEWS)/tnr_engine.lef FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)/tnr_engine_slow.lib $(TOOL_STAMP)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	mkdir -p $(TOP)
+	$(SYNTH_RUN) top=tnr_top out=$@ sdc=$(TOP_SDC) "files=$(RTL_FILES)" blackboxes=tnr_engine \
+	    "libs=$(SLOW_LIBS)" "macro_libs=$(ENGINE_VIEWS)/tnr_engine_slow.lib" > $(TOP)/synth.log 2>&1 \
+	    || { tail -20 $(TOP)/synth.log; exit 1; }
+	$(PYTHON) flow/checks/vt_share.py $@ | tee $(TOP)/synth.vt.rpt
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(RULES_TOP) FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(TOP_FLOW) flow/tnr_top/floorplan.tcl $(TOP_SDC) $(RULES_TOP) \
+	    $(ENGINE_VIEWS)/tnr_engine.lef $(TOOL_STAMP)
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/floorplan.odb $(TOP_FLOW) flow/tnr_top/place.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
+
+$(TOP)/clock.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(TOP)/place.odb $(TOP_FLOW) flow/tnr_top/clock.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+$(TOP)/place.odb: $(TOP)/place.stamp
+$(TOP)/clock.odb: $(TOP)/clock.stamp
+
+$(TOP)/%.odb:
+	$(LAYOUT_RUN) flow/tnr_top/$*.tcl > $(TOP)/$*.log 2>&1 || { tail -30 $(TOP)/$*.log; exit 1; }
+
+$(TOP)/eco.stamp: $(TOP)/$(ECO_FROM).odb FORCE
+	@$(STAMP) $@ $(TOP)/$(ECO_FROM).odb $(TOP_FLOW) flow/tnr_top/eco.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+$(TOP)/eco.odb: export ECO_FROM := $(ECO_FROM)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
+top-eco: $(TOP)/eco.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+ENGINE_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+TOP_LEFS     := $(TECH_LEF) $(CELL_LEFS) $(ENGINE_VIEWS)/tnr_engine.lef
+
+# Manufacturability rules on every saved DEF of a level, named by STAGE
+STAGE ?= place
+rules-check: $(ENGINE)/$(STAGE).odb $(TOP)/$(STAGE).odb
+	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json --lef $(ENGINE_LEFS) \
+	    --def $(ENGINE)/$(STAGE).def $(if $(filter place floorplan,$(STAGE)),--placed) \
+	    --report $(ENGINE)/$(STAGE).rules.rpt
+	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_top.rules.json --lef $(TOP_LEFS) \
+	    --def $(TOP)/$(STAGE).def $(if $(filter place floorplan,$(STAGE)),--placed) \
+	    --report $(TOP)/$(STAGE).rules.rpt
+
+# Floorplan and scan targets of the placed engine, the level CI places
+floorplan-check: $(ENGINE)/place.odb
+	$(PYTHON) flow/checks/floorplan_check.py --level engine --lef $(ENGINE_LEFS) --def $(ENGINE)/place.def \
+	    --floorplan-def $(ENGINE)/floorplan.def --chains $(ENGINE)/scan_chains.txt \
+	    --rules $(BUILD)/rules/tnr_engine.rules.json --setup flow/tnr_engine/setup.tcl \
+	    --report $(ENGINE)/place.floorplan.rpt
+	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json --lef $(ENGINE_LEFS) \
+	    --def $(ENGINE)/place.def --placed --report $(ENGINE)/place.rules.rpt
+
+# Constraints and taps before routing: the engine on its placed DEF, the top
+# on its synthesized netlist
+early: $(ENGINE)/place.odb $(TOP)/synth.v
+	signoff run signoff/tnr_engine.toml --early $(ENGINE)/place.def
+	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v
+
+# ============================================================================
+# Pictures and versions
+# ============================================================================
+
+engine-picture: $(ENGINE)/place.odb
+	DEF=$(ENGINE)/place.def PICTURE=$(ENGINE)/place.png PICTURE_LEFS="$(SRAM_LEFS)" $(PICTURE_RUN) flow/lib/picture.tcl
+
+top-picture: $(TOP)/place.odb
+	DEF=$(TOP)/place.def PICTURE=$(TOP)/place.png PICTURE_LEFS="$(ENGINE_VIEWS)/tnr_engine.lef" $(PICTURE_RUN) flow/lib/picture.tcl
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# ============================================================================
+# Checks on bad inputs
+# ============================================================================
+
+# The rule checker must fail on a DEF that breaks each rule once
+rules-bad-input: $(RULES_ENGINE)
+	$(PYTHON) tests/cases/rules/make_bad_def.py $(BUILD)/rules/bad_engine.def
+	cmp -s $(BUILD)/rules/bad_engine.def tests/cases/rules/bad_engine.def
+	if $(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --def tests/cases/rules/bad_engine.def --clock clk_core \
+	    --report $(BUILD)/rules/bad_engine.rpt; then echo "rule checker passed a bad DEF"; exit 1; fi
+	for rule in a b c; do grep -q "^violations $$rule: [1-9]" $(BUILD)/rules/bad_engine.rpt \
+	    || { echo "rule $$rule not caught"; exit 1; }; done
+	@echo "rule checker fails on the bad DEF as it must"
+
+# The floorplan check must fail on a placed engine with a turned macro, a
+# pin off the south edge, a cell in a halo and a chain that mixes clocks
+floorplan-bad-input: $(ENGINE)/place.odb $(RULES_ENGINE)
+	mkdir -p $(BUILD)/tests/floorplan
+	$(PYTHON) tests/cases/floorplan/make_bad_floorplan.py $(ENGINE)/place.def $(ENGINE)/scan_chains.txt \
+	    $(BUILD)/tests/floorplan/place.def $(BUILD)/tests/floorplan/scan_chains.txt
+	if $(PYTHON) flow/checks/floorplan_check.py --level engine --lef $(ENGINE_LEFS) \
+	    --def $(BUILD)/tests/floorplan/place.def --floorplan-def $(ENGINE)/floorplan.def \
+	    --chains $(BUILD)/tests/floorplan/scan_chains.txt --rules $(BUILD)/rules/tnr_engine.rules.json \
+	    --setup flow/tnr_engine/setup.tcl --report $(BUILD)/tests/floorplan/report.txt > /dev/null; then \
+	    echo "floorplan check passed a bad placement"; exit 1; fi
+	for fault in "FAIL  pair 0 even" "FAIL  win_data\[0\]" "FAIL  u_line_store.g_pair\[3\].u_odd" "FAIL  chain 0:" "FAIL  chain 15:"; do \
+	    grep -q "$$fault" $(BUILD)/tests/floorplan/report.txt || { echo "not caught: $$fault"; exit 1; }; done
+	@echo "floorplan check fails on the bad placement as it must"

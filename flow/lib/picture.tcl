@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : picture of a saved DEF
+# ----------------------------------------------------------------------------
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach view [split $::env(PICTURE_LEFS)] {
+    read_lef $view
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.25 [file normalize $::env(PICTURE)]

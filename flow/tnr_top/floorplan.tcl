@@ -1,0 +1,168 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : top die, engines, pins, taps and power grid
+# ----------------------------------------------------------------------------
+
+source flow/tnr_top/setup.tcl
+
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $views_dir/tnr_engine.lef
+
+read_verilog $build_dir/synth.v
+link_design $design
+stage_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+scan_swap_flops $scan_enable
+
+# ============================================================================
+# Die size
+# ============================================================================
+
+# Engines by master and instance name
+set engines {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] ne "tnr_engine" || ![regexp {^u_engine_(\d)$} [$inst getName] -> number]} {
+        error "floorplan: block [$inst getName] ([$master getName]) has no place in the floorplan"
+    }
+    dict set engines $number $inst
+}
+if {[dict size $engines] != 8} {
+    error "floorplan: found [dict size $engines] engines"
+}
+set engine_master [[dict get $engines 0] getMaster]
+set engine_width  [expr {[$engine_master getWidth] / double($dbu)}]
+set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
+
+# Four columns of two engines around the spine, a strip for the AXI and
+# clock port buffers along the north edge
+set die_width  [expr {4 * $engine_width + 3 * $channel + 2 * $edge}]
+set die_height [expr {$edge + 2 * $engine_height + $spine + $north_strip}]
+set die_width  [expr {ceil($die_width / 0.216) * 0.216}]
+set die_height [expr {ceil($die_height / 0.270) * 0.270}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+set centre    [expr {$die_width / 2.0}]
+set spine_y0  [expr {$edge + $engine_height}]
+set spine_y1  [expr {$spine_y0 + $spine}]
+puts [format "floorplan: die %.3f x %.3f um, engines %.3f x %.3f um" $die_width $die_height $engine_width $engine_height]
+
+# ============================================================================
+# Tracks
+# ============================================================================
+
+source $kit_dir/openRoad/make_tracks.tcl
+stage_rules
+reserve_soc_tracks $rules_reserved_tracks
+
+# ============================================================================
+# Engines
+# ============================================================================
+
+# Column k: engine 2k in the north row with its pins down to the spine,
+# engine 2k+1 mirrored in the south row with its pins up.
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$edge + $column * ($engine_width + $channel)}]
+    place_macro -macro_name [[dict get $engines [expr {2 * $column}]] getName] \
+        -location [list $x $spine_y1] -orientation R0
+    place_macro -macro_name [[dict get $engines [expr {2 * $column + 1}]] getName] \
+        -location [list $x $edge] -orientation MX
+}
+foreach inst [dict values $engines] {
+    $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+# clk_core on M7 at the middle of the north edge, on a free track
+set m7_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]]
+set clock_x ""
+foreach track $m7_tracks {
+    if {$track >= round($centre * $dbu)} { set clock_x [expr {$track / double($dbu)}]; break }
+}
+place_pin -pin_name clk_core -layer M7 -location [list $clock_x [expr {$die_height - 0.288}]] -pin_size {0.032 0.576}
+
+# clk_ring on M6 at the west end of the spine, beside the ring ports
+set m6_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]]
+set spine_middle [expr {round(($spine_y0 + $spine_y1) / 2 * $dbu)}]
+foreach track $m6_tracks {
+    if {$track >= $spine_middle} { set ring_clock_y [expr {$track / double($dbu)}]; break }
+}
+place_pin -pin_name clk_ring -layer M6 -location [list 0.288 $ring_clock_y] -pin_size {0.576 0.032}
+
+set axi  [port_names {axi_*}]
+set ring [port_names {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_irq}]
+set test [port_names {rst_core_n rst_ring_n scan_en test_mode scan_in[*] scan_out[*]}]
+
+set axi_half [expr {[llength $axi] * 0.32 / 2}]
+set_io_pin_constraint -region top:[format %.3f [expr {$centre - $axi_half}]]-[format %.3f [expr {$centre + $axi_half}]] -pin_names $axi
+set_io_pin_constraint -region left:[format %.3f [expr {$spine_y0 + 1}]]-[format %.3f [expr {$ring_clock_y - 1}]] -pin_names $ring
+set_io_pin_constraint -region left:[format %.3f [expr {$ring_clock_y + 1}]]-[format %.3f [expr {$spine_y1 - 1}]] -pin_names $test
+
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# ============================================================================
+# Taps and keep-outs
+# ============================================================================
+
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $engine_halo -halo_width_y $engine_halo
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# M7 straps keep off the reserved SoC tracks as in the engine: three wires
+# of minimum width between two reserved tracks. M8 and M9 carry the bump
+# array's current.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set strap_pitch 5.12
+set m7_groups [free_track_groups M7 [expr {$core_margin + 2.0}] [expr {$die_width - $core_margin}] [expr {$strap_pitch / 2}]]
+set m7_offset [expr {[lindex $m7_groups 0 0] - $core_margin}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+for {set wire 0} {$wire < 3} {incr wire} {
+    add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $strap_pitch \
+        -spacing [expr {$strap_pitch / 2 - 0.032}] -offset [expr {$m7_offset + $wire * 0.064}] -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# Engine supply pins are minimum-width M6 straps
+foreach net {VDD VSS} {
+    puts "power: $net [narrow_strap_vias $net VIA67 0.045] vias M6 to M7"
+}
+
+stage_save floorplan
