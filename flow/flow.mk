@@ -35,7 +35,7 @@ SLOW_LIBS    := $(call kit_libs,SS)
 SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 
 .PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
-        top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check early rules-bad-input floorplan-bad-input \
+        top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input floorplan-bad-input \
         engine-picture top-picture tool-versions
 FORCE:
 
@@ -191,6 +191,14 @@ floorplan-check: $(ENGINE)/place.odb
 	    --report $(ENGINE)/place.floorplan.rpt
 	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json --lef $(ENGINE_LEFS) \
 	    --def $(ENGINE)/place.def --placed --report $(ENGINE)/place.rules.rpt
+
+top-floorplan-check: $(TOP)/place.odb
+	$(PYTHON) flow/checks/floorplan_check.py --level top --lef $(TOP_LEFS) --def $(TOP)/place.def \
+	    --floorplan-def $(TOP)/floorplan.def --chains $(TOP)/scan_chains.txt \
+	    --rules $(BUILD)/rules/tnr_top.rules.json --setup flow/tnr_top/setup.tcl \
+	    --report $(TOP)/place.floorplan.rpt
+	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_top.rules.json --lef $(TOP_LEFS) \
+	    --def $(TOP)/place.def --placed --report $(TOP)/place.rules.rpt
 
 # Constraints and taps before routing: the engine on its placed DEF, the top
 # on its synthesized netlist

@@ -228,7 +228,7 @@ def engine_checks(args, layout, floorplan, rules, findings):
             findings.check(False, f"{port.name} has no placed shape")
             continue
         layer, x1, y1, x2, y2 = port.shapes[0]
-        on_south = y1 <= die[1] + 1e-3
+        on_south = y1 <= die[1] + 0.2
         wanted = ("M6",) if port.name in clocks else ("M5", "M3")
         if not on_south or layer not in wanted:
             findings.check(False, f"{port.name} on {layer} at ({x1:.2f} {y1:.2f}): expected the south edge on {'/'.join(wanted)}")

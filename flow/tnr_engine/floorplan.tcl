@@ -147,9 +147,10 @@ foreach inst [$block getInsts] {
 # Pins
 # ============================================================================
 
-# All pins on the south edge, by interface. Clocks are on M6, on the first
-# M6 track, which is no reserved one.
-set clock_y [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] 0] / double($dbu)}]
+# All pins on the south edge, by interface. Clocks are on M6, on the second
+# track, which is no reserved one: a via on the first would reach past the
+# die's edge.
+set clock_y [expr {[lindex [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]] 1] / double($dbu)}]
 place_pin -pin_name clk_core -layer M6 -location [list $centre $clock_y] -pin_size {0.576 0.032}
 
 set pin_pitch 0.3

@@ -73,7 +73,9 @@ reserve_soc_tracks $rules_reserved_tracks
 # ============================================================================
 
 # Column k: engine 2k in the north row with its pins down to the spine,
-# engine 2k+1 mirrored in the south row with its pins up.
+# engine 2k+1 mirrored in the south row with its pins up. Placement puts
+# the engines' pins on tracks, which moves them by up to 60 nm, so channels
+# are planned 0.1 um under their limit of 8 um.
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$edge + $column * ($engine_width + $channel)}]
     place_macro -macro_name [[dict get $engines [expr {2 * $column}]] getName] \

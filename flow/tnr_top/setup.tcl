@@ -37,7 +37,7 @@ foreach {corner tag} $corners {
 set sdc_func  constraints/tnr_top_func.sdc
 set rules_tcl build/rules/tnr_top.rules.tcl
 
-set channel      8.0
+set channel      7.9
 set spine        40.0
 set north_strip  12.0
 set edge         2.0
