@@ -61,6 +61,17 @@ module tnr_addr_gen (
     return (count == last) ? index + index_t'(row_step) : index + index_t'(1);
   endfunction
 
+  // Base plus 128 bytes a tile. The high part is chosen by the carry out of
+  // the index sum, so the 33-bit add costs one 19-bit add and a mux.
+  function automatic logic [39:0] tile_address(input logic [39:0] base,
+                                               input index_t      index);
+    logic [INDEX_BITS:0] low;
+    logic [39:26]        high;
+    low  = {1'b0, base[25:7]} + {1'b0, index};
+    high = low[INDEX_BITS] ? base[39:26] + 14'd1 : base[39:26];
+    return {high, low[INDEX_BITS-1:0], base[6:0]};
+  endfunction
+
   // ==========================================================================
   // Counters
   // ==========================================================================
@@ -113,7 +124,7 @@ module tnr_addr_gen (
   end
 
   // ==========================================================================
-  // Address pipeline, index then base plus 128 bytes a tile
+  // Address pipeline, index then address
   // ==========================================================================
 
   logic       rd_stage_valid_q;
@@ -153,12 +164,12 @@ module tnr_addr_gen (
   always_ff @(posedge clk) begin
     if (rd_stage_valid_q) begin
       rd_addr_engine <= rd_stage_engine_q;
-      rd_addr        <= (rd_stage_reference_q ? ref_base : cur_base)
-                      + {14'd0, rd_stage_index_q, 7'd0};
+      rd_addr        <= tile_address(rd_stage_reference_q ? ref_base : cur_base,
+                                     rd_stage_index_q);
     end
     if (wr_stage_valid_q) begin
       wr_addr_engine <= wr_stage_engine_q;
-      wr_addr        <= out_base + {14'd0, wr_stage_index_q, 7'd0};
+      wr_addr        <= tile_address(out_base, wr_stage_index_q);
     end
   end
 

@@ -57,21 +57,16 @@ module tnr_axi_rd (
   // Round-robin choice
   // ==========================================================================
 
-  function automatic logic [2:0] rr_choose(input logic [7:0] request,
-                                           input logic [2:0] last);
-    logic [2:0] index;
-    logic [2:0] choice;
-    logic       found;
-    choice = last;
-    found  = 1'b0;
-    for (int step = 1; step <= 8; step++) begin
-      index = last + 3'(step);
-      if (!found && request[index]) begin
-        choice = index;
-        found  = 1'b1;
-      end
-    end
-    return choice;
+  // Lowest request above the last grant, else the lowest of all
+  function automatic logic [7:0] rr_grant(input logic [7:0] request,
+                                          input logic [2:0] last);
+    logic [7:0] masked;
+    masked = request & ~((8'd2 << last) - 8'd1);
+    return (|masked) ? (masked & (~masked + 8'd1)) : (request & (~request + 8'd1));
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] grant);
+    return {|(grant & 8'hF0), |(grant & 8'hCC), |(grant & 8'hAA)};
   endfunction
 
   // ==========================================================================
@@ -81,15 +76,17 @@ module tnr_axi_rd (
   logic [7:0] taken_q;
   logic [7:0] eligible;
   logic [2:0] last_pick_q;
-  logic [2:0] choice;
+  logic [7:0] grant;
+  logic [7:0] take;
   logic       pick;
   logic [1:0] ar_used_q;
   logic       ar_fire;
 
   // A taken request stays masked until its slice has dropped it
   assign eligible = req_valid & ~taken_q;
-  assign choice   = rr_choose(eligible, last_pick_q);
+  assign grant    = rr_grant(eligible, last_pick_q);
   assign pick     = (|eligible) & (ar_used_q != AR_SLOTS);
+  assign take     = grant & {8{pick}};
   assign ar_fire  = axi_arvalid & axi_arready;
 
   always_ff @(posedge clk) begin
@@ -100,11 +97,11 @@ module tnr_axi_rd (
       req_take    <= 8'd0;
       ar_used_q   <= 2'd0;
     end else begin
-      taken_q    <= req_valid & (taken_q | ({7'd0, pick} << choice));
+      taken_q    <= req_valid & (taken_q | take);
       pick_valid <= pick;
-      req_take   <= {7'd0, pick} << choice;
+      req_take   <= take;
       if (pick) begin
-        last_pick_q <= choice;
+        last_pick_q <= encode(grant);
       end
       ar_used_q <= ar_used_q + {1'b0, pick} - {1'b0, ar_fire};
     end
@@ -112,8 +109,8 @@ module tnr_axi_rd (
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      pick_engine    <= choice;
-      pick_reference <= req_reference[choice];
+      pick_engine    <= encode(grant);
+      pick_reference <= |(grant & req_reference);
     end
   end
 

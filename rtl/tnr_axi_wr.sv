@@ -29,10 +29,11 @@ module tnr_axi_wr (
   input  logic               axi_bid_high,
   input  logic [1:0]         axi_bresp,
 
-  // output tiles held in the slices
-  input  logic [7:0]         tile_ready,
+  // output tiles held in the slices, one a column
+  input  logic [3:0]         tile_ready,
+  input  logic [3:0]         tile_owner,
   output logic               wcmd_valid,
-  output logic [2:0]         wcmd_engine,
+  output logic [1:0]         wcmd_slice,
   output logic [1:0]         wcmd_beat,
   input  logic [3:0][255:0]  wbeat_data,
 
@@ -63,34 +64,30 @@ module tnr_axi_wr (
   // Round-robin choice
   // ==========================================================================
 
-  function automatic logic [2:0] rr_choose(input logic [7:0] request,
-                                           input logic [2:0] last);
-    logic [2:0] index;
-    logic [2:0] choice;
-    logic       found;
-    choice = last;
-    found  = 1'b0;
-    for (int step = 1; step <= 8; step++) begin
-      index = last + 3'(step);
-      if (!found && request[index]) begin
-        choice = index;
-        found  = 1'b1;
-      end
-    end
-    return choice;
+  // Lowest request above the last grant, else the lowest of all
+  function automatic logic [3:0] rr_grant(input logic [3:0] request,
+                                          input logic [1:0] last);
+    logic [3:0] masked;
+    masked = request & ~((4'd2 << last) - 4'd1);
+    return (|masked) ? (masked & (~masked + 4'd1)) : (request & (~request + 4'd1));
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] grant);
+    return {|(grant & 4'hC), |(grant & 4'hA)};
   endfunction
 
   // ==========================================================================
   // Tile choice and beat commands
   // ==========================================================================
 
-  logic [7:0]           chosen_q;
-  logic [7:0]           eligible;
-  logic [2:0]           last_tile_q;
-  logic [2:0]           choice;
+  logic [3:0]           chosen_q;
+  logic [3:0]           eligible;
+  logic [1:0]           last_tile_q;
+  logic [3:0]           grant;
+  logic [1:0]           choice;
   logic                 select;
   logic                 active_q;
-  logic [2:0]           tile_engine_q;
+  logic [1:0]           tile_slice_q;
   logic [1:0]           beat_q;
   logic                 issue;
   logic [1:0]           aw_used_q;
@@ -100,9 +97,11 @@ module tnr_axi_wr (
   logic                 w_fire;
   logic                 b_in;
 
-  // A chosen tile stays masked until its slice has released it
+  // A chosen tile stays masked until its slice has released it. The owner
+  // bit names the engine of the column and holds while the tile is ready.
   assign eligible = tile_ready & ~chosen_q;
-  assign choice   = rr_choose(eligible, last_tile_q);
+  assign grant    = rr_grant(eligible, last_tile_q);
+  assign choice   = encode(grant);
   assign select   = ~active_q & (|eligible) & (aw_used_q != AW_SLOTS) & ~(&open_q);
   assign issue    = active_q & (w_used_q != W_SLOTS);
   assign aw_fire  = axi_awvalid & axi_awready;
@@ -110,8 +109,8 @@ module tnr_axi_wr (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_q    <= 8'd0;
-      last_tile_q <= 3'd7;
+      chosen_q    <= 4'd0;
+      last_tile_q <= 2'd3;
       active_q    <= 1'b0;
       beat_q      <= 2'd0;
       pick_valid  <= 1'b0;
@@ -120,7 +119,7 @@ module tnr_axi_wr (
       w_used_q    <= 3'd0;
       open_q      <= '0;
     end else begin
-      chosen_q   <= tile_ready & (chosen_q | ({7'd0, select} << choice));
+      chosen_q   <= tile_ready & (chosen_q | (grant & {4{select}}));
       pick_valid <= select;
       wcmd_valid <= issue;
 
@@ -143,12 +142,12 @@ module tnr_axi_wr (
 
   always_ff @(posedge clk) begin
     if (select) begin
-      tile_engine_q <= choice;
-      pick_engine   <= choice;
+      tile_slice_q <= choice;
+      pick_engine  <= {choice, |(grant & tile_owner)};
     end
     if (issue) begin
-      wcmd_engine <= tile_engine_q;
-      wcmd_beat   <= beat_q;
+      wcmd_slice <= tile_slice_q;
+      wcmd_beat  <= beat_q;
     end
   end
 
@@ -172,7 +171,7 @@ module tnr_axi_wr (
 
   always_ff @(posedge clk) begin
     if (wcmd_valid) begin
-      beat_slice_q <= wcmd_engine[2:1];
+      beat_slice_q <= wcmd_slice;
       beat_last_q  <= (wcmd_beat == 2'd3);
     end
   end

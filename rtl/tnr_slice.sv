@@ -36,10 +36,11 @@ module tnr_slice #(
   input  logic [255:0]          fwd_data,
   output logic [1:0]            beat_free,
 
-  // output tiles
-  output logic [1:0]            tile_ready,
+  // output tile
+  output logic                  tile_ready,
+  output logic                  tile_owner,
   input  logic                  wcmd_valid,
-  input  logic [2:0]            wcmd_engine,
+  input  logic [1:0]            wcmd_slice,
   input  logic [1:0]            wcmd_beat,
   output logic [255:0]          wbeat_data,
 
@@ -51,48 +52,103 @@ module tnr_slice #(
   localparam logic [1:0] COLUMN_INDEX = 2'(COLUMN);
 
   // ==========================================================================
-  // Read beat input register
+  // Read beats, written straight into the engine's buffer entries
   // ==========================================================================
 
-  logic         fwd_hit;
-  logic         in_clk;
-  logic         in_valid_q;
-  logic         in_engine_q;
-  logic         in_last_q;
-  logic [255:0] in_data_q;
+  logic fwd_hit;
 
   assign fwd_hit = fwd_valid & (fwd_engine[2:1] == COLUMN_INDEX);
 
-  tnr_clock_gate u_cg_in (
-    .clk     (clk),
-    .en      (fwd_hit | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (in_clk)
-  );
+  // ==========================================================================
+  // Output tile, collected from either engine of the column
+  // ==========================================================================
+
+  logic         out_move;
+  logic         out_last_move;
+  logic         wcmd_hit;
+  logic         release_tile;
+  logic         tile_free;
+  logic         start;
+  logic         next_owner;
+  logic         owner_d;
+  logic         filling_d;
+  logic         tile_ready_d;
+  logic         owner_q;
+  logic         filling_q;
+  logic         tile_ready_q;
+  logic [1:0]   out_ready_q;
+  logic [2:0]   word_q;
+  logic [127:0] out_word;
+  logic [127:0] word_data [8];
+
+  assign out_move      = eng_out_valid[owner_q] & out_ready_q[owner_q];
+  assign out_last_move = out_move & eng_out_last[owner_q];
+  assign out_word      = eng_out_data[owner_q];
+
+  // The last beat's command frees the buffer for the next tile at once
+  assign wcmd_hit     = wcmd_valid & (wcmd_slice == COLUMN_INDEX);
+  assign release_tile = wcmd_hit & (wcmd_beat == 2'd3);
+  assign tile_free    = ~filling_q & (~tile_ready_q | release_tile);
+
+  // Engines take turns when both have a tile waiting
+  assign next_owner   = eng_out_valid[~owner_q] ? ~owner_q : owner_q;
+  assign start        = tile_free & (|eng_out_valid);
+  assign owner_d      = start ? next_owner : owner_q;
+  assign filling_d    = start | (filling_q & ~out_last_move);
+  assign tile_ready_d = out_last_move | (tile_ready_q & ~release_tile);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid_q <= 1'b0;
+      owner_q      <= 1'b0;
+      filling_q    <= 1'b0;
+      tile_ready_q <= 1'b0;
+      out_ready_q  <= 2'b00;
+      word_q       <= 3'd0;
     end else begin
-      in_valid_q <= fwd_hit;
+      owner_q      <= owner_d;
+      filling_q    <= filling_d;
+      tile_ready_q <= tile_ready_d;
+      out_ready_q  <= {filling_d & owner_d, filling_d & ~owner_d};
+      if (out_move) begin
+        word_q <= out_last_move ? 3'd0 : word_q + 3'd1;
+      end
     end
   end
 
-  always_ff @(posedge in_clk) begin
-    in_engine_q <= fwd_engine[0];
-    in_last_q   <= fwd_last;
-    in_data_q   <= fwd_data;
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    logic         word_clk;
+    logic [127:0] data_q;
+
+    tnr_clock_gate u_cg_word (
+      .clk     (clk),
+      .en      ((out_move & (word_q == 3'(i))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data_q <= out_word;
+    end
+
+    assign word_data[i] = data_q;
   end
 
-  // ==========================================================================
-  // Write beat register
-  // ==========================================================================
+  assign eng_out_ready = out_ready_q;
+  assign tile_ready    = tile_ready_q;
+  assign tile_owner    = owner_q;
 
-  logic                  wcmd_hit;
-  logic                  wbeat_clk;
-  logic [1:0][255:0]     engine_beat;
+  // Beat b carries word 2b in its low half
+  logic         wbeat_clk;
+  logic [255:0] beat_select;
 
-  assign wcmd_hit = wcmd_valid & (wcmd_engine[2:1] == COLUMN_INDEX);
+  always_comb begin
+    case (wcmd_beat)
+      2'd1:    beat_select = {word_data[3], word_data[2]};
+      2'd2:    beat_select = {word_data[5], word_data[4]};
+      2'd3:    beat_select = {word_data[7], word_data[6]};
+      default: beat_select = {word_data[1], word_data[0]};
+    endcase
+  end
 
   tnr_clock_gate u_cg_wbeat (
     .clk     (clk),
@@ -102,7 +158,7 @@ module tnr_slice #(
   );
 
   always_ff @(posedge wbeat_clk) begin
-    wbeat_data <= engine_beat[wcmd_engine[0]];
+    wbeat_data <= beat_select;
   end
 
   // ==========================================================================
@@ -177,7 +233,7 @@ module tnr_slice #(
     logic [255:0]      head_data;
     logic              head_last;
 
-    assign push = in_valid_q & (in_engine_q == 1'(j));
+    assign push = fwd_hit & (fwd_engine[0] == 1'(j));
 
     for (genvar i = 0; i < 3; i++) begin : g_entry
       logic         entry_clk;
@@ -192,8 +248,8 @@ module tnr_slice #(
       );
 
       always_ff @(posedge entry_clk) begin
-        data_q <= in_data_q;
-        last_q <= in_last_q;
+        data_q <= fwd_data;
+        last_q <= fwd_last;
       end
 
       assign entry_data[i] = data_q;
@@ -262,8 +318,10 @@ module tnr_slice #(
       .gclk    (high_clk)
     );
 
+    // A load finds no high word pending and a shift always does, so the
+    // select comes from a flop and the engine's ready drives the gate alone
     always_ff @(posedge low_clk) begin
-      low_q <= load ? head_data[127:0] : high_q;
+      low_q <= high_pending_q ? high_q : head_data[127:0];
     end
 
     always_ff @(posedge high_clk) begin
@@ -308,71 +366,6 @@ module tnr_slice #(
     // The read master counts a link beat and three entries per engine
     a_buffer_space : assert property (@(posedge clk) disable iff (!rst_n)
       !(push && !pop && count_q == 2'd3));
-
-    // ------------------------------------------------------------------------
-    // Output tile, eight words collected into four beats
-    // ------------------------------------------------------------------------
-
-    logic         out_move;
-    logic         release_tile;
-    logic         tile_ready_d;
-    logic         tile_ready_q;
-    logic         out_ready_q;
-    logic [2:0]   word_q;
-    logic [127:0] word_data [8];
-
-    assign out_move     = eng_out_valid[j] & out_ready_q;
-    assign release_tile = wcmd_hit & (wcmd_engine[0] == 1'(j)) & (wcmd_beat == 2'd3);
-    assign tile_ready_d = (out_move & eng_out_last[j]) | (tile_ready_q & ~release_tile);
-
-    for (genvar i = 0; i < 8; i++) begin : g_word
-      logic         word_clk;
-      logic [127:0] data_q;
-
-      tnr_clock_gate u_cg_word (
-        .clk     (clk),
-        .en      ((out_move & (word_q == 3'(i))) | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (word_clk)
-      );
-
-      always_ff @(posedge word_clk) begin
-        data_q <= eng_out_data[j];
-      end
-
-      assign word_data[i] = data_q;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        word_q       <= 3'd0;
-        tile_ready_q <= 1'b0;
-        out_ready_q  <= 1'b0;
-      end else begin
-        if (out_move) begin
-          word_q <= eng_out_last[j] ? 3'd0 : word_q + 3'd1;
-        end
-        tile_ready_q <= tile_ready_d;
-        out_ready_q  <= ~tile_ready_d;
-      end
-    end
-
-    // Beat b carries word 2b in its low half
-    logic [255:0] beat_select;
-
-    always_comb begin
-      case (wcmd_beat)
-        2'd1:    beat_select = {word_data[3], word_data[2]};
-        2'd2:    beat_select = {word_data[5], word_data[4]};
-        2'd3:    beat_select = {word_data[7], word_data[6]};
-        default: beat_select = {word_data[1], word_data[0]};
-      endcase
-    end
-
-    assign engine_beat[j] = beat_select;
-
-    assign eng_out_ready[j] = out_ready_q;
-    assign tile_ready[j]    = tile_ready_q;
 
   end
 

@@ -401,9 +401,10 @@ module tnr_top (
   logic               fwd_last;
   logic [255:0]       fwd_data;
   logic [7:0]         beat_free;
-  logic [7:0]         tile_ready;
+  logic [3:0]         tile_ready;
+  logic [3:0]         tile_owner;
   logic               wcmd_valid;
-  logic [2:0]         wcmd_engine;
+  logic [1:0]         wcmd_slice;
   logic [1:0]         wcmd_beat;
   logic [3:0][255:0]  wbeat_data;
   logic               frame_start;
@@ -436,9 +437,10 @@ module tnr_top (
     .fwd_last        (fwd_last),
     .fwd_data        (fwd_data),
     .beat_free       (beat_free[1-:2]),
-    .tile_ready      (tile_ready[1-:2]),
+    .tile_ready      (tile_ready[0]),
+    .tile_owner      (tile_owner[0]),
     .wcmd_valid      (wcmd_valid),
-    .wcmd_engine     (wcmd_engine),
+    .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[0]),
     .frame_start     (frame_start),
@@ -472,9 +474,10 @@ module tnr_top (
     .fwd_last        (fwd_last),
     .fwd_data        (fwd_data),
     .beat_free       (beat_free[3-:2]),
-    .tile_ready      (tile_ready[3-:2]),
+    .tile_ready      (tile_ready[1]),
+    .tile_owner      (tile_owner[1]),
     .wcmd_valid      (wcmd_valid),
-    .wcmd_engine     (wcmd_engine),
+    .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[1]),
     .frame_start     (frame_start),
@@ -508,9 +511,10 @@ module tnr_top (
     .fwd_last        (fwd_last),
     .fwd_data        (fwd_data),
     .beat_free       (beat_free[5-:2]),
-    .tile_ready      (tile_ready[5-:2]),
+    .tile_ready      (tile_ready[2]),
+    .tile_owner      (tile_owner[2]),
     .wcmd_valid      (wcmd_valid),
-    .wcmd_engine     (wcmd_engine),
+    .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[2]),
     .frame_start     (frame_start),
@@ -544,9 +548,10 @@ module tnr_top (
     .fwd_last        (fwd_last),
     .fwd_data        (fwd_data),
     .beat_free       (beat_free[7-:2]),
-    .tile_ready      (tile_ready[7-:2]),
+    .tile_ready      (tile_ready[3]),
+    .tile_owner      (tile_owner[3]),
     .wcmd_valid      (wcmd_valid),
-    .wcmd_engine     (wcmd_engine),
+    .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[3]),
     .frame_start     (frame_start),
@@ -631,8 +636,9 @@ module tnr_top (
     .axi_bid_high   (axi_bid[3]),
     .axi_bresp      (axi_bresp),
     .tile_ready     (tile_ready),
+    .tile_owner     (tile_owner),
     .wcmd_valid     (wcmd_valid),
-    .wcmd_engine    (wcmd_engine),
+    .wcmd_slice     (wcmd_slice),
     .wcmd_beat      (wcmd_beat),
     .wbeat_data     (wbeat_data),
     .pick_valid     (wr_pick_valid),
