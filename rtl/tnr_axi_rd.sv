@@ -75,16 +75,16 @@ module tnr_axi_rd (
 
   logic [7:0] taken_q;
   logic [7:0] eligible;
-  logic [2:0] last_pick_q;
   logic [7:0] grant;
   logic [7:0] take;
   logic       pick;
   logic [1:0] ar_used_q;
   logic       ar_fire;
 
-  // A taken request stays masked until its slice has dropped it
+  // A taken request stays masked until its slice has dropped it. The last
+  // engine picked is where the next round starts.
   assign eligible = req_valid & ~taken_q;
-  assign grant    = rr_grant(eligible, last_pick_q);
+  assign grant    = rr_grant(eligible, pick_engine);
   assign pick     = (|eligible) & (ar_used_q != AR_SLOTS);
   assign take     = grant & {8{pick}};
   assign ar_fire  = axi_arvalid & axi_arready;
@@ -92,7 +92,7 @@ module tnr_axi_rd (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_q     <= 8'd0;
-      last_pick_q <= 3'd7;
+      pick_engine <= 3'd7;
       pick_valid  <= 1'b0;
       req_take    <= 8'd0;
       ar_used_q   <= 2'd0;
@@ -101,7 +101,7 @@ module tnr_axi_rd (
       pick_valid <= pick;
       req_take   <= take;
       if (pick) begin
-        last_pick_q <= encode(grant);
+        pick_engine <= encode(grant);
       end
       ar_used_q <= ar_used_q + {1'b0, pick} - {1'b0, ar_fire};
     end
@@ -109,7 +109,6 @@ module tnr_axi_rd (
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      pick_engine    <= encode(grant);
       pick_reference <= |(grant & req_reference);
     end
   end

@@ -82,12 +82,10 @@ module tnr_axi_wr (
 
   logic [3:0]           chosen_q;
   logic [3:0]           eligible;
-  logic [1:0]           last_tile_q;
   logic [3:0]           grant;
   logic [1:0]           choice;
   logic                 select;
   logic                 active_q;
-  logic [1:0]           tile_slice_q;
   logic [1:0]           beat_q;
   logic                 issue;
   logic [1:0]           aw_used_q;
@@ -99,8 +97,9 @@ module tnr_axi_wr (
 
   // A chosen tile stays masked until its slice has released it. The owner
   // bit names the engine of the column and holds while the tile is ready.
+  // The column of the last tile is where the next round starts.
   assign eligible = tile_ready & ~chosen_q;
-  assign grant    = rr_grant(eligible, last_tile_q);
+  assign grant    = rr_grant(eligible, pick_engine[2:1]);
   assign choice   = encode(grant);
   assign select   = ~active_q & (|eligible) & (aw_used_q != AW_SLOTS) & ~(&open_q);
   assign issue    = active_q & (w_used_q != W_SLOTS);
@@ -110,7 +109,7 @@ module tnr_axi_wr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen_q    <= 4'd0;
-      last_tile_q <= 2'd3;
+      pick_engine <= 3'd6;
       active_q    <= 1'b0;
       beat_q      <= 2'd0;
       pick_valid  <= 1'b0;
@@ -124,7 +123,7 @@ module tnr_axi_wr (
       wcmd_valid <= issue;
 
       if (select) begin
-        last_tile_q <= choice;
+        pick_engine <= {choice, |(grant & tile_owner)};
         active_q    <= 1'b1;
         beat_q      <= 2'd0;
       end else if (issue) begin
@@ -141,12 +140,8 @@ module tnr_axi_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (select) begin
-      tile_slice_q <= choice;
-      pick_engine  <= {choice, |(grant & tile_owner)};
-    end
     if (issue) begin
-      wcmd_slice <= tile_slice_q;
+      wcmd_slice <= pick_engine[2:1];
       wcmd_beat  <= beat_q;
     end
   end
