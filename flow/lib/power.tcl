@@ -41,8 +41,11 @@ proc narrow_strap_vias {net_name via_name spacing} {
     foreach box [$via getBoxes] {
         if {[[$box getTechLayer] getType] eq "CUT"} { set cut_box $box }
     }
-    set reach_x [expr {[$cut_box getDX] + round($spacing * $dbu)}]
-    set reach_y [expr {[$cut_box getDY] + round($spacing * $dbu)}]
+    set cut_x [$cut_box getDX]
+    set cut_y [$cut_box getDY]
+    set gap [expr {round($spacing * $dbu)}]
+    set reach_x [expr {$cut_x + $gap}]
+    set reach_y [expr {$cut_y + $gap}]
 
     set net [$block findNet $net_name]
     set shapes [dict create $lower {} $upper {}]
@@ -86,7 +89,9 @@ proc narrow_strap_vias {net_name via_name spacing} {
                     if {![dict exists $placed $near]} continue
                     foreach point [dict get $placed $near] {
                         lassign $point px py
-                        if {abs($px - $x) < $reach_x && abs($py - $y) < $reach_y} { set clear 0 }
+                        set gap_x [expr {max(0, abs($px - $x) - $cut_x)}]
+                        set gap_y [expr {max(0, abs($py - $y) - $cut_y)}]
+                        if {hypot($gap_x, $gap_y) < $gap} { set clear 0 }
                     }
                 }
             }

@@ -2,22 +2,19 @@
 # tracks.tcl : reserved SoC tracks and strap positions
 # ----------------------------------------------------------------------------
 
-# Takes every reserved track of the generated rules out of the router's grid
-# and covers it with a routing blockage the length of the die. The first
-# track of each layer stays where the kit's track script put it.
+# Takes every reserved track of the generated rules out of the router's grid.
+# The first track of each layer stays where the kit's track script put it.
 proc reserve_soc_tracks {reserved} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set count 0
 
     foreach entry $reserved {
         lassign $entry name direction pitch width period index
         set layer [$tech findLayer $name]
         set grid [$block findTrackGrid $layer]
         set step [expr {round($pitch * $dbu)}]
-        set half [expr {round($width * $dbu / 2.0)}]
 
         # keep the cross grid, rebuild the routing grid without the reserved track
         set cross_x {}
@@ -27,13 +24,13 @@ proc reserve_soc_tracks {reserved} {
         if {$direction eq "VERTICAL"} {
             set routing [lindex $cross_x 0]
             set cross_x {}
-            set span [expr {[$die xMax]}]
+            set span [$die xMax]
         } else {
             set routing [lindex $cross_y 0]
             set cross_y {}
-            set span [expr {[$die yMax]}]
+            set span [$die yMax]
         }
-        lassign $routing first lines
+        set first [lindex $routing 0]
         odb::dbTrackGrid_destroy $grid
         set grid [odb::dbTrackGrid_create $block $layer]
         foreach pattern $cross_x { $grid addGridPatternX {*}$pattern }
@@ -48,7 +45,34 @@ proc reserve_soc_tracks {reserved} {
                 $grid addGridPatternY $origin $number [expr {$period * $step}]
             }
         }
+        puts "reserved tracks: $name from [expr {($first + $index * $step) / double($dbu)}] um every [expr {$period * $pitch}] um"
+    }
+}
 
+# Covers every reserved track with a routing blockage the length of the die.
+# pdngen keeps its straps further from blockages than the layer's spacing,
+# so this follows the power grid.
+proc block_soc_tracks {reserved} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set count 0
+
+    foreach entry $reserved {
+        lassign $entry name direction pitch width period index
+        set layer [$tech findLayer $name]
+        set grid [$block findTrackGrid $layer]
+        set step [expr {round($pitch * $dbu)}]
+        set half [expr {round($width * $dbu / 2.0)}]
+        if {$direction eq "VERTICAL"} {
+            set tracks [lsort -integer [$grid getGridX]]
+            set span [$die xMax]
+        } else {
+            set tracks [lsort -integer [$grid getGridY]]
+            set span [$die yMax]
+        }
+        set first [lindex $tracks 0]
         for {set position [expr {$first + $index * $step}]} {$position <= $span} {incr position [expr {$period * $step}]} {
             if {$direction eq "VERTICAL"} {
                 odb::dbObstruction_create $block $layer [expr {$position - $half}] [$die yMin] [expr {$position + $half}] [$die yMax]
@@ -57,7 +81,6 @@ proc reserve_soc_tracks {reserved} {
             }
             incr count
         }
-        puts "reserved tracks: $name from [expr {($first + $index * $step) / double($dbu)}] um every [expr {$period * $pitch}] um"
     }
     puts "reserved tracks: $count routing blockages"
 }

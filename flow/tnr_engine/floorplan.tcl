@@ -215,7 +215,8 @@ tapcell -distance $tap_distance \
 
 # M5 and M6 straps lose a track in four to the SoC, and a strap wider than
 # the minimum would need 72 nm to a reserved track. Each strap is therefore
-# three wires of minimum width on the free tracks between two reserved ones.
+# two wires of minimum width on the outer free tracks between two reserved
+# ones; pdngen drops a third wire between them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -228,7 +229,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set m5_offset [expr {[lindex $m5_groups 0 0] - $core_x0}]
-for {set wire 0} {$wire < 3} {incr wire} {
+foreach wire {0 2} {
     add_pdn_stripe -grid core -layer M5 -width 0.024 -pitch $strap_pitch \
         -spacing [expr {$strap_pitch / 2 - 0.024}] -offset [expr {$m5_offset + $wire * 0.048}] -starts_with POWER
 }
@@ -243,11 +244,13 @@ pdngen
 # M6 straps, their vias to M5 and the block's power pins
 set m6_groups [free_track_groups M6 [expr {$core_y0 + 2.0}] $core_y1 [expr {$strap_pitch / 2}]]
 foreach {power ground} $m6_groups {
-    narrow_straps VDD M6 $power
-    if {$ground ne ""} { narrow_straps VSS M6 $ground }
+    narrow_straps VDD M6 [list [lindex $power 0] [lindex $power end]]
+    if {$ground ne ""} { narrow_straps VSS M6 [list [lindex $ground 0] [lindex $ground end]] }
 }
 foreach net {VDD VSS} {
     puts "power: $net [narrow_strap_vias $net VIA56 0.034] vias M5 to M6, [narrow_strap_pins $net M6] pins on M6"
 }
+
+block_soc_tracks $rules_reserved_tracks
 
 stage_save floorplan

@@ -52,6 +52,18 @@ improve_placement
 check_placement -verbose
 
 # ============================================================================
+# Checks
+# ============================================================================
+
+# Every endpoint is constrained and clocked, and both supplies are whole
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock > $build_dir/place.setup.rpt
+if {[file size $build_dir/place.setup.rpt] > 0} {
+    error "place: the constraints leave gaps, listed in $build_dir/place.setup.rpt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ============================================================================
 # Timing at the slow corner
 # ============================================================================
 

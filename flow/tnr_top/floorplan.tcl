@@ -134,8 +134,8 @@ tapcell -distance $tap_distance \
 # Power grid
 # ============================================================================
 
-# M7 straps keep off the reserved SoC tracks as in the engine: three wires
-# of minimum width between two reserved tracks. M8 and M9 carry the bump
+# M7 straps keep off the reserved SoC tracks as in the engine: two wires of
+# minimum width between two reserved tracks. M8 and M9 carry the bump
 # array's current.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -149,7 +149,7 @@ set m7_offset [expr {[lindex $m7_groups 0 0] - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-for {set wire 0} {$wire < 3} {incr wire} {
+foreach wire {0 2} {
     add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $strap_pitch \
         -spacing [expr {$strap_pitch / 2 - 0.032}] -offset [expr {$m7_offset + $wire * 0.064}] -starts_with POWER
 }
@@ -166,5 +166,7 @@ pdngen
 foreach net {VDD VSS} {
     puts "power: $net [narrow_strap_vias $net VIA67 0.045] vias M6 to M7"
 }
+
+block_soc_tracks $rules_reserved_tracks
 
 stage_save floorplan
