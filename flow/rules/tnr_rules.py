@@ -239,6 +239,8 @@ def clock_nets(layout, rules, clock_ports):
     registers = set(rules["registers"])
     by_component = defaultdict(list)
     for net in layout.nets.values():
+        if net.special:
+            continue
         for owner, pin in net.connections:
             if owner != "PIN":
                 by_component[owner].append((pin, net.name))
