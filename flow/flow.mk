@@ -191,6 +191,7 @@ floorplan-check: $(ENGINE)/place.odb
 	    --report $(ENGINE)/place.floorplan.rpt
 	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json --lef $(ENGINE_LEFS) \
 	    --def $(ENGINE)/place.def --placed --report $(ENGINE)/place.rules.rpt
+	$(PYTHON) flow/checks/vt_share.py $(ENGINE)/place.def | tee $(ENGINE)/place.vt.rpt
 
 top-floorplan-check: $(TOP)/place.odb
 	$(PYTHON) flow/checks/floorplan_check.py --level top --lef $(TOP_LEFS) --def $(TOP)/place.def \
@@ -199,6 +200,7 @@ top-floorplan-check: $(TOP)/place.odb
 	    --report $(TOP)/place.floorplan.rpt
 	$(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_top.rules.json --lef $(TOP_LEFS) \
 	    --def $(TOP)/place.def --placed --report $(TOP)/place.rules.rpt
+	$(PYTHON) flow/checks/vt_share.py $(TOP)/place.def | tee $(TOP)/place.vt.rpt
 
 # Constraints and taps before routing: the engine on its placed DEF, the top
 # on its synthesized netlist
