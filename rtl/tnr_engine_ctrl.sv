@@ -242,10 +242,14 @@ module tnr_engine_ctrl (
   // Rows 0 and 1 may load from the frame start. A tile t of row r + 2 may
   // overwrite row r - 1 from block (r, t + 6); tiles 114 and up wait for
   // block (r + 1, 1).
+  localparam logic [16:0] LOOKAHEAD = 17'd16;
+
   logic [6:0]  first_column;
   logic [16:0] row_tail;
   logic        allow_tile;
   logic        allow_tail;
+  logic [16:0] live_allow;
+  logic [16:0] paced_allow;
 
   assign first_column = stripe == 3'd0 ? 7'd6 : 7'd2;
   assign row_tail     = stripe == 3'd7 ? 17'd6 : 17'd10;
@@ -255,18 +259,43 @@ module tnr_engine_ctrl (
   always_ff @(posedge ctrl_clk) begin
     if (frame_start) begin
       if (first_frame) begin
-        ref_allow <= '0;
+        live_allow <= '0;
       end else if (rows == 10'd1) begin
-        ref_allow <= tiles_per_row;
+        live_allow <= tiles_per_row;
       end else begin
-        ref_allow <= {tiles_per_row[15:0], 1'b0};
+        live_allow <= {tiles_per_row[15:0], 1'b0};
       end
     end else if (period_start && period_search) begin
       if (allow_tile) begin
-        ref_allow <= ref_allow + 17'd1;
+        live_allow <= live_allow + 17'd1;
       end else if (allow_tail) begin
-        ref_allow <= ref_allow + row_tail;
+        live_allow <= live_allow + row_tail;
       end
+    end
+  end
+
+  // Requests run a fixed number of tiles ahead of the next block's need and
+  // never past the liveness count. After the first block's tiles they grow
+  // by at most two a period, at the same time as the blend frees a current
+  // entry, so that the current request is never queued behind a burst of
+  // reference tiles on the in-order window link.
+  logic        allow_primed;
+  logic [16:0] allow_target;
+  logic [16:0] allow_gap;
+
+  assign paced_allow  = need + LOOKAHEAD;
+  assign allow_target = paced_allow < live_allow ? paced_allow : live_allow;
+  assign allow_gap    = allow_target - ref_allow;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n || frame_start) begin
+      ref_allow    <= '0;
+      allow_primed <= 1'b0;
+    end else if (!first_frame && !allow_primed) begin
+      ref_allow    <= allow_target;
+      allow_primed <= 1'b1;
+    end else if (cur_free && allow_target > ref_allow) begin
+      ref_allow <= ref_allow + (allow_gap > 17'd1 ? 17'd2 : 17'd1);
     end
   end
 

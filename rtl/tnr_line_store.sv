@@ -80,6 +80,9 @@ module tnr_line_store (
   // Tile word input
   // ==========================================================================
 
+  // A tile word carries whole or half lines of one tile; each piece is a
+  // slice. Two slices go on at a time, one at the end of a row, where a slice
+  // may also close its line.
   logic          in_valid;
   logic [119:0]  in_data;
   logic [2:0]    in_word;
@@ -87,25 +90,27 @@ module tnr_line_store (
   logic [6:0]    in_tile_words;
   logic [3:0]    in_tile_lane;
   logic          in_row_end;
-  logic [2:0]    in_step;
-  logic [2:0]    in_last_step;
+  logic [1:0]    in_part;
+  logic [1:0]    in_last_part;
   logic [39:0]   cb_hold [4];
 
   logic          stall;
   logic          issue;
   logic          accept;
   logic          ref_wait_valid;
+  logic          row_end_next;
 
-  assign issue     = in_valid & ~stall;
-  assign ref_ready = ~stall & (~in_valid | in_step == in_last_step);
-  assign accept    = ref_valid & ref_ready;
+  assign issue        = in_valid & ~stall;
+  assign ref_ready    = ~stall & (~in_valid | in_part == in_last_part);
+  assign accept       = ref_valid & ref_ready;
+  assign row_end_next = ref_tile == (cfg_stripe == 3'd7 ? 7'd123 : 7'd127);
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
       in_valid <= 1'b0;
     end else if (accept) begin
       in_valid <= 1'b1;
-    end else if (issue && in_step == in_last_step) begin
+    end else if (issue && in_part == in_last_part) begin
       in_valid <= 1'b0;
     end
   end
@@ -117,16 +122,17 @@ module tnr_line_store (
       in_row_mod3   <= 2'(ref_row % 10'd3);
       in_tile_words <= 7'((9'(ref_tile) * 9'd2) / 9'd3);
       in_tile_lane  <= 4'((10'(ref_tile) * 10'd8) % 10'd12);
-      in_row_end    <= ref_tile == (cfg_stripe == 3'd7 ? 7'd123 : 7'd127);
-      in_step       <= '0;
-      case (ref_word)
-        3'd5:    in_last_step <= 3'd0;
-        3'd6:    in_last_step <= 3'd1;
-        3'd7:    in_last_step <= 3'd5;
-        default: in_last_step <= 3'd2;
-      endcase
+      in_row_end    <= row_end_next;
+      in_part       <= '0;
+      if (ref_word == 3'd7) begin
+        in_last_part <= row_end_next ? 2'd2 : 2'd1;
+      end else if (ref_word <= 3'd4) begin
+        in_last_part <= row_end_next ? 2'd1 : 2'd0;
+      end else begin
+        in_last_part <= 2'd0;
+      end
     end else if (issue) begin
-      in_step <= in_step + 3'd1;
+      in_part <= in_part + 2'd1;
     end
   end
 
@@ -143,133 +149,165 @@ module tnr_line_store (
   end
 
   // ==========================================================================
-  // Quad selection
+  // Slices
   // ==========================================================================
 
-  logic [3:0]   pick_line;
-  logic         pick_half;
-  logic [39:0]  pick_quad;
-  logic [39:0]  chroma_cb;
-  logic [39:0]  chroma_cr;
-  logic [3:0]   luma_quad;
-  logic [1:0]   chroma_row;
-  logic [4:0]   pick_slot;
+  typedef struct packed {
+    logic         valid;
+    logic [3:0]   line;
+    logic         low;
+    logic         high;
+    logic [39:0]  low_quad;
+    logic [39:0]  high_quad;
+  } slice_t;
+
+  function automatic logic [39:0] interleave(input logic [39:0] cb, input logic [39:0] cr,
+                                             input logic high);
+    if (high) begin
+      interleave = {cr[39:30], cb[39:30], cr[29:20], cb[29:20]};
+    end else begin
+      interleave = {cr[19:10], cb[19:10], cr[9:0], cb[9:0]};
+    end
+  endfunction
+
+  slice_t        word_slice [3];
+  slice_t        pick       [2];
+  logic [1:0]    first_slice;
 
   always_comb begin
-    luma_quad  = 4'(in_word) * 4'd3 + 4'(in_step);
-    chroma_row = in_word == 3'd6 ? 2'd0 : 2'(in_step[2:1] + 2'd1);
-    chroma_cb  = cb_hold[chroma_row];
-    case (in_word == 3'd6 ? 2'd2 : in_step[2:1])
-      2'd0:    chroma_cr = in_data[39:0];
-      2'd1:    chroma_cr = in_data[79:40];
-      default: chroma_cr = in_data[119:80];
+    for (int index = 0; index < 3; index++) begin
+      word_slice[index] = '0;
+    end
+    case (in_word)
+      3'd0, 3'd2, 3'd4: begin
+        word_slice[0] = '{1'b1, 4'(in_word) + 4'(in_word >> 1), 1'b1, 1'b1,
+                          in_data[39:0], in_data[79:40]};
+        word_slice[1] = '{1'b1, 4'(in_word) + 4'(in_word >> 1) + 4'd1, 1'b1, 1'b0,
+                          in_data[119:80], 40'd0};
+      end
+      3'd1, 3'd3: begin
+        word_slice[0] = '{1'b1, 4'(in_word) + 4'(in_word >> 1), 1'b0, 1'b1,
+                          40'd0, in_data[39:0]};
+        word_slice[1] = '{1'b1, 4'(in_word) + 4'(in_word >> 1) + 4'd1, 1'b1, 1'b1,
+                          in_data[79:40], in_data[119:80]};
+      end
+      3'd5: begin
+        word_slice[0] = '{1'b1, 4'd7, 1'b0, 1'b1, 40'd0, in_data[39:0]};
+      end
+      3'd6: begin
+        word_slice[0] = '{1'b1, 4'd8, 1'b1, 1'b1,
+                          interleave(cb_hold[0], in_data[119:80], 1'b0),
+                          interleave(cb_hold[0], in_data[119:80], 1'b1)};
+      end
+      default: begin
+        for (int index = 0; index < 3; index++) begin
+          word_slice[index] = '{1'b1, 4'(9 + index), 1'b1, 1'b1,
+                                interleave(cb_hold[index + 1], in_data[40*index +: 40], 1'b0),
+                                interleave(cb_hold[index + 1], in_data[40*index +: 40], 1'b1)};
+        end
+      end
     endcase
 
-    if (in_word <= 3'd5) begin
-      pick_line = {1'b0, luma_quad[3:1]};
-      pick_half = luma_quad[0];
-      case (in_step[1:0])
-        2'd0:    pick_quad = in_data[39:0];
-        2'd1:    pick_quad = in_data[79:40];
-        default: pick_quad = in_data[119:80];
-      endcase
-    end else begin
-      pick_line = {2'b10, chroma_row};
-      pick_half = in_step[0];
-      // Cb and Cr interleave on a chroma line
-      if (pick_half) begin
-        pick_quad = {chroma_cr[39:30], chroma_cb[39:30], chroma_cr[29:20], chroma_cb[29:20]};
-      end else begin
-        pick_quad = {chroma_cr[19:10], chroma_cb[19:10], chroma_cr[9:0], chroma_cb[9:0]};
-      end
-    end
+    first_slice = in_row_end ? in_part : {in_part[0], 1'b0};
+    pick[0]     = word_slice[first_slice];
+    pick[1]     = in_row_end || first_slice == 2'd2 ? '0 : word_slice[first_slice + 2'd1];
+  end
 
-    if (pick_line[3]) begin
-      pick_slot = 5'({in_row_mod3, 2'b00}) + 5'(pick_line[1:0]);
-    end else begin
-      pick_slot = 5'({in_row_mod3, 3'b000}) + 5'(pick_line[2:0]);
+  // Line slot of each picked slice
+  logic [2:0]    pick_pair [2];
+  logic [2:0]    pick_slot [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [4:0] slot_index;
+      if (pick[lane].line[3]) begin
+        slot_index      = 5'({in_row_mod3, 2'b00}) + 5'(pick[lane].line[1:0]);
+        pick_pair[lane] = 3'(3'd4 + 3'(slot_index / 5'd6));
+      end else begin
+        slot_index      = 5'({in_row_mod3, 3'b000}) + 5'(pick[lane].line[2:0]);
+        pick_pair[lane] = 3'(slot_index / 5'd6);
+      end
+      pick_slot[lane] = 3'(slot_index % 5'd6);
     end
   end
 
   // ==========================================================================
-  // Word address of each quad
+  // Word address of each slice
   // ==========================================================================
 
-  logic          place_valid;
-  logic [3:0]    place_line;
-  logic          place_half;
-  logic [39:0]   place_quad;
-  logic [2:0]    place_pair;
-  logic [2:0]    place_slot;
+  slice_t        place      [2];
+  logic [2:0]    place_pair [2];
+  logic [2:0]    place_slot [2];
   logic [6:0]    place_tile_words;
   logic [3:0]    place_tile_lane;
-  logic          place_flush;
-  logic          place_tile_end;
   logic          place_row_end;
+  logic          place_tile_end;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      place_valid <= 1'b0;
+      place[0].valid <= 1'b0;
+      place[1].valid <= 1'b0;
     end else if (!stall) begin
-      place_valid <= issue;
+      place[0].valid <= issue & pick[0].valid;
+      place[1].valid <= issue & pick[1].valid;
     end
   end
 
   always_ff @(posedge write_clk) begin
     if (issue) begin
-      place_line       <= pick_line;
-      place_half       <= pick_half;
-      place_quad       <= pick_quad;
-      place_pair       <= pick_line[3] ? 3'(3'd4 + 3'(pick_slot / 5'd6)) : 3'(pick_slot / 5'd6);
-      place_slot       <= 3'(pick_slot % 5'd6);
+      for (int lane = 0; lane < 2; lane++) begin
+        place[lane].line      <= pick[lane].line;
+        place[lane].low       <= pick[lane].low;
+        place[lane].high      <= pick[lane].high;
+        place[lane].low_quad  <= pick[lane].low_quad;
+        place[lane].high_quad <= pick[lane].high_quad;
+        place_pair[lane]      <= pick_pair[lane];
+        place_slot[lane]      <= pick_slot[lane];
+      end
       place_tile_words <= in_tile_words;
       place_tile_lane  <= in_tile_lane;
-      place_flush      <= in_row_end & pick_half;
-      place_tile_end   <= in_word == 3'd7 && in_step == in_last_step;
       place_row_end    <= in_row_end;
+      place_tile_end   <= in_word == 3'd7 && in_part == in_last_part;
     end
   end
 
-  logic [4:0]    place_sum;
-  logic          place_carry;
-  logic [8:0]    place_address;
-  logic [1:0]    place_position;
-
-  always_comb begin
-    place_sum      = 5'(place_tile_lane) + 5'(slot_lane(place_slot)) + (place_half ? 5'd4 : 5'd0);
-    place_carry    = place_sum >= 5'd12;
-    place_address  = slot_word(place_slot) + 9'(place_tile_words) + 9'(place_carry);
-    place_position = 2'((place_carry ? place_sum - 5'd12 : place_sum) >> 2);
-  end
-
-  logic          fill_valid;
-  logic [3:0]    fill_line;
-  logic [39:0]   fill_quad;
-  logic [2:0]    fill_pair;
-  logic [8:0]    fill_address;
-  logic [1:0]    fill_position;
-  logic          fill_flush;
-  logic          fill_tile_end;
+  slice_t        fill      [2];
+  logic [2:0]    fill_pair [2];
+  logic [8:0]    fill_word [2];
+  logic [1:0]    fill_lane [2];
   logic          fill_row_end;
+  logic          fill_tile_end;
+  logic          fill_any;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      fill_valid <= 1'b0;
+      fill[0].valid <= 1'b0;
+      fill[1].valid <= 1'b0;
+      fill_any      <= 1'b0;
     end else if (!stall) begin
-      fill_valid <= place_valid;
+      fill[0].valid <= place[0].valid;
+      fill[1].valid <= place[1].valid;
+      fill_any      <= place[0].valid;
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (!stall && place_valid) begin
-      fill_line     <= place_line;
-      fill_quad     <= place_quad;
-      fill_pair     <= place_pair;
-      fill_address  <= place_address;
-      fill_position <= place_position;
-      fill_flush    <= place_flush;
-      fill_tile_end <= place_tile_end;
+    if (!stall && place[0].valid) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [4:0] lane_sum;
+        lane_sum               = 5'(place_tile_lane) + 5'(slot_lane(place_slot[lane]));
+        fill[lane].line       <= place[lane].line;
+        fill[lane].low        <= place[lane].low;
+        fill[lane].high       <= place[lane].high;
+        fill[lane].low_quad   <= place[lane].low_quad;
+        fill[lane].high_quad  <= place[lane].high_quad;
+        fill_pair[lane]       <= place_pair[lane];
+        fill_word[lane]       <= slot_word(place_slot[lane]) + 9'(place_tile_words)
+                               + 9'(lane_sum >= 5'd12);
+        fill_lane[lane]       <= 2'((lane_sum >= 5'd12 ? lane_sum - 5'd12 : lane_sum) >> 2);
+      end
       fill_row_end  <= place_row_end;
+      fill_tile_end <= place_tile_end;
     end
   end
 
@@ -289,53 +327,151 @@ module tnr_line_store (
   logic [3:0]    chroma_low_valid;
   logic [3:0]    chroma_mid_valid;
 
-  logic          fill_push;
-  logic          fill_step;
-  logic [39:0]   held_low;
-  logic [39:0]   held_mid;
-  logic          held_low_valid;
-  logic          held_mid_valid;
-  logic          next_low_valid;
-  logic          next_mid_valid;
-  logic [119:0]  push_data;
-  logic [2:0]    push_mask;
+  typedef struct packed {
+    logic         valid;
+    logic [2:0]   pair;
+    logic [8:0]   word;
+    logic [119:0] data;
+    logic [2:0]   mask;
+  } write_t;
 
-  assign fill_push = fill_valid & (fill_position == 2'd2 | fill_flush);
-  assign fill_step = fill_valid & ~stall;
+  typedef struct packed {
+    logic [2:0]   pair;
+    logic [8:0]   word;
+    logic [119:0] data;
+    logic [2:0]   mask;
+  } entry_t;
+
+  write_t        push [2];
+  logic [1:0]    push_count;
+  logic          fill_step;
+  logic          set_low   [2];
+  logic          set_mid   [2];
+  logic [39:0]   new_low   [2];
+  logic [39:0]   new_mid   [2];
+  logic          new_low_valid [2];
+  logic          new_mid_valid [2];
+
+  assign fill_step = fill_any & ~stall;
 
   always_comb begin
-    if (fill_line[3]) begin
-      held_low       = chroma_low[fill_line[1:0]];
-      held_mid       = chroma_mid[fill_line[1:0]];
-      held_low_valid = chroma_low_valid[fill_line[1:0]];
-      held_mid_valid = chroma_mid_valid[fill_line[1:0]];
-    end else begin
-      held_low       = luma_low[fill_line[2:0]];
-      held_mid       = luma_mid[fill_line[2:0]];
-      held_low_valid = luma_low_valid[fill_line[2:0]];
-      held_mid_valid = luma_mid_valid[fill_line[2:0]];
+    write_t done [2][2];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [39:0] low;
+      logic [39:0] mid;
+      logic        low_valid;
+      logic        mid_valid;
+      logic        flush;
+      logic [8:0]  next_word;
+
+      if (fill[lane].line[3]) begin
+        low       = chroma_low[fill[lane].line[1:0]];
+        mid       = chroma_mid[fill[lane].line[1:0]];
+        low_valid = chroma_low_valid[fill[lane].line[1:0]];
+        mid_valid = chroma_mid_valid[fill[lane].line[1:0]];
+      end else begin
+        low       = luma_low[fill[lane].line[2:0]];
+        mid       = luma_mid[fill[lane].line[2:0]];
+        low_valid = luma_low_valid[fill[lane].line[2:0]];
+        mid_valid = luma_mid_valid[fill[lane].line[2:0]];
+      end
+      flush     = fill_row_end & fill[lane].high;
+      next_word = fill_word[lane] + 9'd1;
+
+      done[lane][0]       = '0;
+      done[lane][1]       = '0;
+      done[lane][0].pair  = fill_pair[lane];
+      done[lane][1].pair  = fill_pair[lane];
+      done[lane][0].word  = fill_word[lane];
+      done[lane][1].word  = next_word;
+      set_low[lane]       = 1'b0;
+      set_mid[lane]       = 1'b0;
+      new_low[lane]       = fill[lane].low ? fill[lane].low_quad : fill[lane].high_quad;
+      new_mid[lane]       = fill[lane].low ? fill[lane].low_quad : fill[lane].high_quad;
+      new_low_valid[lane] = low_valid;
+      new_mid_valid[lane] = mid_valid;
+
+      case (fill_lane[lane])
+        2'd0: begin
+          if (fill[lane].low && fill[lane].high) begin
+            set_low[lane]       = 1'b1;
+            set_mid[lane]       = 1'b1;
+            new_mid[lane]       = fill[lane].high_quad;
+            new_low_valid[lane] = ~flush;
+            new_mid_valid[lane] = ~flush;
+            done[lane][0]       = '{flush, fill_pair[lane], fill_word[lane],
+                                    {40'd0, fill[lane].high_quad, fill[lane].low_quad}, 3'b011};
+          end else if (fill[lane].low) begin
+            set_low[lane]       = 1'b1;
+            new_low_valid[lane] = 1'b1;
+            new_mid_valid[lane] = 1'b0;
+          end else begin
+            set_mid[lane]       = 1'b1;
+            new_low_valid[lane] = low_valid & ~flush;
+            new_mid_valid[lane] = ~flush;
+            done[lane][0]       = '{flush, fill_pair[lane], fill_word[lane],
+                                    {40'd0, fill[lane].high_quad, low}, {2'b01, low_valid}};
+          end
+        end
+        2'd1: begin
+          if (fill[lane].low && fill[lane].high) begin
+            new_low_valid[lane] = 1'b0;
+            new_mid_valid[lane] = 1'b0;
+            done[lane][0]       = '{1'b1, fill_pair[lane], fill_word[lane],
+                                    {fill[lane].high_quad, fill[lane].low_quad, low},
+                                    {2'b11, low_valid}};
+          end else if (fill[lane].low) begin
+            set_mid[lane]       = 1'b1;
+            new_mid_valid[lane] = 1'b1;
+          end else begin
+            new_low_valid[lane] = 1'b0;
+            new_mid_valid[lane] = 1'b0;
+            done[lane][0]       = '{1'b1, fill_pair[lane], fill_word[lane],
+                                    {fill[lane].high_quad, mid, low}, {1'b1, mid_valid, low_valid}};
+          end
+        end
+        default: begin
+          if (fill[lane].low) begin
+            done[lane][0] = '{1'b1, fill_pair[lane], fill_word[lane],
+                              {fill[lane].low_quad, mid, low}, {1'b1, mid_valid, low_valid}};
+          end
+          if (fill[lane].high) begin
+            set_low[lane]       = 1'b1;
+            new_low[lane]       = fill[lane].high_quad;
+            new_low_valid[lane] = ~flush;
+            new_mid_valid[lane] = 1'b0;
+            done[lane][1]       = '{flush, fill_pair[lane], next_word,
+                                    {80'd0, fill[lane].high_quad}, 3'b001};
+          end else begin
+            new_low_valid[lane] = 1'b0;
+            new_mid_valid[lane] = 1'b0;
+          end
+        end
+      endcase
+
+      if (!fill[lane].valid) begin
+        done[lane][0].valid = 1'b0;
+        done[lane][1].valid = 1'b0;
+      end
     end
 
-    case (fill_position)
-      2'd0: begin
-        push_data      = {80'd0, fill_quad};
-        push_mask      = 3'b001;
-        next_low_valid = ~fill_flush;
-        next_mid_valid = 1'b0;
-      end
-      2'd1: begin
-        push_data      = {40'd0, fill_quad, held_low};
-        push_mask      = {2'b01, held_low_valid};
-        next_low_valid = held_low_valid & ~fill_flush;
-        next_mid_valid = ~fill_flush;
-      end
-      default: begin
-        push_data      = {fill_quad, held_mid, held_low};
-        push_mask      = {1'b1, held_mid_valid, held_low_valid};
-        next_low_valid = 1'b0;
-        next_mid_valid = 1'b0;
-      end
-    endcase
+    // A row end runs one slice at a time, so two writes at most are due
+    if (done[0][0].valid) begin
+      push[0] = done[0][0];
+      push[1] = done[0][1].valid ? done[0][1] : done[1][0];
+    end else if (done[0][1].valid) begin
+      push[0] = done[0][1];
+      push[1] = done[1][0];
+    end else begin
+      push[0] = done[1][0];
+      push[1] = '0;
+    end
+    if (!push[0].valid) begin
+      push[0] = push[1];
+      push[1] = '0;
+    end
+    push_count = 2'(push[0].valid) + 2'(push[1].valid);
   end
 
   always_ff @(posedge write_clk) begin
@@ -344,27 +480,34 @@ module tnr_line_store (
       luma_mid_valid   <= '0;
       chroma_low_valid <= '0;
       chroma_mid_valid <= '0;
-    end else if (fill_step && fill_line[3]) begin
-      chroma_low_valid[fill_line[1:0]] <= next_low_valid;
-      chroma_mid_valid[fill_line[1:0]] <= next_mid_valid;
     end else if (fill_step) begin
-      luma_low_valid[fill_line[2:0]] <= next_low_valid;
-      luma_mid_valid[fill_line[2:0]] <= next_mid_valid;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (fill[lane].valid && fill[lane].line[3]) begin
+          chroma_low_valid[fill[lane].line[1:0]] <= new_low_valid[lane];
+          chroma_mid_valid[fill[lane].line[1:0]] <= new_mid_valid[lane];
+        end
+        if (fill[lane].valid && !fill[lane].line[3]) begin
+          luma_low_valid[fill[lane].line[2:0]] <= new_low_valid[lane];
+          luma_mid_valid[fill[lane].line[2:0]] <= new_mid_valid[lane];
+        end
+      end
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (fill_step && fill_position == 2'd0 && fill_line[3]) begin
-      chroma_low[fill_line[1:0]] <= fill_quad;
-    end
-    if (fill_step && fill_position == 2'd1 && fill_line[3]) begin
-      chroma_mid[fill_line[1:0]] <= fill_quad;
-    end
-    if (fill_step && fill_position == 2'd0 && !fill_line[3]) begin
-      luma_low[fill_line[2:0]] <= fill_quad;
-    end
-    if (fill_step && fill_position == 2'd1 && !fill_line[3]) begin
-      luma_mid[fill_line[2:0]] <= fill_quad;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fill_step && fill[lane].valid && set_low[lane] && fill[lane].line[3]) begin
+        chroma_low[fill[lane].line[1:0]] <= new_low[lane];
+      end
+      if (fill_step && fill[lane].valid && set_mid[lane] && fill[lane].line[3]) begin
+        chroma_mid[fill[lane].line[1:0]] <= new_mid[lane];
+      end
+      if (fill_step && fill[lane].valid && set_low[lane] && !fill[lane].line[3]) begin
+        luma_low[fill[lane].line[2:0]] <= new_low[lane];
+      end
+      if (fill_step && fill[lane].valid && set_mid[lane] && !fill[lane].line[3]) begin
+        luma_mid[fill[lane].line[2:0]] <= new_mid[lane];
+      end
     end
   end
 
@@ -372,67 +515,41 @@ module tnr_line_store (
   // Write queue
   // ==========================================================================
 
-  logic          queue_valid [2];
-  logic [2:0]    queue_pair  [2];
-  logic          queue_odd   [2];
-  logic [7:0]    queue_addr  [2];
-  logic [119:0]  queue_data  [2];
-  logic [2:0]    queue_mask  [2];
-
+  entry_t        queue [4];
+  logic [1:0]    queue_read;
+  logic [1:0]    queue_write;
+  logic [2:0]    queue_count;
   logic          pop;
-  logic          push;
+  logic          push_step;
   logic          merge;
   logic [119:0]  merge_data;
+  entry_t        head;
 
-  assign stall = fill_valid & fill_push & queue_valid[1];
-  assign push  = fill_step & fill_push;
+  assign head      = queue[queue_read];
+  assign stall     = fill_any & (3'(push_count) > 3'd4 - queue_count);
+  assign push_step = fill_step & push_count != 2'd0;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      queue_valid[0] <= 1'b0;
-      queue_valid[1] <= 1'b0;
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
     end else begin
-      if (pop) begin
-        queue_valid[0] <= queue_valid[1] | push;
-        queue_valid[1] <= queue_valid[1] & push;
-      end else if (push) begin
-        queue_valid[0] <= 1'b1;
-        queue_valid[1] <= queue_valid[0];
-      end
+      queue_read  <= queue_read + 2'(pop);
+      queue_write <= queue_write + (push_step ? push_count : 2'd0);
+      queue_count <= queue_count + (push_step ? 3'(push_count) : 3'd0) - 3'(pop);
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (pop) begin
-      if (queue_valid[1]) begin
-        queue_pair[0] <= queue_pair[1];
-        queue_odd[0]  <= queue_odd[1];
-        queue_addr[0] <= queue_addr[1];
-        queue_data[0] <= queue_data[1];
-        queue_mask[0] <= queue_mask[1];
-      end else begin
-        queue_pair[0] <= fill_pair;
-        queue_odd[0]  <= fill_address[0];
-        queue_addr[0] <= fill_address[8:1];
-        queue_data[0] <= push_data;
-        queue_mask[0] <= push_mask;
-      end
-    end else if (push && !queue_valid[0]) begin
-      queue_pair[0] <= fill_pair;
-      queue_odd[0]  <= fill_address[0];
-      queue_addr[0] <= fill_address[8:1];
-      queue_data[0] <= push_data;
-      queue_mask[0] <= push_mask;
-    end else if (merge) begin
-      queue_data[0] <= merge_data;
-      queue_mask[0] <= 3'b111;
+    if (push_step) begin
+      queue[queue_write] <= entry_t'(push[0][134:0]);
     end
-    if (push && (queue_valid[0] && !pop || queue_valid[1] && pop)) begin
-      queue_pair[1] <= fill_pair;
-      queue_odd[1]  <= fill_address[0];
-      queue_addr[1] <= fill_address[8:1];
-      queue_data[1] <= push_data;
-      queue_mask[1] <= push_mask;
+    if (push_step && push_count == 2'd2) begin
+      queue[queue_write + 2'd1] <= entry_t'(push[1][134:0]);
+    end
+    if (merge) begin
+      queue[queue_read] <= '{head.pair, head.word, merge_data, 3'b111};
     end
   end
 
@@ -452,13 +569,13 @@ module tnr_line_store (
 
   always_comb begin
     for (int pair = 0; pair < 6; pair++) begin
-      head_pair[pair] = queue_pair[0] == 3'(pair);
+      head_pair[pair] = head.pair == 3'(pair);
     end
   end
 
-  assign head_full  = queue_mask[0] == 3'b111;
-  assign head_write = queue_valid[0] & head_full & ~(rd_valid & |(rd_pair & head_pair));
-  assign head_read  = queue_valid[0] & ~head_full & ~merge_busy & ~rd_valid;
+  assign head_full  = head.mask == 3'b111;
+  assign head_write = queue_count != 3'd0 & head_full & ~(rd_valid & |(rd_pair & head_pair));
+  assign head_read  = queue_count != 3'd0 & ~head_full & ~merge_busy & ~rd_valid;
   assign pop        = head_write;
   assign merge      = merge_busy & merge_wait == 2'd3;
 
@@ -480,7 +597,7 @@ module tnr_line_store (
   logic [119:0]  old_word;
 
   always_comb begin
-    case ({queue_pair[0] >= 3'd3, queue_odd[0]})
+    case ({head.pair >= 3'd3, head.word[0]})
       2'b00:   old_word = west_even;
       2'b01:   old_word = west_odd;
       2'b10:   old_word = east_even;
@@ -488,8 +605,8 @@ module tnr_line_store (
     endcase
     merge_data = old_word;
     for (int quad = 0; quad < 3; quad++) begin
-      if (queue_mask[0][quad]) begin
-        merge_data[40*quad +: 40] = queue_data[0][40*quad +: 40];
+      if (head.mask[quad]) begin
+        merge_data[40*quad +: 40] = head.data[40*quad +: 40];
       end
     end
   end
@@ -502,8 +619,8 @@ module tnr_line_store (
   logic [119:0]  capture  [12];
 
   assign read_busy  = |macro_read | |macro_read_q | |pair_read_q2;
-  assign write_busy = frame_start | accept | in_valid | place_valid | fill_valid | queue_valid[0]
-                    | merge_busy | ref_wait_valid;
+  assign write_busy = frame_start | accept | in_valid | place[0].valid | fill_any
+                    | queue_count != 3'd0 | merge_busy | ref_wait_valid;
 
   for (genvar pair = 0; pair < 6; pair++) begin : g_pair
     logic        search_read;
@@ -513,10 +630,10 @@ module tnr_line_store (
     logic        read_odd;
 
     assign search_read = rd_valid & rd_pair[pair];
-    assign write_even  = head_write & head_pair[pair] & ~queue_odd[0];
-    assign write_odd   = head_write & head_pair[pair] & queue_odd[0];
-    assign read_even   = head_read & head_pair[pair] & ~queue_odd[0];
-    assign read_odd    = head_read & head_pair[pair] & queue_odd[0];
+    assign write_even  = head_write & head_pair[pair] & ~head.word[0];
+    assign write_odd   = head_write & head_pair[pair] & head.word[0];
+    assign read_even   = head_read & head_pair[pair] & ~head.word[0];
+    assign read_odd    = head_read & head_pair[pair] & head.word[0];
 
     assign macro_read[2*pair]     = search_read | read_even;
     assign macro_read[2*pair + 1] = search_read | read_odd;
@@ -525,8 +642,8 @@ module tnr_line_store (
       .clk  (clk),
       .ce   (search_read | write_even | read_even),
       .we   (write_even),
-      .addr (search_read ? rd_even_addr : queue_addr[0]),
-      .wd   ({8'd0, queue_data[0]}),
+      .addr (search_read ? rd_even_addr : head.word[8:1]),
+      .wd   ({8'd0, head.data}),
       .rd   (macro_rd[2*pair])
     );
 
@@ -534,8 +651,8 @@ module tnr_line_store (
       .clk  (clk),
       .ce   (search_read | write_odd | read_odd),
       .we   (write_odd),
-      .addr (search_read ? rd_odd_addr : queue_addr[0]),
-      .wd   ({8'd0, queue_data[0]}),
+      .addr (search_read ? rd_odd_addr : head.word[8:1]),
+      .wd   ({8'd0, head.data}),
       .rd   (macro_rd[2*pair + 1])
     );
   end
@@ -595,12 +712,12 @@ module tnr_line_store (
   // that point have been written.
   logic [16:0]   tiles_done;
   logic [16:0]   ref_wait_count;
-  logic [1:0]    ref_wait_pops;
+  logic [2:0]    ref_wait_pops;
   logic          tile_marker;
-  logic [1:0]    queue_after;
+  logic [2:0]    queue_after;
 
   assign tile_marker = fill_step & fill_tile_end;
-  assign queue_after = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(push) - 2'(pop);
+  assign queue_after = queue_count + (push_step ? 3'(push_count) : 3'd0) - 3'(pop);
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
@@ -616,11 +733,11 @@ module tnr_line_store (
         ref_wait_pops  <= queue_after;
         ref_wait_valid <= 1'b1;
       end else if (ref_wait_valid) begin
-        if (ref_wait_pops == 2'd0) begin
+        if (ref_wait_pops == 3'd0) begin
           ref_count      <= ref_wait_count;
           ref_wait_valid <= 1'b0;
         end else if (pop) begin
-          ref_wait_pops <= ref_wait_pops - 2'd1;
+          ref_wait_pops <= ref_wait_pops - 3'd1;
         end
       end
     end
