@@ -165,7 +165,7 @@ def engine_checks(args, layout, floorplan, rules, findings):
         match = re.fullmatch(r"u_line_store\.g_pair\[(\d)\]\.u_(even|odd)\.u_macro", name)
         if match:
             found[(int(match.group(1)), match.group(2))] = component
-        match = re.fullmatch(r"u_mstate\.u_bank_(\d)\.u_macro", name)
+        match = re.fullmatch(r"u_mstate\..*u_bank_(\d)\.u_macro", name)
         if match:
             found[("state", int(match.group(1)))] = component
     findings.check(len(found) == 14, f"{len(found)} of 14 macros found by instance path")

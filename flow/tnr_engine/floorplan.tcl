@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
         [regexp {^u_line_store\.g_pair\\?\[(\d+)\\?\]\.u_(even|odd)\.u_macro$} $name -> pair word]} {
         dict set line_macros $pair $word $inst
     } elseif {[$master getName] eq "fakeram_256x64" &&
-              [regexp {^u_mstate\.u_bank_(\d)\.u_macro$} $name -> bank]} {
+              [regexp {^u_mstate\..*u_bank_(\d)\.u_macro$} $name -> bank]} {
         dict set state_macros $bank $inst
     } else {
         error "floorplan: macro $name ([$master getName]) has no place in the floorplan"
