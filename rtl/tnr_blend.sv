@@ -133,14 +133,14 @@ module tnr_blend #(
   end
 
   assign issue        = active & (pass | landed_next >= group_needs);
-  assign cur_bl_group = group;
+  assign cur_bl_group = stage_group;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n || frame_start) begin
       active   <= 1'b0;
       cur_free <= 1'b0;
     end else begin
-      cur_free <= issue & group == 5'(GROUPS - 1);
+      cur_free <= stage_valid[0] & stage_group == 5'(GROUPS - 1);
       if (start) begin
         active <= 1'b1;
       end else if (issue && group == 5'(GROUPS - 1)) begin
@@ -191,10 +191,13 @@ module tnr_blend #(
   // Lanes
   // ==========================================================================
 
-  logic        stage_valid [4];
+  // A group is picked from the buffer while its current samples are read,
+  // then takes four stages to the output
+  logic        stage_valid [5];
   logic [4:0]  stage_group;
 
-  assign lane_busy = stage_valid[0] | stage_valid[1] | stage_valid[2] | stage_valid[3] | bl_valid;
+  assign lane_busy = stage_valid[0] | stage_valid[1] | stage_valid[2] | stage_valid[3]
+                   | stage_valid[4] | bl_valid;
   assign idle      = ~active & ~lane_busy;
 
   always_ff @(posedge lane_clk) begin
@@ -203,11 +206,13 @@ module tnr_blend #(
       stage_valid[1] <= 1'b0;
       stage_valid[2] <= 1'b0;
       stage_valid[3] <= 1'b0;
+      stage_valid[4] <= 1'b0;
     end else begin
       stage_valid[0] <= issue;
       stage_valid[1] <= stage_valid[0];
       stage_valid[2] <= stage_valid[1];
       stage_valid[3] <= stage_valid[2];
+      stage_valid[4] <= stage_valid[3];
     end
   end
 
@@ -217,35 +222,42 @@ module tnr_blend #(
     end
   end
 
+  logic        [9:0]  picked     [LANES];
   logic signed [10:0] difference [LANES];
   logic        [9:0]  magnitude  [LANES];
   logic        [9:0]  current    [3][LANES];
   logic        [7:0]  weight     [LANES];
   logic signed [10:0] step_diff  [LANES];
-  logic signed [10:0] correction [LANES];
+  logic signed [14:0] high_part  [LANES];
+  logic signed [14:0] low_part   [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic        [9:0]  predicted;
     logic        [9:0]  sample;
     logic signed [10:0] delta;
     logic        [11:0] scaled;
     logic        [3:0]  index;
-    logic signed [18:0] product;
+    logic        [17:0] total;
+
+    // Reference sample of the group
+    always_ff @(posedge lane_clk) begin
+      if (stage_valid[0]) begin
+        picked[lane] <= '0;
+        for (int group_index = 0; group_index < GROUPS; group_index++) begin
+          if (stage_group == 5'(group_index)) begin
+            picked[lane] <= reference[group_index * LANES + lane];
+          end
+        end
+      end
+    end
 
     // Difference and magnitude
     always_comb begin
-      predicted = '0;
-      for (int group_index = 0; group_index < GROUPS; group_index++) begin
-        if (stage_group == 5'(group_index)) begin
-          predicted = reference[group_index * LANES + lane];
-        end
-      end
       sample = cur_bl_data[10*lane +: 10];
-      delta  = pass ? 11'sd0 : $signed({1'b0, predicted}) - $signed({1'b0, sample});
+      delta  = pass ? 11'sd0 : $signed({1'b0, picked[lane]}) - $signed({1'b0, sample});
     end
 
     always_ff @(posedge lane_clk) begin
-      if (stage_valid[0]) begin
+      if (stage_valid[1]) begin
         difference[lane] <= delta;
         magnitude[lane]  <= delta[10] ? 10'(-delta) : 10'(delta);
         current[0][lane] <= sample;
@@ -259,27 +271,30 @@ module tnr_blend #(
     end
 
     always_ff @(posedge lane_clk) begin
-      if (stage_valid[1]) begin
+      if (stage_valid[2]) begin
         weight[lane]     <= curve[index];
         step_diff[lane]  <= difference[lane];
         current[1][lane] <= current[0][lane];
       end
     end
 
-    // Weighted step, rounded towards minus infinity
-    assign product = $signed({11'd0, weight[lane]})
-                   * $signed({{8{step_diff[lane][10]}}, step_diff[lane]});
-
+    // Weighted step in two halves of the weight
     always_ff @(posedge lane_clk) begin
-      if (stage_valid[2]) begin
-        correction[lane] <= 11'(product >>> 8);
+      if (stage_valid[3]) begin
+        high_part[lane]  <= $signed({1'b0, weight[lane][7:4]}) * step_diff[lane];
+        low_part[lane]   <= $signed({1'b0, weight[lane][3:0]}) * step_diff[lane];
         current[2][lane] <= current[1][lane];
       end
     end
 
+    // The sample enters at 2^8, so dropping eight bits rounds the step
+    // towards minus infinity
+    assign total = 18'($signed({3'b000, current[2][lane], 8'd0}) + (21'(high_part[lane]) <<< 4)
+                       + 21'(low_part[lane]));
+
     always_ff @(posedge lane_clk) begin
-      if (stage_valid[3]) begin
-        bl_data[10*lane +: 10] <= 10'($signed({1'b0, current[2][lane]}) + correction[lane]);
+      if (stage_valid[4]) begin
+        bl_data[10*lane +: 10] <= 10'(total >> 8);
       end
     end
   end
@@ -292,7 +307,7 @@ module tnr_blend #(
     if (!rst_n) begin
       bl_valid <= 1'b0;
     end else begin
-      bl_valid <= stage_valid[3];
+      bl_valid <= stage_valid[4];
     end
   end
 

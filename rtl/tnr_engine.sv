@@ -145,6 +145,8 @@ module tnr_engine #(
   logic          row_first;
   logic          row_last;
   logic          cost_valid;
+  logic [15:0]   cost_base;
+  logic [12:0]   cost_row;
   logic [15:0]   cost;
 
   // candidates and state
@@ -314,6 +316,8 @@ module tnr_engine #(
     .ref_row    (row),
     .cur_row    (cur_sad_data),
     .cost_valid (cost_valid),
+    .cost_base  (cost_base),
+    .cost_row   (cost_row),
     .cost       (cost)
   );
 
@@ -348,6 +352,8 @@ module tnr_engine #(
     .row_last        (row_last),
     .cur_sad_row     (cur_sad_row),
     .cost_valid      (cost_valid),
+    .cost_base       (cost_base),
+    .cost_row        (cost_row),
     .cost            (cost),
     .out_space       (out_space),
     .blend_idle      (blend_idle),

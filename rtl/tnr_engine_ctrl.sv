@@ -113,12 +113,12 @@ module tnr_engine_ctrl (
   logic        next_last_row;
   logic [16:0] need_base;
   logic [16:0] need;
+  logic [16:0] need_q;
   logic [16:0] tiles_per_row;
   logic [6:0]  dx_low;
   logic [6:0]  dx_high;
 
   assign tiles_per_row = edge_stripe ? 17'd124 : 17'd128;
-  assign next_drain    = next_index == blocks;
   assign next_last_row = next_row == rows - 10'd1;
 
   // Frame edges narrow the horizontal range of the outer four blocks
@@ -150,6 +150,11 @@ module tnr_engine_ctrl (
     end
   end
 
+  // The need settles a cycle after each period start, long before the next
+  always_ff @(posedge ctrl_clk) begin
+    need_q <= need;
+  end
+
   // ==========================================================================
   // Period start
   // ==========================================================================
@@ -160,9 +165,21 @@ module tnr_engine_ctrl (
   logic        search_ready;
   logic        can_start;
 
+  // Readiness is registered; its inputs only change at a period start or
+  // move towards readiness, and a period lasts far longer than the cycle
+  logic        start_ready;
+
   assign tile_ready   = next_drain | cur_avail > unfreed;
-  assign search_ready = first_frame | next_drain | setup_ready & ref_count >= need & ~seam_busy;
-  assign can_start    = active & ~periods_done & (~running | period_last) & tile_ready & search_ready;
+  assign search_ready = first_frame | next_drain | setup_ready & ref_count >= need_q & ~seam_busy;
+  assign can_start    = active & ~periods_done & (~running | period_last) & start_ready;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n || frame_start || period_start) begin
+      start_ready <= 1'b0;
+    end else begin
+      start_ready <= tile_ready & search_ready;
+    end
+  end
 
   assign period_start  = can_start;
   assign period_search = ~first_frame & ~next_drain;
@@ -182,6 +199,15 @@ module tnr_engine_ctrl (
       if (ctl_frame_done) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // The drain period follows the start of the last block
+  always_ff @(posedge ctrl_clk) begin
+    if (frame_start) begin
+      next_drain <= 1'b0;
+    end else if (period_start && !next_drain) begin
+      next_drain <= next_index + 17'd1 == blocks;
     end
   end
 
@@ -280,18 +306,31 @@ module tnr_engine_ctrl (
   // entry, so that the current request is never queued behind a burst of
   // reference tiles on the in-order window link.
   logic        allow_primed;
+  logic [1:0]  allow_wait;
   logic [16:0] allow_target;
   logic [16:0] allow_gap;
 
-  assign paced_allow  = need + LOOKAHEAD;
-  assign allow_target = paced_allow < live_allow ? paced_allow : live_allow;
+  // Need and target take three cycles to follow the frame start
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n || frame_start) begin
+      allow_wait <= '0;
+    end else if (allow_wait != 2'd3) begin
+      allow_wait <= allow_wait + 2'd1;
+    end
+  end
+
+  assign paced_allow  = need_q + LOOKAHEAD;
   assign allow_gap    = allow_target - ref_allow;
+
+  always_ff @(posedge ctrl_clk) begin
+    allow_target <= paced_allow < live_allow ? paced_allow : live_allow;
+  end
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n || frame_start) begin
       ref_allow    <= '0;
       allow_primed <= 1'b0;
-    end else if (!first_frame && !allow_primed) begin
+    end else if (!first_frame && !allow_primed && allow_wait == 2'd3) begin
       ref_allow    <= allow_target;
       allow_primed <= 1'b1;
     end else if (cur_free && allow_target > ref_allow) begin

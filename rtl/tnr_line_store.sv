@@ -522,20 +522,40 @@ module tnr_line_store (
   logic          pop;
   logic          push_step;
   logic          merge;
-  logic [119:0]  merge_data;
+  logic [1:0]    merge_slot;
+  logic          merge_east;
+  logic          merge_odd;
+  logic [2:0]    merge_mask;
+  logic [119:0]  old_word;
   entry_t        head;
 
-  assign head      = queue[queue_read];
-  assign stall     = fill_any & (3'(push_count) > 3'd4 - queue_count);
+  // A one-hot copy of the read pointer selects the head, which drives the
+  // macro data pins
+  logic [3:0]    read_select;
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (read_select[entry]) begin
+        head = head | queue[entry];
+      end
+    end
+  end
+  // A step pushes two writes at most; room is judged from the count alone
+  assign stall     = fill_any & queue_count >= 3'd3;
   assign push_step = fill_step & push_count != 2'd0;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
       queue_read  <= '0;
+      read_select <= 4'b0001;
       queue_write <= '0;
       queue_count <= '0;
     end else begin
       queue_read  <= queue_read + 2'(pop);
+      if (pop) begin
+        read_select <= {read_select[2:0], read_select[3]};
+      end
       queue_write <= queue_write + (push_step ? push_count : 2'd0);
       queue_count <= queue_count + (push_step ? 3'(push_count) : 3'd0) - 3'(pop);
     end
@@ -548,8 +568,13 @@ module tnr_line_store (
     if (push_step && push_count == 2'd2) begin
       queue[queue_write + 2'd1] <= entry_t'(push[1][134:0]);
     end
+    for (int quad = 0; quad < 3; quad++) begin
+      if (merge && !merge_mask[quad]) begin
+        queue[merge_slot].data[40*quad +: 40] <= old_word[40*quad +: 40];
+      end
+    end
     if (merge) begin
-      queue[queue_read] <= '{head.pair, head.word, merge_data, 3'b111};
+      queue[merge_slot].mask <= 3'b111;
     end
   end
 
@@ -579,6 +604,17 @@ module tnr_line_store (
   assign pop        = head_write;
   assign merge      = merge_busy & merge_wait == 2'd3;
 
+  // The merge keeps the entry's own quads and takes the others from the old
+  // word, chosen by what was latched when the read went out
+  always_ff @(posedge write_clk) begin
+    if (head_read) begin
+      merge_slot <= queue_read;
+      merge_east <= head.pair >= 3'd3;
+      merge_odd  <= head.word[0];
+      merge_mask <= head.mask;
+    end
+  end
+
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
       merge_busy <= 1'b0;
@@ -594,21 +630,13 @@ module tnr_line_store (
     end
   end
 
-  logic [119:0]  old_word;
-
   always_comb begin
-    case ({head.pair >= 3'd3, head.word[0]})
+    case ({merge_east, merge_odd})
       2'b00:   old_word = west_even;
       2'b01:   old_word = west_odd;
       2'b10:   old_word = east_even;
       default: old_word = east_odd;
     endcase
-    merge_data = old_word;
-    for (int quad = 0; quad < 3; quad++) begin
-      if (head.mask[quad]) begin
-        merge_data[40*quad +: 40] = head.data[40*quad +: 40];
-      end
-    end
   end
 
   logic [11:0]   macro_read;

@@ -299,43 +299,58 @@ module tnr_mstate (
   assign has_left         = cfg_stripe != 3'd0;
   assign has_right        = cfg_stripe != 3'd7;
 
+  // Registered, so that the search's checks start from a flop; the window
+  // holds still while predictors are set up, and a seam entry is seen a
+  // cycle after it lands
+  logic [71:0] pick;
+  logic [6:3]  pick_ready;
+
+  always_ff @(posedge clk) begin
+    predictor <= pick;
+    if (!rst_n) begin
+      predictor_ready <= '0;
+    end else begin
+      predictor_ready <= pick_ready;
+    end
+  end
+
   always_comb begin
-    predictor       = '0;
-    predictor_ready = '1;
+    pick       = '0;
+    pick_ready = '1;
     if (!run_top) begin
       if (!run_second) begin
-        predictor[11:0] = above_two;
+        pick[11:0] = above_two;
       end
-      predictor[23:12] = window[2][11:0];
+      pick[23:12] = window[2][11:0];
 
       // P3, P4 from the right neighbour at the end of the row
       if (run_col == 7'd119) begin
-        predictor[35:24]   = has_right ? right_vector[above_parity][0] : 12'd0;
-        predictor[47:36]   = has_right ? right_vector[above_parity][1] : 12'd0;
-        predictor_ready[3] = ~has_right | right_valid[above_parity][0];
-        predictor_ready[4] = ~has_right | right_valid[above_parity][1];
+        pick[35:24]   = has_right ? right_vector[above_parity][0] : 12'd0;
+        pick[47:36]   = has_right ? right_vector[above_parity][1] : 12'd0;
+        pick_ready[3] = ~has_right | right_valid[above_parity][0];
+        pick_ready[4] = ~has_right | right_valid[above_parity][1];
       end else if (run_col == 7'd118) begin
-        predictor[35:24]   = window[3][11:0];
-        predictor[47:36]   = has_right ? right_vector[above_parity][0] : 12'd0;
-        predictor_ready[4] = ~has_right | right_valid[above_parity][0];
+        pick[35:24]   = window[3][11:0];
+        pick[47:36]   = has_right ? right_vector[above_parity][0] : 12'd0;
+        pick_ready[4] = ~has_right | right_valid[above_parity][0];
       end else begin
-        predictor[35:24] = window[3][11:0];
-        predictor[47:36] = window[4][11:0];
+        pick[35:24] = window[3][11:0];
+        pick[47:36] = window[4][11:0];
       end
 
       // P5, P6 from the left neighbour at the start of the row
       if (run_col == 7'd0) begin
-        predictor[59:48]   = has_left ? left_vector[above_parity][1] : 12'd0;
-        predictor[71:60]   = has_left ? left_vector[above_parity][0] : 12'd0;
-        predictor_ready[5] = ~has_left | left_valid[above_parity][1];
-        predictor_ready[6] = ~has_left | left_valid[above_parity][0];
+        pick[59:48]   = has_left ? left_vector[above_parity][1] : 12'd0;
+        pick[71:60]   = has_left ? left_vector[above_parity][0] : 12'd0;
+        pick_ready[5] = ~has_left | left_valid[above_parity][1];
+        pick_ready[6] = ~has_left | left_valid[above_parity][0];
       end else if (run_col == 7'd1) begin
-        predictor[59:48]   = window[1][11:0];
-        predictor[71:60]   = has_left ? left_vector[above_parity][1] : 12'd0;
-        predictor_ready[6] = ~has_left | left_valid[above_parity][1];
+        pick[59:48]   = window[1][11:0];
+        pick[71:60]   = has_left ? left_vector[above_parity][1] : 12'd0;
+        pick_ready[6] = ~has_left | left_valid[above_parity][1];
       end else begin
-        predictor[59:48] = window[1][11:0];
-        predictor[71:60] = window[0][11:0];
+        pick[59:48] = window[1][11:0];
+        pick[71:60] = window[0][11:0];
       end
     end
   end

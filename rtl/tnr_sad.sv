@@ -14,6 +14,8 @@ module tnr_sad (
   input  logic [79:0]   cur_row,
 
   output logic          cost_valid,
+  output logic [15:0]   cost_base,
+  output logic [12:0]   cost_row,
   output logic [15:0]   cost
 );
 
@@ -110,7 +112,9 @@ module tnr_sad (
 
   logic [15:0] total;
 
-  assign cost       = (tree_first ? 16'd0 : total) + 16'(row_sum_q);
+  assign cost_base  = tree_first ? 16'd0 : total;
+  assign cost_row   = row_sum_q;
+  assign cost       = cost_base + 16'(cost_row);
   assign cost_valid = tree_valid & tree_last;
 
   always_ff @(posedge sad_clk) begin

@@ -42,6 +42,8 @@ module tnr_search #(
   output logic          row_last,
   output logic [2:0]    cur_sad_row,
   input  logic          cost_valid,
+  input  logic [15:0]   cost_base,
+  input  logic [12:0]   cost_row,
   input  logic [15:0]   cost,
 
   // blend
@@ -68,7 +70,7 @@ module tnr_search #(
   localparam int REFINE_SLOT  = 63;
   localparam int BLEND_SLOT   = 95;
   localparam int CHROMA_SLOT  = 103;
-  localparam int BLEND_PASS   = 91;
+  localparam int BLEND_PASS   = 90;
   localparam int PREFETCH     = 48;
 
   // Context of a block: {row mod 3, words and lane of 8c, dx low, dx high,
@@ -143,7 +145,7 @@ module tnr_search #(
   always_comb begin
     hold = 1'b0;
     for (int index = 3; index <= 6; index++) begin
-      if (searching && slot == 7'(8 * index - 5) && !predictor_ready[index]) begin
+      if (searching && slot == 7'(8 * index - 6) && !predictor_ready[index]) begin
         hold = 1'b1;
       end
     end
@@ -220,11 +222,11 @@ module tnr_search #(
     if (!rst_n || frame_start || period_start) begin
       setup_ready <= 1'b0;
       setup_step  <= '0;
-    end else if (setup_idle || (advance && slot == 7'(PERIOD - 5))) begin
+    end else if (setup_idle || (advance && slot == 7'(PERIOD - 7))) begin
       setup_step <= 3'd1;
     end else if (setup_step != 3'd0) begin
-      setup_step  <= setup_step == 3'd3 ? 3'd0 : setup_step + 3'd1;
-      setup_ready <= setup_ready | setup_step == 3'd3;
+      setup_step  <= setup_step == 3'd4 ? 3'd0 : setup_step + 3'd1;
+      setup_ready <= setup_ready | setup_step == 3'd4;
     end
   end
 
@@ -233,25 +235,25 @@ module tnr_search #(
     pass_shift  = 1'b0;
     pass_chroma = 1'b0;
     pass_index  = '0;
-    if (setup_idle || advance && slot == 7'(PERIOD - 5)) begin
+    if (setup_idle || advance && slot == 7'(PERIOD - 7)) begin
       pass       = PASS_START;
       pass_shift = 1'b1;
     end else if (setup_step == 3'd1) begin
       pass = PASS_START;
     end else if (advance && searching) begin
       for (int index = 1; index <= 6; index++) begin
-        if (slot == 7'(8 * index - 5)) begin
+        if (slot == 7'(8 * index - 6)) begin
           pass       = PASS_PREDICTOR;
           pass_shift = 1'b1;
           pass_index = 3'(index);
         end
-        if (slot == 7'(8 * index - 4)) begin
+        if (slot == 7'(8 * index - 5)) begin
           pass       = PASS_PREDICTOR;
           pass_index = 3'(index);
         end
       end
       for (int index = 1; index <= 3; index++) begin
-        if (slot == 7'(REFINE_SLOT + 8 * index - 4)) begin
+        if (slot == 7'(REFINE_SLOT + 8 * index - 5)) begin
           pass       = PASS_REFINE;
           pass_index = 3'(index);
         end
@@ -260,7 +262,7 @@ module tnr_search #(
     if (advance && blending && !first_frame && slot == 7'(BLEND_PASS)) begin
       pass = PASS_BLEND;
     end
-    if (advance && blending && !first_frame && slot == 7'(CHROMA_SLOT - 4)) begin
+    if (advance && blending && !first_frame && slot == 7'(CHROMA_SLOT - 5)) begin
       pass        = PASS_BLEND;
       pass_chroma = 1'b1;
     end
@@ -346,10 +348,10 @@ module tnr_search #(
   // Candidate setup pipeline
   // ==========================================================================
 
-  logic        setup_valid  [3];
-  logic        setup_shift  [3];
-  logic        setup_chroma [3];
-  vector_t     setup_vector [3];
+  logic        setup_valid  [2];
+  logic        setup_shift  [2];
+  logic        setup_chroma [2];
+  vector_t     setup_vector [2];
   logic [2:0]  setup_pair;
   logic [2:0]  setup_slot;
   logic [2:0]  setup_words;
@@ -361,14 +363,42 @@ module tnr_search #(
   logic [2:0]  place_pair;
   logic [2:0]  place_slot;
 
+  // Requests are registered before the address arithmetic
+  logic        request_valid;
+  logic        request_shift;
+  logic        request_chroma;
+  vector_t     request_vector;
+  logic [1:0]  request_row_mod3;
+  logic [6:0]  request_col_words;
+  logic [3:0]  request_col_lane;
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= pass != PASS_NONE;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (pass != PASS_NONE) begin
+      request_shift     <= pass_shift;
+      request_chroma    <= pass_chroma;
+      request_vector    <= pass_vector;
+      request_row_mod3  <= pass_row_mod3;
+      request_col_words <= pass_col_words;
+      request_col_lane  <= pass_col_lane;
+    end
+  end
+
   logic [6:0]  offset;
   logic [5:0]  start_line;
   logic [4:0]  wrapped_line;
 
   always_comb begin
-    if (pass_chroma) begin
-      offset     = {pass_vector.dx[6:1], 1'b0} + 7'd32;
-      start_line = 6'({pass_row_mod3, 2'b00}) + {{2{pass_vector.dy[4]}}, pass_vector.dy[4:1]};
+    if (request_chroma) begin
+      offset     = {request_vector.dx[6:1], 1'b0} + 7'd32;
+      start_line = 6'({request_row_mod3, 2'b00}) + {{2{request_vector.dy[4]}}, request_vector.dy[4:1]};
       if (start_line[5]) begin
         wrapped_line = 5'(start_line + 6'd12);
       end else if (start_line >= 6'd12) begin
@@ -377,8 +407,8 @@ module tnr_search #(
         wrapped_line = 5'(start_line);
       end
     end else begin
-      offset     = pass_vector.dx + 7'd32;
-      start_line = 6'({pass_row_mod3, 3'b000}) + {pass_vector.dy[4], pass_vector.dy};
+      offset     = request_vector.dx + 7'd32;
+      start_line = 6'({request_row_mod3, 3'b000}) + {request_vector.dy[4], request_vector.dy};
       if (start_line[5]) begin
         wrapped_line = 5'(start_line + 6'd24);
       end else if (start_line >= 6'd24) begin
@@ -393,25 +423,23 @@ module tnr_search #(
     if (!rst_n) begin
       setup_valid[0] <= 1'b0;
       setup_valid[1] <= 1'b0;
-      setup_valid[2] <= 1'b0;
     end else begin
-      setup_valid[0] <= pass != PASS_NONE;
+      setup_valid[0] <= request_valid;
       setup_valid[1] <= setup_valid[0];
-      setup_valid[2] <= setup_valid[1];
     end
   end
 
   always_ff @(posedge search_clk) begin
-    if (pass != PASS_NONE) begin
-      setup_shift[0]  <= pass_shift;
-      setup_chroma[0] <= pass_chroma;
-      setup_vector[0] <= pass_vector;
+    if (request_valid) begin
+      setup_shift[0]  <= request_shift;
+      setup_chroma[0] <= request_chroma;
+      setup_vector[0] <= request_vector;
       setup_words     <= 3'(offset / 7'd12);
       setup_lane      <= 4'(offset % 7'd12);
-      setup_pair      <= 3'(wrapped_line / 5'd6) + (pass_chroma ? 3'd4 : 3'd0);
+      setup_pair      <= 3'(wrapped_line / 5'd6) + (request_chroma ? 3'd4 : 3'd0);
       setup_slot      <= 3'(wrapped_line % 5'd6);
-      setup_col_words <= pass_col_words;
-      setup_col_lane  <= pass_col_lane;
+      setup_col_words <= request_col_words;
+      setup_col_lane  <= request_col_lane;
     end
     if (setup_valid[0]) begin
       setup_shift[1]  <= setup_shift[0];
@@ -421,11 +449,6 @@ module tnr_search #(
       setup_word_sum  <= slot_word(setup_slot) + 9'(setup_col_words) + 9'(setup_words);
       place_pair      <= setup_pair;
       place_slot      <= setup_slot;
-    end
-    if (setup_valid[1]) begin
-      setup_shift[2]  <= setup_shift[1];
-      setup_chroma[2] <= setup_chroma[1];
-      setup_vector[2] <= setup_vector[1];
     end
   end
 
@@ -581,7 +604,8 @@ module tnr_search #(
   logic [3:0]  tag_offset[3];
 
   assign pipe_busy = rd_valid | tag_valid[0] | tag_valid[1] | tag_valid[2] | tag_valid[3]
-                   | setup_valid[0] | setup_valid[1] | setup_valid[2] | cost_valid | final_valid;
+                   | request_valid | setup_valid[0] | setup_valid[1] | cost_valid
+                   | final_valid;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
@@ -691,7 +715,10 @@ module tnr_search #(
   // Compare
   // ==========================================================================
 
-  assign better = compare_cand == 4'd0 | cost < best_cost;
+  // The cost is compared in the same stage that sums its last row, so the
+  // sign of base + row - best is taken in one carry chain
+  assign better = compare_cand == 4'd0
+                | 1'(({2'b00, cost_base} + {5'b00000, cost_row} - {2'b00, best_cost}) >> 17);
 
   always_ff @(posedge search_clk) begin
     if (cost_valid && better) begin
