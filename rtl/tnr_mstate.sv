@@ -119,34 +119,30 @@ module tnr_mstate (
 
   assign state_slot = state_row[1:0];
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic       write;
-    logic       read;
+  logic [1:0]  bank_write;
 
-    assign write           = state_valid & state_slot[1] == 1'(bank);
-    assign read            = fetch_read & fetch_slot[1] == 1'(bank);
-    assign bank_read[bank] = read;
-
-    if (bank == 0) begin : g_macro
-      tnr_sram_256x64 u_bank_0 (
-        .clk  (clk),
-        .ce   (write | read),
-        .we   (write),
-        .addr (write ? {state_slot[0], state_col} : {fetch_slot[0], fetch_read_col}),
-        .wd   ({26'd0, state_q}),
-        .rd   (bank_rd[bank])
-      );
-    end else begin : g_macro
-      tnr_sram_256x64 u_bank_1 (
-        .clk  (clk),
-        .ce   (write | read),
-        .we   (write),
-        .addr (write ? {state_slot[0], state_col} : {fetch_slot[0], fetch_read_col}),
-        .wd   ({26'd0, state_q}),
-        .rd   (bank_rd[bank])
-      );
-    end
+  for (genvar bank = 0; bank < 2; bank++) begin : g_access
+    assign bank_write[bank] = state_valid & state_slot[1] == 1'(bank);
+    assign bank_read[bank]  = fetch_read & fetch_slot[1] == 1'(bank);
   end
+
+  tnr_sram_256x64 u_bank_0 (
+    .clk  (clk),
+    .ce   (bank_write[0] | bank_read[0]),
+    .we   (bank_write[0]),
+    .addr (bank_write[0] ? {state_slot[0], state_col} : {fetch_slot[0], fetch_read_col}),
+    .wd   ({26'd0, state_q}),
+    .rd   (bank_rd[0])
+  );
+
+  tnr_sram_256x64 u_bank_1 (
+    .clk  (clk),
+    .ce   (bank_write[1] | bank_read[1]),
+    .we   (bank_write[1]),
+    .addr (bank_write[1] ? {state_slot[0], state_col} : {fetch_slot[0], fetch_read_col}),
+    .wd   ({26'd0, state_q}),
+    .rd   (bank_rd[1])
+  );
 
   // Read data is captured beside each macro before any logic
   logic [ENTRY-1:0] capture [2];
