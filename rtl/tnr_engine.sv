@@ -370,6 +370,7 @@ module tnr_engine #(
     .clk             (clk_core),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .config_load     (config_load),
     .frame_start     (frame_start),
     .first_frame     (first_frame),
     .cfg_stripe      (stripe),

@@ -342,13 +342,28 @@ module tnr_engine_ctrl (
   // Frame done
   // ==========================================================================
 
+  // Done also waits for the status update, which is due well before the
+  // last tile, so that BLOCKS and BLOCK_CYCLES are on their way to the ring
+  // before the top can see done
   logic [16:0] tiles_out;
+  logic        tiles_all;
+  logic        status_sent;
 
   always_ff @(posedge ctrl_clk) begin
     if (frame_start) begin
-      tiles_out <= '0;
-    end else if (tile_sent) begin
-      tiles_out <= tiles_out + 17'd1;
+      tiles_out   <= '0;
+      tiles_all   <= 1'b0;
+      status_sent <= 1'b0;
+    end else begin
+      if (tile_sent) begin
+        tiles_out <= tiles_out + 17'd1;
+      end
+      if (tile_sent && tiles_out + 17'd1 == blocks) begin
+        tiles_all <= 1'b1;
+      end
+      if (stat_update) begin
+        status_sent <= 1'b1;
+      end
     end
   end
 
@@ -356,7 +371,9 @@ module tnr_engine_ctrl (
     if (!rst_n) begin
       ctl_frame_done <= 1'b0;
     end else begin
-      ctl_frame_done <= active & periods_done & tile_sent & tiles_out + 17'd1 == blocks;
+      ctl_frame_done <= active & ~ctl_frame_done
+                      & (tile_sent & tiles_out + 17'd1 == blocks | tiles_all)
+                      & (stat_update | status_sent);
     end
   end
 
@@ -364,16 +381,22 @@ module tnr_engine_ctrl (
   // Status
   // ==========================================================================
 
-  // Cycles from the first block's period to the drain period, divided by the
-  // number of blocks one quotient bit a cycle
+  // Cycles from the first block's period to the last block's, divided by
+  // the periods between them, two quotient bits a cycle. The status is then
+  // sent a period and more before done, so that it reaches the ring before a
+  // core reset can follow done.
   logic [23:0] frame_cycles;
   logic        counting;
-  logic [4:0]  divide_step;
+  logic        last_block_start;
+  logic [3:0]  divide_step;
+  logic [16:0] divisor;
   logic [16:0] remainder;
   logic [23:0] quotient;
-  logic [17:0] trial;
+  logic [17:0] trial_high;
+  logic [16:0] middle;
+  logic [17:0] trial_low;
 
-  assign trial = {remainder, quotient[23]} - {1'b0, blocks};
+  assign last_block_start = period_start & ~next_drain & next_index + 17'd1 == blocks;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n || frame_start) begin
@@ -383,12 +406,18 @@ module tnr_engine_ctrl (
       if (period_start && next_index == 17'd0) begin
         counting     <= 1'b1;
         frame_cycles <= 24'd1;
-      end else if (period_start && next_drain) begin
+      end else if (last_block_start) begin
         counting <= 1'b0;
       end else if (counting && frame_cycles != 24'hffffff) begin
         frame_cycles <= frame_cycles + 24'd1;
       end
     end
+  end
+
+  always_comb begin
+    trial_high = {remainder, quotient[23]} - {1'b0, divisor};
+    middle     = trial_high[17] ? {remainder[15:0], quotient[23]} : trial_high[16:0];
+    trial_low  = {middle, quotient[22]} - {1'b0, divisor};
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -397,30 +426,26 @@ module tnr_engine_ctrl (
       divide_done <= 1'b0;
       stat_update <= 1'b0;
     end else begin
-      divide_done <= dividing & divide_step == 5'd23;
+      divide_done <= dividing & divide_step == 4'd11;
       stat_update <= divide_done;
-      if (period_start && next_drain) begin
+      if (last_block_start) begin
         dividing <= 1'b1;
-      end else if (divide_step == 5'd23) begin
+      end else if (divide_step == 4'd11) begin
         dividing <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge ctrl_clk) begin
-    if (period_start && next_drain) begin
+    if (last_block_start) begin
       divide_step <= '0;
+      divisor     <= blocks - 17'd1;
       remainder   <= '0;
       quotient    <= frame_cycles;
     end else if (dividing) begin
-      divide_step <= divide_step + 5'd1;
-      if (!trial[17]) begin
-        remainder <= trial[16:0];
-        quotient  <= {quotient[22:0], 1'b1};
-      end else begin
-        remainder <= {remainder[15:0], quotient[23]};
-        quotient  <= {quotient[22:0], 1'b0};
-      end
+      divide_step <= divide_step + 4'd1;
+      remainder   <= trial_low[17] ? {middle[15:0], quotient[22]} : trial_low[16:0];
+      quotient    <= {quotient[21:0], ~trial_high[17], ~trial_low[17]};
     end
   end
 

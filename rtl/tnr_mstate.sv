@@ -7,6 +7,7 @@ module tnr_mstate (
   input  logic          rst_n,
   input  logic          scan_en,
 
+  input  logic          config_load,
   input  logic          frame_start,
   input  logic          first_frame,
   input  logic [2:0]    cfg_stripe,
@@ -32,7 +33,7 @@ module tnr_mstate (
   output logic [9:0]    block_noise,
 
   input  logic          seam_in_valid,
-  // Only the vector, row, index and direction of a message are used
+  // Only the vector, row parity, index and direction of a message are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]   seam_in_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -211,7 +212,9 @@ module tnr_mstate (
   // ==========================================================================
 
   // Entries are kept by row parity and block: from the left, blocks 118 and
-  // 119; from the right, blocks 0 and 1.
+  // 119; from the right, blocks 0 and 1. The last row's entries are cleared
+  // a cycle after the frame start reaches the engine, which is before any
+  // message of the new frame can land; a landing wins over the clear.
   logic        seam_in_q;
   logic [14:0] seam_in_word;
   logic [11:0] left_vector  [2][2];
@@ -250,23 +253,29 @@ module tnr_mstate (
   assign clear_right    = state_valid & state_row != 10'd0 & state_col == 7'd119;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n) begin
       left_valid[0]  <= '0;
       left_valid[1]  <= '0;
       right_valid[0] <= '0;
       right_valid[1] <= '0;
     end else begin
-      if (seam_in_q && seam_from_left) begin
-        left_valid[seam_parity][seam_index] <= 1'b1;
-      end
-      if (seam_in_q && !seam_from_left) begin
-        right_valid[seam_parity][seam_index] <= 1'b1;
+      if (config_load) begin
+        left_valid[0]  <= '0;
+        left_valid[1]  <= '0;
+        right_valid[0] <= '0;
+        right_valid[1] <= '0;
       end
       if (clear_left) begin
         left_valid[~state_row[0]] <= '0;
       end
       if (clear_right) begin
         right_valid[~state_row[0]] <= '0;
+      end
+      if (seam_in_q && seam_from_left) begin
+        left_valid[seam_parity][seam_index] <= 1'b1;
+      end
+      if (seam_in_q && !seam_from_left) begin
+        right_valid[seam_parity][seam_index] <= 1'b1;
       end
     end
   end
