@@ -121,6 +121,11 @@ module tnr_blend #(
   logic        issue;
   logic [3:0]  group_needs;
 
+  // A group is picked from the buffer while its current samples are read,
+  // then takes four stages to the output
+  logic        stage_valid [5];
+  logic [4:0]  stage_group;
+
   assign landed_next = landed + 4'(land);
 
   always_comb begin
@@ -190,11 +195,6 @@ module tnr_blend #(
   // ==========================================================================
   // Lanes
   // ==========================================================================
-
-  // A group is picked from the buffer while its current samples are read,
-  // then takes four stages to the output
-  logic        stage_valid [5];
-  logic [4:0]  stage_group;
 
   assign lane_busy = stage_valid[0] | stage_valid[1] | stage_valid[2] | stage_valid[3]
                    | stage_valid[4] | bl_valid;

@@ -251,9 +251,6 @@ module tnr_line_store (
       place[0].valid <= issue & pick[0].valid;
       place[1].valid <= issue & pick[1].valid;
     end
-  end
-
-  always_ff @(posedge write_clk) begin
     if (issue) begin
       for (int lane = 0; lane < 2; lane++) begin
         place[lane].line      <= pick[lane].line;
@@ -289,9 +286,6 @@ module tnr_line_store (
       fill[1].valid <= place[1].valid;
       fill_any      <= place[0].valid;
     end
-  end
-
-  always_ff @(posedge write_clk) begin
     if (!stall && place[0].valid) begin
       for (int lane = 0; lane < 2; lane++) begin
         logic [4:0] lane_sum;
