@@ -51,7 +51,8 @@ module tnr_win_in #(
   localparam int         SAMPLES       = 96;
   localparam int         GROUPS        = SAMPLES / BLEND_LANES;
   localparam int         OUTSTANDING   = 8;
-  localparam int         REF_DEPTH     = 4;
+  localparam int         REF_SLOTS     = 4;
+  localparam int         REF_DEPTH     = REF_SLOTS + 1;
 
   localparam logic [1:0] KIND_CURRENT  = 2'd0;
   localparam logic [1:0] KIND_REFERENCE = 2'd1;
@@ -88,24 +89,33 @@ module tnr_win_in #(
 
   logic [2:0] cur_reserved_q;
   logic [3:0] outstanding_q;
-  logic       cur_more;
-  logic       ref_more;
+  logic       cur_ok_q;
+  logic       ref_ok_q;
   logic       issue_current;
   logic       issue_reference;
   logic       issue;
   logic       tile_done;
   logic       tile_done_current;
 
-  assign cur_more = cur_more_q;
-  assign ref_more = ref_more_q & ~cfg_first_frame & (ref_count_q < ref_allow);
+  // Request conditions are registered. They may lag by a cycle, which only
+  // delays a request, because a credit that comes back is counted late and
+  // the state after an issue is seen before the output register is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_ok_q <= 1'b0;
+      ref_ok_q <= 1'b0;
+    end else begin
+      cur_ok_q <= cur_more_q & (cur_reserved_q != 3'(ENTRIES)) & (outstanding_q != 4'(OUTSTANDING));
+      ref_ok_q <= ref_more_q & ~cfg_first_frame & (ref_count_q < ref_allow)
+                & (outstanding_q != 4'(OUTSTANDING));
+    end
+  end
 
   // A request leaves only from an empty output register, so req_ready
   // reaches nothing but the valid flop. One request every two cycles is
   // far above the two tiles a block needs.
-  assign issue_current   = ~req_valid & cur_more & (cur_reserved_q != 3'(ENTRIES))
-                         & (outstanding_q != 4'(OUTSTANDING));
-  assign issue_reference = ~req_valid & ~issue_current & ref_more
-                         & (outstanding_q != 4'(OUTSTANDING));
+  assign issue_current   = ~req_valid & cur_ok_q;
+  assign issue_reference = ~req_valid & ~cur_ok_q & ref_ok_q;
   assign issue           = issue_current | issue_reference;
 
   always_ff @(posedge clk) begin
@@ -272,20 +282,30 @@ module tnr_win_in #(
   // Reference words to the line store
   // ==========================================================================
 
-  logic [9:0]  ret_row_q;
-  logic [6:0]  ret_tile_q;
-  logic        ref_push;
-  logic        ref_pop;
-  logic [1:0]  ref_write_q;
-  logic [1:0]  ref_read_q;
-  logic [2:0]  ref_count_fifo_q;
-  logic [2:0]  ref_count_next;
-  logic [139:0] ref_slots [REF_DEPTH];
+  logic [9:0]   ret_row_q;
+  logic [6:0]   ret_tile_q;
+  logic [9:0]   ret_next_row_q;
+  logic [6:0]   ret_next_tile_q;
+  logic         ref_push;
+  logic [139:0] ref_word_in;
+  logic         fifo_push;
+  logic         fifo_pop;
+  logic         fifo_empty;
+  logic         out_load;
+  logic         ref_valid_next;
+  logic [1:0]   ref_write_q;
+  logic [1:0]   ref_read_q;
+  logic [2:0]   fifo_count_q;
+  logic [2:0]   fifo_count_next;
+  logic [2:0]   ref_total_next;
+  logic [139:0] ref_slots [REF_SLOTS];
+  logic         ref_out_clk;
 
-  assign ref_push = in_fire_q & head_reference;
-  assign ref_pop  = ref_valid & ref_ready;
+  assign ref_push    = in_fire_q & head_reference;
+  assign ref_word_in = {ret_row_q, ret_tile_q, in_word_q, in_data_q};
 
-  // Reference position of the word at the head of the window
+  // Reference position of the word at the head of the window. The next
+  // position is prepared ahead, as tiles are at least eight cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_row_q  <= 10'd0;
@@ -294,54 +314,77 @@ module tnr_win_in #(
       ret_row_q  <= 10'd0;
       ret_tile_q <= tile_first;
     end else if (tile_done && head_reference) begin
-      if (ret_tile_q == tile_last) begin
-        ret_tile_q <= tile_first;
-        ret_row_q  <= ret_row_q + 10'd1;
-      end else begin
-        ret_tile_q <= ret_tile_q + 7'd1;
-      end
+      ret_row_q  <= ret_next_row_q;
+      ret_tile_q <= ret_next_tile_q;
     end
   end
 
-  for (genvar i = 0; i < REF_DEPTH; i++) begin : g_ref_slot
+  always_ff @(posedge clk) begin
+    if (ret_tile_q == tile_last) begin
+      ret_next_row_q  <= ret_row_q + 10'd1;
+      ret_next_tile_q <= tile_first;
+    end else begin
+      ret_next_row_q  <= ret_row_q;
+      ret_next_tile_q <= ret_tile_q + 7'd1;
+    end
+  end
+
+  // Queue behind a registered output stage
+  assign fifo_empty = fifo_count_q == 3'd0;
+  assign out_load   = (~ref_valid | ref_ready) & (~fifo_empty | ref_push);
+  assign fifo_pop   = out_load & ~fifo_empty;
+  assign fifo_push  = ref_push & ~(out_load & fifo_empty);
+
+  for (genvar i = 0; i < REF_SLOTS; i++) begin : g_ref_slot
     logic         slot_clk;
     logic [139:0] slot_q;
 
     tnr_clock_gate u_cg_slot (
       .clk     (clk),
-      .en      ((ref_push & (ref_write_q == 2'(i))) | ~rst_n),
+      .en      ((fifo_push & (ref_write_q == 2'(i))) | ~rst_n),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_q <= {ret_row_q, ret_tile_q, in_word_q, in_data_q};
+      slot_q <= ref_word_in;
     end
 
     assign ref_slots[i] = slot_q;
   end
 
-  assign ref_count_next = ref_count_fifo_q + 3'(ref_push) - 3'(ref_pop);
+  assign fifo_count_next = fifo_count_q + 3'(fifo_push) - 3'(fifo_pop);
+  assign ref_valid_next  = out_load | (ref_valid & ~ref_ready);
+  assign ref_total_next  = fifo_count_next + 3'(ref_valid_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ref_write_q      <= 2'd0;
-      ref_read_q       <= 2'd0;
-      ref_count_fifo_q <= 3'd0;
-      ref_valid        <= 1'b0;
+      ref_write_q  <= 2'd0;
+      ref_read_q   <= 2'd0;
+      fifo_count_q <= 3'd0;
+      ref_valid    <= 1'b0;
     end else begin
-      if (ref_push) begin
+      if (fifo_push) begin
         ref_write_q <= ref_write_q + 2'd1;
       end
-      if (ref_pop) begin
+      if (fifo_pop) begin
         ref_read_q <= ref_read_q + 2'd1;
       end
-      ref_count_fifo_q <= ref_count_next;
-      ref_valid        <= ref_count_next != 3'd0;
+      fifo_count_q <= fifo_count_next;
+      ref_valid    <= ref_valid_next;
     end
   end
 
-  assign {ref_row, ref_tile, ref_word, ref_data} = ref_slots[ref_read_q];
+  tnr_clock_gate u_cg_ref_out (
+    .clk     (clk),
+    .en      (out_load | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (ref_out_clk)
+  );
+
+  always_ff @(posedge ref_out_clk) begin
+    {ref_row, ref_tile, ref_word, ref_data} <= fifo_empty ? ref_word_in : ref_slots[ref_read_q];
+  end
 
   // A word may already be in the capture register and one more arrive
   // before a lowered ready takes effect, so ready keeps room for both
@@ -349,7 +392,7 @@ module tnr_win_in #(
     if (!rst_n) begin
       win_ready <= 1'b0;
     end else begin
-      win_ready <= (ref_count_next + 3'(win_ready) + 3'd1) <= 3'(REF_DEPTH);
+      win_ready <= (ref_total_next + 3'(win_ready) + 3'd1) <= 3'(REF_DEPTH);
     end
   end
 
