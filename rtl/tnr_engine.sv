@@ -228,6 +228,7 @@ module tnr_engine #(
     .next_row          (next_row),
     .next_col          (next_col),
     .tile_sent         (tile_sent),
+    .last_word         (out_valid & out_ready & out_last),
     .stat_blocks       (stat_blocks),
     .stat_block_cycles (stat_block_cycles),
     .stat_update       (stat_update)

@@ -45,6 +45,7 @@ module tnr_engine_ctrl (
   output logic [6:0]    next_col,
 
   input  logic          tile_sent,
+  input  logic          last_word,
   output logic [15:0]   stat_blocks,
   output logic [15:0]   stat_block_cycles,
   output logic          stat_update
@@ -342,28 +343,15 @@ module tnr_engine_ctrl (
   // Frame done
   // ==========================================================================
 
-  // Done also waits for the status update, which is due well before the
-  // last tile, so that BLOCKS and BLOCK_CYCLES are on their way to the ring
-  // before the top can see done
+  // Done is loaded by the move of the last tile's eighth word itself, so it
+  // rises in the next cycle. The status update is due a period earlier.
   logic [16:0] tiles_out;
-  logic        tiles_all;
-  logic        status_sent;
 
   always_ff @(posedge ctrl_clk) begin
     if (frame_start) begin
-      tiles_out   <= '0;
-      tiles_all   <= 1'b0;
-      status_sent <= 1'b0;
-    end else begin
-      if (tile_sent) begin
-        tiles_out <= tiles_out + 17'd1;
-      end
-      if (tile_sent && tiles_out + 17'd1 == blocks) begin
-        tiles_all <= 1'b1;
-      end
-      if (stat_update) begin
-        status_sent <= 1'b1;
-      end
+      tiles_out <= '0;
+    end else if (tile_sent) begin
+      tiles_out <= tiles_out + 17'd1;
     end
   end
 
@@ -371,9 +359,7 @@ module tnr_engine_ctrl (
     if (!rst_n) begin
       ctl_frame_done <= 1'b0;
     end else begin
-      ctl_frame_done <= active & ~ctl_frame_done
-                      & (tile_sent & tiles_out + 17'd1 == blocks | tiles_all)
-                      & (stat_update | status_sent);
+      ctl_frame_done <= active & periods_done & last_word & tiles_out + 17'd1 == blocks;
     end
   end
 

@@ -170,12 +170,12 @@ module tnr_line_store (
     end
   endfunction
 
-  slice_t        word_slice [3];
+  slice_t        word_slice [4];
   slice_t        pick       [2];
   logic [1:0]    first_slice;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 4; index++) begin
       word_slice[index] = '0;
     end
     case (in_word)
@@ -210,7 +210,7 @@ module tnr_line_store (
 
     first_slice = in_row_end ? in_part : {in_part[0], 1'b0};
     pick[0]     = word_slice[first_slice];
-    pick[1]     = in_row_end || first_slice == 2'd2 ? '0 : word_slice[first_slice + 2'd1];
+    pick[1]     = in_row_end ? '0 : word_slice[first_slice + 2'd1];
   end
 
   // Line slot of each picked slice
