@@ -51,7 +51,7 @@ module tnr_ring_root (
 
   // START reaches the core this many ring cycles after its write, so that
   // engine writes sent just before it have crossed in every engine first
-  localparam int          START_DELAY  = 32;
+  localparam int          START_DELAY  = 64;
 
   // Frame configuration as carried with START
   localparam int          CONFIG_WIDTH = 10 + 3 * 33 + 1;
@@ -171,7 +171,7 @@ module tnr_ring_root (
 
   logic                    start_write;
   logic                    start_delay_q;
-  logic [4:0]              start_count_q;
+  logic [5:0]              start_count_q;
   logic                    start_request_q;
   logic                    start_unseen_q;
   logic                    start_take;
@@ -186,16 +186,16 @@ module tnr_ring_root (
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n_local || !core_reset_seen_n) begin
       start_delay_q   <= 1'b0;
-      start_count_q   <= 5'd0;
+      start_count_q   <= 6'd0;
       start_request_q <= 1'b0;
       start_unseen_q  <= 1'b0;
     end else begin
       if (start_write && !start_delay_q && !start_request_q) begin
         start_delay_q <= 1'b1;
-        start_count_q <= 5'd0;
+        start_count_q <= 6'd0;
       end else if (start_delay_q) begin
-        start_count_q <= start_count_q + 5'd1;
-        if (start_count_q == 5'(START_DELAY - 1)) begin
+        start_count_q <= start_count_q + 6'd1;
+        if (start_count_q == 6'(START_DELAY - 1)) begin
           start_delay_q   <= 1'b0;
           start_request_q <= 1'b1;
         end
