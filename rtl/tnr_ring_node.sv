@@ -48,7 +48,7 @@ module tnr_ring_node (
   localparam logic [9:0]   NOISE_RESET       = 10'd16;
   localparam logic [127:0] CURVE_RESET       = 128'h00040810_18203040_50607080_90A0B0C0;
 
-  // Configuration as sent to the core: curve, noise, flags, rows, stripe
+  // Configuration sent to the core, curve down to stripe
   localparam int           CONFIG_WIDTH      = 128 + 10 + 1 + 10 + 3;
   localparam int           STATUS_WIDTH      = 32;
 

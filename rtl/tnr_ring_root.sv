@@ -55,7 +55,7 @@ module tnr_ring_root (
 
   // Frame configuration as carried with START
   localparam int          CONFIG_WIDTH = 10 + 3 * 33 + 1;
-  // Frame report: cycles, resp_err, done
+  // Frame report of cycles, resp_err and done
   localparam int          REPORT_WIDTH = 32 + 2;
 
   // ==========================================================================
@@ -281,7 +281,7 @@ module tnr_ring_root (
   assign busy         = busy_sync | start_delay_q | start_request_q | start_unseen_q;
   assign status_write = reg_write & (reg_address == ADDR_STATUS);
 
-  // Sticky bits: a report in the cycle of a clearing write wins
+  // A report wins over a clearing write in the same cycle
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n_local) begin
       done_q     <= 1'b0;
@@ -463,7 +463,7 @@ module tnr_ring_root (
   assign cfg_ref_base = {frame_ref_base_q, 7'd0};
   assign cfg_out_base = {frame_out_base_q, 7'd0};
 
-  // Report to the ring: done with the cycle count, and response errors
+  // Done with the cycle count, and response errors
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_local) begin
       last_cycles_q <= 32'd0;

@@ -22,10 +22,6 @@ module tnr_toggle_transfer #(
   output logic [WIDTH-1:0] receive_data
 );
 
-  // ==========================================================================
-  // Sending side
-  // ==========================================================================
-
   logic             toggle_q;
   logic [WIDTH-1:0] hold_q;
   logic [1:0]       back;
@@ -33,11 +29,16 @@ module tnr_toggle_transfer #(
   logic             back_history;
   logic             idle;
   logic             hold_clk;
+
   logic             toggle_sync;
   logic [1:0]       toggle_late_q;
   logic             history_q;
   logic             enabled_q;
   logic [2:0]       settle_q;
+
+  // ==========================================================================
+  // Sending side
+  // ==========================================================================
 
   // Acknowledge and receiver-ready levels
   tnr_sync #(
