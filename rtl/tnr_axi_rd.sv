@@ -274,7 +274,7 @@ module tnr_axi_rd (
     end
   end
 
-  // A beat freed in the slice counts from the cycle after its report lands
+  // A beat counts from its pop until its report from the slice has landed
   for (genvar e = 0; e < 8; e++) begin : g_space
     logic sent;
 
@@ -293,11 +293,31 @@ module tnr_axi_rd (
       held_q[e] <= ENGINE_BEATS);
   end
 
-  assign pop        = (queue_count_q != 2'd0) & space[head_engine];
-  assign fwd_valid  = pop;
-  assign fwd_engine = head_engine;
-  assign fwd_last   = head_last;
-  assign fwd_data   = head_data;
+  assign pop = (queue_count_q != 2'd0) & space[head_engine];
+
+  // Forward register: the slices sit up to half the spine away
+  logic fwd_clk;
+
+  tnr_clock_gate u_cg_fwd (
+    .clk     (clk),
+    .en      (pop | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (fwd_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_valid <= 1'b0;
+    end else begin
+      fwd_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge fwd_clk) begin
+    fwd_engine <= head_engine;
+    fwd_last   <= head_last;
+    fwd_data   <= head_data;
+  end
 
   // RREADY assumes no further pops: it leaves room for the captured beat,
   // one more accepted at the coming edge and one at the edge after

@@ -89,46 +89,71 @@ module tnr_seam (
     logic [63:0] left_data;
     logic [63:0] right_data;
     logic        port_free;
+    logic        take_left;
+    logic        take_right;
     logic        valid_q;
     logic [63:0] data_q;
 
+    // A source learns of its take a cycle late, so the message it still
+    // shows in that cycle is passed over
     if (e == 0) begin : g_west_edge
       assign left_wants = 1'b0;
       assign left_data  = '0;
     end else begin : g_left
-      assign left_wants   = to_right[e-1];
+      logic took_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          took_q <= 1'b0;
+        end else begin
+          took_q <= take_left;
+        end
+      end
+
+      assign left_wants   = to_right[e-1] & ~took_q;
       assign left_data    = source_data_q[e-1];
-      assign from_left[e] = port_free & left_wants;
+      assign from_left[e] = took_q;
     end
 
-    // Both neighbours in one cycle: the left one first, the right one waits
-    // in its source register
     if (e == 7) begin : g_east_edge
       assign right_wants = 1'b0;
       assign right_data  = '0;
     end else begin : g_right
-      assign right_wants   = to_left[e+1];
+      logic took_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          took_q <= 1'b0;
+        end else begin
+          took_q <= take_right;
+        end
+      end
+
+      assign right_wants   = to_left[e+1] & ~took_q;
       assign right_data    = source_data_q[e+1];
-      assign from_right[e] = port_free & right_wants & ~left_wants;
+      assign from_right[e] = took_q;
     end
 
-    assign port_free = ~valid_q | seam_in_ready[e];
+    // Both neighbours in one cycle: the left one first, the right one waits
+    // in its source register. A message enters only an empty port register,
+    // so the engine's ready drives one flop and not the data enables.
+    assign port_free  = ~valid_q;
+    assign take_left  = port_free & left_wants;
+    assign take_right = port_free & right_wants & ~left_wants;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-      end else if (port_free) begin
-        valid_q <= left_wants | right_wants;
+      end else begin
+        valid_q <= take_left | take_right | (valid_q & ~seam_in_ready[e]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (port_free) begin
-        if (left_wants) begin
-          data_q <= left_data;
-        end else if (right_wants) begin
-          data_q <= right_data;
-        end
+      if (take_left) begin
+        data_q <= left_data;
+      end else if (take_right) begin
+        data_q <= right_data;
       end
     end
 
