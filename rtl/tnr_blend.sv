@@ -61,18 +61,10 @@ module tnr_blend #(
   // Clock gates
   // ==========================================================================
 
-  logic buffer_clk;
   logic lane_clk;
   logic curve_clk;
   logic active;
   logic lane_busy;
-
-  tnr_clock_gate u_cg_buffer (
-    .clk     (clk),
-    .en      (land | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (buffer_clk)
-  );
 
   tnr_clock_gate u_cg_lanes (
     .clk     (clk),
@@ -92,19 +84,35 @@ module tnr_blend #(
   // Reference buffer
   // ==========================================================================
 
+  // One gate a row, so a landing row is written without a load mux
   logic [9:0] reference [96];
 
-  always_ff @(posedge buffer_clk) begin
-    if (land) begin
-      if (!land_row[3]) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          reference[8 * 32'(land_row[2:0]) + lane] <= row_next[10*lane +: 10];
-        end
-      end else begin
-        for (int sample = 0; sample < 4; sample++) begin
-          reference[64 + 4 * 32'(land_row[1:0]) + sample] <= row_next[20*sample +: 10];
-          reference[80 + 4 * 32'(land_row[1:0]) + sample] <= row_next[20*sample + 10 +: 10];
-        end
+  for (genvar row = 0; row < 12; row++) begin : g_row
+    logic row_clk;
+
+    tnr_clock_gate u_cg_row (
+      .clk     (clk),
+      .en      ((land & land_row == 4'(row)) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    logic [79:0] row_q;
+
+    always_ff @(posedge row_clk) begin
+      row_q <= row_next;
+    end
+
+    // A luma row holds eight samples, a chroma row a Cb and a Cr row
+    // interleaved
+    if (row < 8) begin : g_luma
+      for (genvar lane = 0; lane < 8; lane++) begin : g_sample
+        assign reference[8 * row + lane] = row_q[10*lane +: 10];
+      end
+    end else begin : g_chroma
+      for (genvar sample = 0; sample < 4; sample++) begin : g_sample
+        assign reference[64 + 4 * (row - 8) + sample] = row_q[20*sample +: 10];
+        assign reference[80 + 4 * (row - 8) + sample] = row_q[20*sample + 10 +: 10];
       end
     end
   end

@@ -74,6 +74,7 @@ module tnr_engine_ctrl (
   // ==========================================================================
 
   logic [16:0] blocks;
+  logic [9:0]  last_row;
   logic [16:0] ref_total;
   logic        edge_stripe;
 
@@ -96,6 +97,7 @@ module tnr_engine_ctrl (
       first_frame <= cfg_first_frame;
       noise_init  <= cfg_noise_init;
       blocks      <= 17'(cfg_rows) * 17'd120;
+      last_row    <= cfg_rows - 10'd1;
       edge_stripe <= cfg_stripe == 3'd0 || cfg_stripe == 3'd7;
       ref_total   <= 17'(cfg_rows) * (cfg_stripe == 3'd0 || cfg_stripe == 3'd7 ? 17'd124 : 17'd128);
     end
@@ -120,7 +122,7 @@ module tnr_engine_ctrl (
   logic [6:0]  dx_high;
 
   assign tiles_per_row = edge_stripe ? 17'd124 : 17'd128;
-  assign next_last_row = next_row == rows - 10'd1;
+  assign next_last_row = next_row == last_row;
 
   // Frame edges narrow the horizontal range of the outer four blocks
   always_comb begin

@@ -697,32 +697,60 @@ module tnr_line_store (
     end
   end
 
-  // Read data is captured beside each macro before any logic
-  always_ff @(posedge read_clk) begin
-    for (int macro = 0; macro < 12; macro++) begin
-      if (macro_read_q[macro]) begin
-        capture[macro] <= macro_rd[macro][119:0];
-      end
+  // Read data is captured beside each macro before any logic, each capture
+  // register behind a gate of its own
+  for (genvar macro = 0; macro < 12; macro++) begin : g_capture
+    logic         capture_clk;
+    logic [119:0] capture_q;
+
+    tnr_clock_gate u_cg_capture (
+      .clk     (clk),
+      .en      (macro_read_q[macro] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= macro_rd[macro][119:0];
     end
+
+    assign capture[macro] = capture_q;
   end
 
-  always_ff @(posedge read_clk) begin
-    if (|pair_read_q2[2:0]) begin
-      west_even <= ({120{pair_read_q2[0]}} & capture[0])
-                 | ({120{pair_read_q2[1]}} & capture[2])
-                 | ({120{pair_read_q2[2]}} & capture[4]);
-      west_odd  <= ({120{pair_read_q2[0]}} & capture[1])
-                 | ({120{pair_read_q2[1]}} & capture[3])
-                 | ({120{pair_read_q2[2]}} & capture[5]);
-    end
-    if (|pair_read_q2[5:3]) begin
-      east_even <= ({120{pair_read_q2[3]}} & capture[6])
-                 | ({120{pair_read_q2[4]}} & capture[8])
-                 | ({120{pair_read_q2[5]}} & capture[10]);
-      east_odd  <= ({120{pair_read_q2[3]}} & capture[7])
-                 | ({120{pair_read_q2[4]}} & capture[9])
-                 | ({120{pair_read_q2[5]}} & capture[11]);
-    end
+  // Bank registers, one gate a bank
+  logic west_clk;
+  logic east_clk;
+
+  tnr_clock_gate u_cg_west (
+    .clk     (clk),
+    .en      (|pair_read_q2[2:0] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (west_clk)
+  );
+
+  tnr_clock_gate u_cg_east (
+    .clk     (clk),
+    .en      (|pair_read_q2[5:3] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (east_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_even <= ({120{pair_read_q2[0]}} & capture[0])
+               | ({120{pair_read_q2[1]}} & capture[2])
+               | ({120{pair_read_q2[2]}} & capture[4]);
+    west_odd  <= ({120{pair_read_q2[0]}} & capture[1])
+               | ({120{pair_read_q2[1]}} & capture[3])
+               | ({120{pair_read_q2[2]}} & capture[5]);
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_even <= ({120{pair_read_q2[3]}} & capture[6])
+               | ({120{pair_read_q2[4]}} & capture[8])
+               | ({120{pair_read_q2[5]}} & capture[10]);
+    east_odd  <= ({120{pair_read_q2[3]}} & capture[7])
+               | ({120{pair_read_q2[4]}} & capture[9])
+               | ({120{pair_read_q2[5]}} & capture[11]);
   end
 
   // ==========================================================================
