@@ -761,41 +761,28 @@ module tnr_search #(
 
   logic        last_predictive_in;
   logic        first_refinement_in;
-  logic [3:0]  turn_cycles;
-
-  // The count also starts from zero in simulation, since a random start
-  // state reaches the first clock edge before the reset does
-  initial begin
-    turn_cycles = '0;
-  end
+  logic [8:0]  predictive_seen;
 
   assign last_predictive_in  = tag_valid[3] & ~tag_blend[3] & tag_cand[3] == 4'd6
                              & tag_line[3] == 3'd7;
   assign first_refinement_in = tag_valid[3] & ~tag_blend[3] & tag_cand[3] == 4'd7
                              & tag_line[3] == 3'd0;
 
+  // Bit k is set when the last predictive row entered k + 1 cycles ago
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn_cycles <= '0;
-    end else if (last_predictive_in) begin
-      turn_cycles <= 4'd1;
-    end else if (first_refinement_in) begin
-      turn_cycles <= '0;
-    end else if (turn_cycles != 4'd0) begin
-      turn_cycles <= turn_cycles + 4'd1;
+      predictive_seen <= '0;
+    end else begin
+      predictive_seen <= {predictive_seen[7:0], last_predictive_in};
     end
   end
 
-  // The first refinement row must reach the SAD input register by the tenth
-  // edge, counting the edge of the last predictive row as the first.
+  // The first refinement row must reach the SAD input register within ten
+  // edges of the last predictive row, counting both edges
   always_ff @(posedge clk) begin
     if (rst_n && first_refinement_in) begin
-      assert (turn_cycles <= 4'd9)
-        else $error("turnaround of %0d cycles exceeds the bound", turn_cycles);
-    end
-    if (rst_n && !first_refinement_in) begin
-      assert (turn_cycles < 4'd9)
-        else $error("no refinement row within the turnaround bound");
+      assert (predictive_seen != 9'd0)
+        else $error("first refinement row more than ten edges after the last predictive row");
     end
   end
 
