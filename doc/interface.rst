@@ -197,7 +197,10 @@ registers read as 0.
 4.2 Top registers (node 0)
 --------------------------
 
-The top's registers are listed below. Reset values apply at rst_ring_n.
+The top's registers are listed below. Reset values apply at rst_ring_n. The
+frame height and the first-frame flag are engine registers only, since the
+top's address generation counts the engines' own requests. Unlisted addresses
+read 0 and ignore writes.
 
 =======  ============  ====  ===========  =======================================
 address  name          kind  reset        function
@@ -208,15 +211,12 @@ address  name          kind  reset        function
 0x02     STATUS        RW1C  0            bit 0 BUSY (RO), bit 1 DONE (sticky,
                                           write 1 clears, drives ring_irq with
                                           IRQ_EN), bit 2 RESP_ERR (sticky)
-0x03     ROWS          RW    1            block rows R, 1 to 540
 0x04     CUR_BASE_LO   RW    0            current frame base, bits 31:0
 0x05     CUR_BASE_HI   RW    0            current frame base, bits 39:32
 0x06     REF_BASE_LO   RW    0            reference frame base, bits 31:0
 0x07     REF_BASE_HI   RW    0            reference frame base, bits 39:32
 0x08     OUT_BASE_LO   RW    0            output frame base, bits 31:0
 0x09     OUT_BASE_HI   RW    0            output frame base, bits 39:32
-0x0A     FLAGS         RW    1            bit 0 first_frame (no reference
-                                          reads)
 0x0B     FRAME_CYCLES  RO    0            clk_core cycles of the last frame
 =======  ============  ====  ===========  =======================================
 

@@ -27,11 +27,9 @@ module tnr_ring_root (
   input  logic [7:0]  engine_done,
   input  logic        writes_idle,
   input  logic        resp_err,
-  output logic [9:0]  cfg_rows,
   output logic [39:0] cfg_cur_base,
   output logic [39:0] cfg_ref_base,
-  output logic [39:0] cfg_out_base,
-  output logic        cfg_first_frame
+  output logic [39:0] cfg_out_base
 );
 
   localparam logic [31:0] ID_VALUE     = 32'h544E_5201;
@@ -39,14 +37,12 @@ module tnr_ring_root (
   localparam logic [7:0]  ADDR_ID      = 8'h00;
   localparam logic [7:0]  ADDR_CTRL    = 8'h01;
   localparam logic [7:0]  ADDR_STATUS  = 8'h02;
-  localparam logic [7:0]  ADDR_ROWS    = 8'h03;
   localparam logic [7:0]  ADDR_CUR_LO  = 8'h04;
   localparam logic [7:0]  ADDR_CUR_HI  = 8'h05;
   localparam logic [7:0]  ADDR_REF_LO  = 8'h06;
   localparam logic [7:0]  ADDR_REF_HI  = 8'h07;
   localparam logic [7:0]  ADDR_OUT_LO  = 8'h08;
   localparam logic [7:0]  ADDR_OUT_HI  = 8'h09;
-  localparam logic [7:0]  ADDR_FLAGS   = 8'h0A;
   localparam logic [7:0]  ADDR_CYCLES  = 8'h0B;
 
   // START reaches the core this many ring cycles after its write, so that
@@ -54,7 +50,7 @@ module tnr_ring_root (
   localparam int          START_DELAY  = 64;
 
   // Frame configuration as carried with START
-  localparam int          CONFIG_WIDTH = 10 + 3 * 33 + 1;
+  localparam int          CONFIG_WIDTH = 3 * 33;
   // Frame report of cycles, resp_err and done
   localparam int          REPORT_WIDTH = 32 + 2;
 
@@ -126,11 +122,9 @@ module tnr_ring_root (
   // ==========================================================================
 
   logic        irq_enable_q;
-  logic [9:0]  rows_q;
   logic [39:7] cur_base_q;
   logic [39:7] ref_base_q;
   logic [39:7] out_base_q;
-  logic        first_frame_q;
   logic        regs_clk;
 
   tnr_clock_gate u_cg_regs (
@@ -143,22 +137,18 @@ module tnr_ring_root (
   always_ff @(posedge regs_clk) begin
     if (!rst_ring_n_local) begin
       irq_enable_q  <= 1'b0;
-      rows_q        <= 10'd1;
       cur_base_q    <= '0;
       ref_base_q    <= '0;
       out_base_q    <= '0;
-      first_frame_q <= 1'b1;
     end else if (reg_write) begin
       case (reg_address)
         ADDR_CTRL:   irq_enable_q       <= reg_write_data[1];
-        ADDR_ROWS:   rows_q             <= reg_write_data[9:0];
         ADDR_CUR_LO: cur_base_q[31:7]   <= reg_write_data[31:7];
         ADDR_CUR_HI: cur_base_q[39:32]  <= reg_write_data[7:0];
         ADDR_REF_LO: ref_base_q[31:7]   <= reg_write_data[31:7];
         ADDR_REF_HI: ref_base_q[39:32]  <= reg_write_data[7:0];
         ADDR_OUT_LO: out_base_q[31:7]   <= reg_write_data[31:7];
         ADDR_OUT_HI: out_base_q[39:32]  <= reg_write_data[7:0];
-        ADDR_FLAGS:  first_frame_q      <= reg_write_data[0];
         default: begin
         end
       endcase
@@ -210,7 +200,7 @@ module tnr_ring_root (
     end
   end
 
-  assign start_config = {first_frame_q, out_base_q, ref_base_q, cur_base_q, rows_q};
+  assign start_config = {out_base_q, ref_base_q, cur_base_q};
 
   // ==========================================================================
   // Crossings
@@ -326,14 +316,12 @@ module tnr_ring_root (
       ADDR_ID:     reg_read_data = ID_VALUE;
       ADDR_CTRL:   reg_read_data = {30'd0, irq_enable_q, 1'b0};
       ADDR_STATUS: reg_read_data = {29'd0, resp_err_q, done_q, busy};
-      ADDR_ROWS:   reg_read_data = {22'd0, rows_q};
       ADDR_CUR_LO: reg_read_data = {cur_base_q[31:7], 7'd0};
       ADDR_CUR_HI: reg_read_data = {24'd0, cur_base_q[39:32]};
       ADDR_REF_LO: reg_read_data = {ref_base_q[31:7], 7'd0};
       ADDR_REF_HI: reg_read_data = {24'd0, ref_base_q[39:32]};
       ADDR_OUT_LO: reg_read_data = {out_base_q[31:7], 7'd0};
       ADDR_OUT_HI: reg_read_data = {24'd0, out_base_q[39:32]};
-      ADDR_FLAGS:  reg_read_data = {31'd0, first_frame_q};
       ADDR_CYCLES: reg_read_data = frame_cycles_q;
       default:     reg_read_data = 32'd0;
     endcase
@@ -444,17 +432,13 @@ module tnr_ring_root (
 
   always_ff @(posedge config_clk) begin
     if (!rst_core_n_local) begin
-      cfg_rows         <= 10'd1;
       frame_cur_base_q <= '0;
       frame_ref_base_q <= '0;
       frame_out_base_q <= '0;
-      cfg_first_frame  <= 1'b1;
     end else begin
-      cfg_rows         <= next_config_q[9:0];
-      frame_cur_base_q <= next_config_q[42:10];
-      frame_ref_base_q <= next_config_q[75:43];
-      frame_out_base_q <= next_config_q[108:76];
-      cfg_first_frame  <= next_config_q[109];
+      frame_cur_base_q <= next_config_q[32:0];
+      frame_ref_base_q <= next_config_q[65:33];
+      frame_out_base_q <= next_config_q[98:66];
     end
   end
 

@@ -708,11 +708,9 @@ module tnr_top (
     .engine_done      (frame_done),
     .writes_idle      (writes_idle),
     .resp_err         (rd_resp_err | wr_resp_err),
-    .cfg_rows         (),
     .cfg_cur_base     (cfg_cur_base),
     .cfg_ref_base     (cfg_ref_base),
-    .cfg_out_base     (cfg_out_base),
-    .cfg_first_frame  ()
+    .cfg_out_base     (cfg_out_base)
   );
 
 endmodule
