@@ -253,6 +253,7 @@ module tnr_engine_tb;
   int output_stall_pct    = 0;
   int output_stall_max    = 0;
   int seam_ready_pct      = 100;
+  int neighbour_delay_min = 0;
   int neighbour_delay_max = 0;
   int ring_gap_max        = 0;
   int start_gap_max       = 0;
@@ -584,6 +585,7 @@ module tnr_engine_tb;
   int          seam_out_count = 0;
   int          seam_in_count  = 0;
   int          seam_mismatches;
+  int          seam_late;
 
   int          left_due   [$];
   logic [63:0] left_data  [$];
@@ -605,7 +607,9 @@ module tnr_engine_tb;
                      state[27:12], state[37:28]);
   endfunction
 
-  // Neighbour row r of one side, released as a real neighbour could send it
+  // Neighbour row r of one side, released no earlier than a real neighbour
+  // could send it. The earliest release comes almost two block rows ahead of
+  // the need, so only a delay of about two rows or more makes the engine wait.
   function automatic void release_neighbour(input bit left, input int row);
     int due;
     int line;
@@ -615,7 +619,7 @@ module tnr_engine_tb;
       return;
     if (!left && seam_stripe == 7)
       return;
-    due = core_cycle + pick(random_neighbour, 0, neighbour_delay_max);
+    due = core_cycle + pick(random_neighbour, neighbour_delay_min, neighbour_delay_max);
     if (left) begin
       if (due < left_last_due)
         due = left_last_due;
@@ -655,6 +659,7 @@ module tnr_engine_tb;
     seam_mismatches = 0;
     seam_out_count  = 0;
     seam_in_count   = 0;
+    seam_late       = 0;
     for (int row = 0; row < MAX_ROWS; row++)
       for (int direction = 0; direction < 2; direction++)
         for (int index = 0; index < 2; index++)
@@ -703,6 +708,7 @@ module tnr_engine_tb;
     end
   endfunction
 
+  // Messages the engine still owes its neighbours
   function automatic int seam_missing();
     int missing;
     missing = 0;
@@ -715,7 +721,17 @@ module tnr_engine_tb;
         if (seam_stripe < 7 && !dut_sent[row][1][index])
           missing++;
       end
-    return missing + left_due.size() + right_due.size() + (seam_in_valid ? 1 : 0);
+    return missing;
+  endfunction
+
+  // A neighbour message counts as late once the engine has sent the tile
+  // blended in the period before the block that needs it
+  function automatic bit seam_message_late(input logic [63:0] message);
+    int row;
+    row = int'(message[59:50]);
+    if (message[48])
+      return output_words >= (row * BLOCKS_PER_ROW + BLOCKS_PER_ROW - 1) * TILE_WORDS;
+    return output_words >= ((row + 1) * BLOCKS_PER_ROW + BLOCKS_PER_ROW - 2) * TILE_WORDS;
   endfunction
 
   always @(posedge clk_core) begin : seam_model
@@ -738,6 +754,8 @@ module tnr_engine_tb;
       if (seam_in_valid && seam_in_ready === 1'b1) begin
         progress_cycle = core_cycle;
         seam_in_count++;
+        if (frame_active && seam_message_late(seam_in_data))
+          seam_late++;
         if (seam_from_left) begin
           void'(left_due.pop_front());
           void'(left_data.pop_front());
@@ -1202,24 +1220,27 @@ module tnr_engine_tb;
       @(posedge clk_core);
   endtask
 
-  // Messages still owed by the last frame arrive before the next start
+  // A slow neighbour finishes sending before the next start, as every
+  // engine is done by then; the engine's own messages are due soon after done
   task automatic wait_seam_complete();
     int waited;
+    while (left_due.size() + right_due.size() != 0 || seam_in_valid)
+      @(posedge clk_core);
     waited = 0;
     while (seam_missing() != 0 && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
     if (seam_missing() != 0)
-      fail($sformatf("%s frame %0d: %0d seam messages missing or undelivered after done",
+      fail($sformatf("%s frame %0d: %0d seam messages still missing after done",
                      frame_name, frame_index, seam_missing()));
   endtask
 
   task automatic report_frame();
-    $display("frame %s/%0d %s rows %0d stripe %0d: %0d tiles, %0d mismatches, %0d cycles, seam %0d out %0d in%s",
+    $display("frame %s/%0d %s rows %0d stripe %0d: %0d tiles, %0d mismatches, %0d cycles, seam %0d out %0d in %0d late%s",
              frame_name, frame_index, frame_first ? "first" : "filtered", frame_rows, frame_stripe,
              output_words / TILE_WORDS, output_mismatches, frame_done_cycle - frame_start_cycle,
-             seam_out_count, seam_in_count,
+             seam_out_count, seam_in_count, seam_late,
              steady_block_cycles > 0.0 ? $sformatf(", %0.2f cycles a block in steady state", steady_block_cycles) : "");
     if (steady_block_cycles > workload_block_cycles)
       workload_block_cycles = steady_block_cycles;
@@ -1297,7 +1318,7 @@ module tnr_engine_tb;
     latency_mode        = 2;
     latency_cycles      = 300;
     window_gap_pct      = 10;
-    neighbour_delay_max = 200;
+    neighbour_delay_max = 30000;
     plan_add("e_seam", 1, 1'b0, 0);
     play_plan();
   endtask
@@ -1395,7 +1416,8 @@ module tnr_engine_tb;
     output_stall_pct    = 1;
     output_stall_max    = 400;
     seam_ready_pct      = 40;
-    neighbour_delay_max = 3000;
+    neighbour_delay_min = 30000;
+    neighbour_delay_max = 45000;
     ring_gap_max        = 5;
     start_gap_max       = 50;
     if (seed % 2 == 1) begin
