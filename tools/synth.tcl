@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 #
 # Words: top=NAME out=NETLIST sdc=FILE files=LIST libs=LIST macro_libs=LIST
-#        blackboxes=LIST threads=N
+#        blackboxes=LIST threads=N [stages=DIR] [parameters=LIST] [keep=LIST]
 
 foreach word $argv {
     set key [lindex [split $word =] 0]
     set arg($key) [string range $word [expr {[string length $key] + 1}] end]
 }
-foreach key {macro_libs blackboxes} {
+foreach key {macro_libs blackboxes stages parameters keep} {
     if {![info exists arg($key)]} { set arg($key) {} }
 }
 
@@ -46,7 +46,19 @@ set_design_rules -same_polarity
 foreach module $arg(blackboxes) {
     read_rtl -blackbox $module
 }
-read_rtl -top $arg(top) {*}$arg(files)
+
+# Parameters of the top are for size experiments in builds of their own;
+# the flow itself passes none.
+set overrides {}
+foreach parameter $arg(parameters) {
+    lappend overrides -parameter $parameter
+}
+read_rtl -top $arg(top) {*}$overrides {*}$arg(files)
+
+# Kept modules give cell counts by unit; their borders cost a few percent.
+if {[llength $arg(keep)]} {
+    set_keep_hierarchy {*}$arg(keep)
+}
 
 # ============================================================================
 # Constraints and synthesis
@@ -54,9 +66,19 @@ read_rtl -top $arg(top) {*}$arg(files)
 
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+if {$arg(stages) ne ""} {
+    file delete -force $arg(stages)
+    synthesize -stages $arg(stages)
+} else {
+    synthesize
+}
 
-write_netlist $arg(out)
+if {[llength $arg(keep)]} {
+    write_netlist -flat -paths $arg(out)
+} else {
+    write_netlist $arg(out)
+}
 
 report_results
 report_cell_usage -flat
