@@ -16,6 +16,15 @@ RULES        := flow/rules/tnr_rules.py flow/rules/layout.py
 STAMP        := flow/lib/stamp.sh
 PYTHON       ?= python3
 
+# Words for size experiments (a top parameter, kept modules). The stamps
+# don't see them, so they run only in a build folder of their own.
+SYNTH_WORDS  ?=
+ifneq ($(SYNTH_WORDS),)
+ifeq ($(BUILD),build)
+$(error SYNTH_WORDS needs a BUILD folder of its own)
+endif
+endif
+
 # ============================================================================
 # Kit views
 # ============================================================================
@@ -71,7 +80,8 @@ $(ENGINE)/synth.stamp: FORCE
 $(ENGINE)/synth.v: $(ENGINE)/synth.stamp
 	mkdir -p $(ENGINE)
 	$(SYNTH_RUN) top=tnr_engine out=$@ sdc=$(ENGINE_SDC) "files=$(RTL_FILES)" \
-	    "libs=$(SLOW_LIBS)" "macro_libs=$(SRAM_LIBS)" > $(ENGINE)/synth.log 2>&1 \
+	    "libs=$(SLOW_LIBS)" "macro_libs=$(SRAM_LIBS)" stages=$(ENGINE)/synth_stages $(SYNTH_WORDS) \
+	    > $(ENGINE)/synth.log 2>&1 \
 	    || { tail -20 $(ENGINE)/synth.log; exit 1; }
 	$(PYTHON) flow/checks/vt_share.py $@ | tee $(ENGINE)/synth.vt.rpt
 
@@ -134,7 +144,7 @@ $(TOP)/synth.stamp: $(ENGINE_VIEWS)/tnr_engine.lef FORCE
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	mkdir -p $(TOP)
 	$(SYNTH_RUN) top=tnr_top out=$@ sdc=$(TOP_SDC) "files=$(RTL_FILES)" blackboxes=tnr_engine \
-	    "libs=$(SLOW_LIBS)" "macro_libs=$(ENGINE_VIEWS)/tnr_engine_slow.lib" > $(TOP)/synth.log 2>&1 \
+	    "libs=$(SLOW_LIBS)" "macro_libs=$(ENGINE_VIEWS)/tnr_engine_slow.lib" $(SYNTH_WORDS) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	$(PYTHON) flow/checks/vt_share.py $@ | tee $(TOP)/synth.vt.rpt
 
