@@ -38,6 +38,7 @@ module tnr_engine_tb;
   // Sequential code drives inputs this long after an edge, never on it
   localparam real CORE_DRIVE_NS     = 0.1;
   localparam real RING_DRIVE_NS     = 1.0;
+
   localparam int  WATCHDOG_CYCLES   = 200000;
   localparam int  CYCLE_LIMIT       = 30000000;
   localparam int  REPORT_LIMIT      = 8;
@@ -293,16 +294,16 @@ module tnr_engine_tb;
     first_column = int'(signed'(params_mem[22]));
     for (int entry = 0; entry < 16; entry++)
       case_curve[8 * entry +: 8] = params_mem[4 + entry][7:0];
-    if (case_rows < 1 || case_rows > MAX_ROWS)
+    if (case_rows < 1 || case_rows > MAX_ROWS) begin
       fail($sformatf("%s: %0d block rows, the bench holds 1 to %0d", name, case_rows, MAX_ROWS));
+      case_rows = 1;
+    end
     if (params_mem[20] != 0 || params_mem[21] != TILES_PER_ROW)
       fail($sformatf("%s: not a stripe case", name));
     if (case_stripe > 7 || first_column != 120 * case_stripe - HALO_TILES)
       fail($sformatf("%s: stripe %0d with first column %0d", name, case_stripe, first_column));
     if (case_noise > 1023)
       fail($sformatf("%s: NOISE_INIT %0d", name, case_noise));
-    if (case_rows < 1 || case_rows > MAX_ROWS)
-      case_rows = 1;
   endtask
 
   // A word with bits 127:120 set never occurs in a tile, so it marks a short file
@@ -1049,7 +1050,13 @@ module tnr_engine_tb;
 
   // Configuration registers in address order: STRIPE, ROWS, FLAGS, NOISE_INIT, CURVE_0..3
   function automatic logic [7:0] config_address(input int entry);
-    return entry < 4 ? 8'(entry + 1) : REG_CURVE_0 + 8'(entry - 4);
+    case (entry)
+      0:       return REG_STRIPE;
+      1:       return REG_ROWS;
+      2:       return REG_FLAGS;
+      3:       return REG_NOISE_INIT;
+      default: return REG_CURVE_0 + 8'(entry - 4);
+    endcase
   endfunction
 
   function automatic logic [31:0] config_value(input int entry, input int stripe, input int rows,
