@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 13,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -65,7 +65,8 @@
       "+test=edge_left",
       "+test=edge_right",
       "+test=ties",
-      "+test=stalls +seed=3",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both"

@@ -50,7 +50,8 @@ module tnr_win_in #(
   localparam int         WORDS         = 8;
   localparam int         SAMPLES       = 96;
   localparam int         GROUPS        = SAMPLES / BLEND_LANES;
-  localparam int         OUTSTANDING   = 8;
+  localparam int         OUTSTANDING   = 12;
+  localparam int         KIND_DEPTH    = 16;
   localparam int         REF_SLOTS     = 4;
   localparam int         REF_DEPTH     = REF_SLOTS + 1;
 
@@ -205,9 +206,9 @@ module tnr_win_in #(
   // Kinds of outstanding requests, in request order
   // ==========================================================================
 
-  logic [OUTSTANDING-1:0] kind_fifo_q;
-  logic [2:0]             kind_write_q;
-  logic [2:0]             kind_read_q;
+  logic [KIND_DEPTH-1:0]  kind_fifo_q;
+  logic [3:0]             kind_write_q;
+  logic [3:0]             kind_read_q;
   logic                   head_reference;
 
   always_ff @(posedge clk) begin
@@ -218,14 +219,14 @@ module tnr_win_in #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kind_write_q <= 3'd0;
-      kind_read_q  <= 3'd0;
+      kind_write_q <= 4'd0;
+      kind_read_q  <= 4'd0;
     end else begin
       if (issue) begin
-        kind_write_q <= kind_write_q + 3'd1;
+        kind_write_q <= kind_write_q + 4'd1;
       end
       if (tile_done) begin
-        kind_read_q <= kind_read_q + 3'd1;
+        kind_read_q <= kind_read_q + 4'd1;
       end
     end
   end
