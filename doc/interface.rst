@@ -197,6 +197,10 @@ registers read as 0.
 4.2 Top registers (node 0)
 --------------------------
 
+The delay of START lets engine writes sent just before it reach every
+engine's core first. A START written while a frame runs waits for its end, and
+further STARTs before it is taken merge with it.
+
 The top's registers are listed below. Reset values apply at rst_ring_n. The
 frame height and the first-frame flag are engine registers only, since the
 top's address generation counts the engines' own requests. Unlisted addresses
@@ -206,8 +210,9 @@ read 0 and ignore writes.
 address  name          kind  reset        function
 =======  ============  ====  ===========  =======================================
 0x00     ID            RO    0x544E5201   block identity and revision
-0x01     CTRL          RW    0            bit 0 START (write 1 starts a frame,
-                                          reads 0), bit 1 IRQ_EN
+0x01     CTRL          RW    0            bit 0 START (write 1 starts a frame
+                                          64 clk_ring cycles later, reads 0),
+                                          bit 1 IRQ_EN
 0x02     STATUS        RW1C  0            bit 0 BUSY (RO), bit 1 DONE (sticky,
                                           write 1 clears, drives ring_irq with
                                           IRQ_EN), bit 2 RESP_ERR (sticky)
@@ -241,7 +246,8 @@ address  name          kind  reset        function
 0x12     CURVE_2       RW    0x18203040   curve entries 11 to 8
 0x13     CURVE_3       RW    0x00040810   curve entries 15 to 12
 0x20     BLOCKS        RO    0            blocks output in the last frame
-0x21     BLOCK_CYCLES  RO    0            cycles per block, last frame average
+0x21     BLOCK_CYCLES  RO    0            cycles from the first block's period
+                                          to the last block's, over blocks - 1
 =======  ============  ====  ===========  =======================================
 
 5 Requests that meet

@@ -221,8 +221,10 @@ rst_core_n alone            All clk_core state returns to reset. The AXI
                             masters drop every open transaction, and the NoC
                             port, reset by the same signal as AXI requires of
                             ARESETn, drops its own. Ring registers keep their
-                            values. A ring command that was written during the
-                            core reset is discarded.
+                            values, and the engine's ring node sends them to
+                            the core again, so the next frame uses them. A
+                            ring command that was written during the core
+                            reset is discarded.
 rst_ring_n alone            Ring registers return to their reset values. The
                             core keeps the configuration of the running frame,
                             and takes the reset values at the next frame start
