@@ -21,6 +21,10 @@ SYNTH_RUN    = taskset -c $(CPUS) $(SYNTH_TOOL) tools/synth.tcl threads=$(THREAD
 # One layout stage: the Tcl script of the stage follows
 LAYOUT_RUN   = taskset -c $(CPUS) $(LAYOUT_TOOL) -threads $(THREADS) -exit
 
+# Equivalence of a layout netlist with the RTL, by tools/eqcheck.tcl: words
+# are key=value
+EQUIV_RUN    = taskset -c $(CPUS) tclsh tools/eqcheck.tcl threads=$(THREADS)
+
 # Pictures of a saved DEF, without a display
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit
 
