@@ -45,7 +45,7 @@ SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flav
 
 .PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
         top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input floorplan-bad-input \
-        engine-picture top-picture tool-versions
+        engine-picture top-picture tool-versions engine-eqcheck eqcheck-bad-input
 FORCE:
 
 .PRECIOUS: $(BUILD)/rules/%.stamp $(BUILD)/rules/%.tcl
@@ -219,6 +219,19 @@ early: $(ENGINE)/place.odb $(TOP)/synth.v
 	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v
 
 # ============================================================================
+# Equivalence
+# ============================================================================
+
+# The placed engine netlist against the RTL in functional mode. Scan shift is
+# held off and the scan outputs, tied low in the RTL, are left out.
+ENGINE_EQUIV_WORDS = top=tnr_engine "files=$(RTL_FILES)" "libs=$(SLOW_LIBS) $(SRAM_LIBS)" \
+                     "clocks=clk_core clk_ring" hold=scan_en=0 remove_ports=scan_out \
+                     ignore=TAPCELL_ASAP7_75t_R hints=$(ENGINE)/synth_stages budget=900
+
+engine-eqcheck: $(ENGINE)/place.odb
+	$(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(ENGINE)/place.v work=$(ENGINE)/eqcheck
+
+# ============================================================================
 # Pictures and versions
 # ============================================================================
 
@@ -260,3 +273,13 @@ floorplan-bad-input: $(ENGINE)/place.odb $(RULES_ENGINE)
 	for fault in "FAIL  pair 0 even" "FAIL  win_data\[0\]" "FAIL  u_line_store.g_pair\[3\].u_odd" "FAIL  chain 0:" "FAIL  chain 15:"; do \
 	    grep -q "$$fault" $(BUILD)/tests/floorplan/report.txt || { echo "not caught: $$fault"; exit 1; }; done
 	@echo "floorplan check fails on the bad placement as it must"
+
+# The equivalence check must find the placed engine netlist with one gate
+# changed to differ from the RTL (exit 1), not merely fail to run
+eqcheck-bad-input: $(ENGINE)/place.odb
+	mkdir -p $(BUILD)/tests/eqcheck
+	$(PYTHON) tests/cases/eqcheck/make_bad_netlist.py $(ENGINE)/place.v $(BUILD)/tests/eqcheck/place.v
+	status=0; $(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(BUILD)/tests/eqcheck/place.v \
+	    work=$(BUILD)/tests/eqcheck/work || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on the changed netlist, not 1"; exit 1; fi
+	@echo "equivalence check finds the changed gate as it must"

@@ -29,6 +29,7 @@ proc stage_save {stage} {
     global build_dir design
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
+    write_verilog $build_dir/$stage.v
     set block [ord::get_db_block]
     set instances 0
     set cells 0.0
