@@ -74,7 +74,7 @@ u_ring_node                       2,047   692     6            0
 u_mstate                          1,797   507     1            2
 u_aligner                         1,208   80      1            0
 u_sad                             882     118     1            0
-engine level, reset synchronizers 44      4       0            0
+engine level and reset syncs      44      4       0            0
 total                             49,476  17,596  121          14
 ================================  ======  ======  ===========  ======
 
