@@ -92,6 +92,8 @@ module tnr_tb_memory #(
   int unsigned back_to_back    = 0;
   int unsigned interleaved     = 0;
   longint      longest_read    = 0;
+  int unsigned r_stall_cycles  = 0;
+  int unsigned r_idle_cycles   = 0;
   int unsigned traffic_beats   = 0;
   bit          r_partial       = 0;
   longint      first_read_cycle;
@@ -477,6 +479,10 @@ module tnr_tb_memory #(
       // ------------------------------------------------------------------
       // Read data: in order per ID, IDs interleaved beat by beat
       // ------------------------------------------------------------------
+      if (rvalid && !rready)
+        r_stall_cycles++;
+      if (!rvalid && open_reads != 0)
+        r_idle_cycles++;
       if (rvalid && rready) begin
         read_queue[rid][0].sent++;
         if (last_r_was_last && last_r_cycle == cycle - 1 && int'(rid) == last_r_id && read_queue[rid][0].sent == 1)

@@ -263,12 +263,12 @@ module tnr_top_tb;
   logic [31:0]  param_buffer [32];
 
   function automatic logic [39:0] in_base(int c, int k);
-    return 40'h12_FFFF_8000 + 40'(c) * 40'h01_0000_0000 + 40'(k) * 40'h00_0010_0000;
+    return 40'h12_FFFF_8000 + 40'(c) * 40'h01_0000_0000 + 40'(k) * 40'h00_0400_0000;
   endfunction
 
   // Frame k's output region is frame k+1's reference
   function automatic logic [39:0] out_base(int c, int k);
-    return 40'h45_FFFF_C000 + 40'(c) * 40'h01_0000_0000 + 40'(k) * 40'h00_0010_0000;
+    return 40'h45_FFFF_C000 + 40'(c) * 40'h01_0000_0000 + 40'(k) * 40'h00_0400_0000;
   endfunction
 
   function automatic bit file_exists(string path);
@@ -997,11 +997,18 @@ module tnr_top_tb;
           worst = per_block;
       end else
         fail($sformatf("engine %0d wrote %0d tiles in the last frame", e, u_memory.write_cycles[e].size()));
+    if ($test$plusargs("gaps"))
+      for (int e = 0; e < engine_count; e++)
+        for (int i = 1; i < u_memory.write_cycles[e].size(); i++)
+          if (u_memory.write_cycles[e][i] - u_memory.write_cycles[e][i - 1] > PERIOD_MAX + 8)
+            note($sformatf("engine %0d: %0d cycles before output tile %0d", e,
+                           u_memory.write_cycles[e][i] - u_memory.write_cycles[e][i - 1], i));
     note($sformatf("FRAME_CYCLES of the last frame over its %0d blocks per engine: %.2f", blocks,
                    real'(last_frame_cycles) / real'(blocks)));
     note($sformatf("read bursts %0d, same-ID bursts back to back %0d, ID switches inside a burst %0d",
                    u_memory.read_bursts, u_memory.back_to_back, u_memory.interleaved));
-    note($sformatf("longest read, AR to last beat: %0d clk_core cycles", u_memory.longest_read));
+    note($sformatf("longest read, AR to last beat: %0d clk_core cycles; R beats held by RREADY low %0d cycles",
+                   u_memory.longest_read, u_memory.r_stall_cycles));
     if (u_memory.back_to_back == 0 || u_memory.interleaved == 0)
       fail("the memory never returned same-ID bursts back to back or interleaved IDs");
     $display("FIGURE block_cycles %.2f", worst);
