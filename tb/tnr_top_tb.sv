@@ -187,7 +187,7 @@ module tnr_top_tb;
   );
 
   // The NoC port shares rst_core_n, as AXI requires of ARESETn
-  tnr_tb_memory #(.MAX_ROWS(MAX_ROWS)) u_memory (
+  tnr_tb_memory u_memory (
     .clk     (clk_core),
     .rst_n   (rst_core_n),
     .arvalid (axi_arvalid),
@@ -384,6 +384,12 @@ module tnr_top_tb;
   byte unsigned ring_bytes [7];
   int           ring_count = 0;
   longint       start_cycle;
+  longint       start_ring_cycle;
+  longint       ring_cycle = 0;
+  int unsigned  start_count = 0;
+
+  always @(posedge clk_ring)
+    ring_cycle <= ring_cycle + 1;
 
   function automatic string register_label(ring_packet_t packet);
     string node;
@@ -466,8 +472,11 @@ module tnr_top_tb;
       end
       ring_drive_valid = 1'b0;
       ring_drive_data  = 8'h00;
-      if (packet.start)
-        start_cycle = u_memory.cycle;
+      if (packet.start) begin
+        start_cycle      = u_memory.cycle;
+        start_ring_cycle = ring_cycle;
+        start_count++;
+      end
     end
   end
 
@@ -486,6 +495,7 @@ module tnr_top_tb;
                                     CURVE_0 + 2, CURVE_0 + 3};
   int           top_list_length = 10;
   int           engine_list_length = 9;
+  int           curve_registers = 4;
 
   function automatic logic [31:0] top_reset_value(byte unsigned address);
     return (address == ID) ? TOP_ID : 32'd0;
@@ -605,7 +615,7 @@ module tnr_top_tb;
     broadcast_write(E_ROWS, case_rows[c]);
     broadcast_write(E_FLAGS, (k == 0) ? 32'd1 : 32'd0);
     broadcast_write(NOISE_INIT, case_params[c][2]);
-    for (int i = 0; i < engine_list_length - 5; i++)
+    for (int i = 0; i < curve_registers; i++)
       broadcast_write(CURVE_0 + 8'(i), {case_params[c][4 + 4 * i + 3][7:0], case_params[c][4 + 4 * i + 2][7:0],
                                         case_params[c][4 + 4 * i + 1][7:0], case_params[c][4 + 4 * i][7:0]});
     if (stripes)
@@ -908,11 +918,12 @@ module tnr_top_tb;
     return random_state;
   endfunction
 
-  // Asserted at a random point of the cycle, released in the middle of a low phase
-  task automatic core_reset_assert();
+  // Asserted at a random point of the cycle, released in the middle of a low phase. A done
+  // event already under way may still raise ring_irq when keep_irq is set.
+  task automatic core_reset_assert(bit keep_irq = 0);
     #(real'(random_next() % 900) / 1000.0);
     rst_core_n  = 1'b0;
-    irq_allowed = 0;
+    irq_allowed = irq_allowed & keep_irq;
     u_memory.frame_active = 0;
     u_memory.freeze       = 0;
   endtask
@@ -969,7 +980,7 @@ module tnr_top_tb;
     int  from;
     u_memory.read_latency    = 300;
     u_memory.latency_spread  = 64;
-    u_memory.same_id_pct     = 85;
+    u_memory.same_id_pct     = 50;
     u_memory.rvalid_gap_pct  = 3;
     u_memory.arready_gap_pct = 10;
     u_memory.awready_gap_pct = 10;
@@ -1228,6 +1239,172 @@ module tnr_top_tb;
     run_frame(SMALL, 1, 0);
   endtask
 
+  // Frame done, its output checked, as seen from the AXI port alone
+  task automatic wait_complete();
+    int waited;
+    waited = 0;
+    while (!frame_complete() && waited < 4000) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (!frame_complete())
+      fail($sformatf("frame incomplete: %0d of %0d tiles, %0d write responses open", u_memory.tiles_written,
+                     frame_tiles, u_memory.b_outstanding));
+  endtask
+
+  // rst_core_n in each clk_core cycle of the START crossing, and across the done crossing
+  task automatic run_core_reset_sweep();
+    longint lead;
+    longint tail;
+    longint mark;
+    int     irq_before;
+    string  outcome;
+    load_case(SMALL);
+    configure_frame(SMALL, 0, 1);
+    start_frame(SMALL, 0);
+    wait_complete();
+    mark = u_memory.cycle;
+    while (irq_count == irq_count_at_start && u_memory.cycle - mark < 20000)
+      @(posedge clk_core);
+    tail = u_memory.cycle - mark;
+    finish_frame(SMALL, 0);
+    lead = u_memory.first_read_cycle - start_cycle;
+    note($sformatf("first read %0d clk_core cycles after START, interrupt %0d after the last write response",
+                   lead, tail));
+
+    // A reset from 16 cycles before the first read to 2 after it leaves the core idle
+    for (int k = -16; k <= 2; k++) begin
+      start_frame(SMALL, 0);
+      while (u_memory.cycle < start_cycle + lead + k)
+        @(posedge clk_core);
+      core_reset_assert();
+      core_reset_release(32);
+      expect_idle(300, $sformatf("rst_core_n %0d cycles from the first read", k));
+    end
+
+    // The done event is raised once or not at all, reset every eighth cycle of its crossing
+    for (int k = 0; k <= int'(tail) + 8; k += 8) begin
+      irq_before = irq_count;
+      start_frame(SMALL, 0);
+      wait_complete();
+      void'(u_memory.end_frame());
+      check_output(SMALL, 0);
+      repeat (k) @(posedge clk_core);
+      core_reset_assert(1);
+      core_reset_release(32);
+      repeat (40) @(posedge clk_ring);
+      irq_allowed = 0;
+      if (irq_count - irq_before > 1)
+        fail("ring_irq rose twice for one frame");
+      top_expect(STATUS, (irq_count != irq_before) ? DONE : 32'h0, BUSY | DONE);
+      top_write(STATUS, DONE);
+      expect_idle(300, $sformatf("rst_core_n %0d cycles after the last write response", k));
+      if (irq_count != irq_before)
+        outcome = "seen";
+      else
+        outcome = "not seen";
+      note($sformatf("rst_core_n %0d cycles after the last write response: done %s", k, outcome));
+    end
+    run_frame(SMALL, 1, 0);
+  endtask
+
+  // rst_ring_n in each clk_ring cycle of the START and done crossings, and after an odd
+  // number of frame starts
+  task automatic run_ring_reset_sweep();
+    longint lead;
+    longint tail;
+    longint mark;
+    bit     started;
+    string  outcome;
+    logic [31:0] status;
+    load_case(SMALL);
+    configure_frame(SMALL, 0, 1);
+    start_frame(SMALL, 0);
+    while (u_memory.first_read_cycle < 0)
+      @(posedge clk_ring);
+    lead = ring_cycle - start_ring_cycle;
+    wait_tiles(frame_tiles);
+    mark = ring_cycle;
+    while (irq_count == irq_count_at_start && ring_cycle - mark < 2000)
+      @(posedge clk_ring);
+    tail = ring_cycle - mark;
+    finish_frame(SMALL, 0);
+    note($sformatf("first read %0d ring cycles after START, interrupt %0d after the last write", lead, tail));
+
+    // START is taken whole or not at all
+    for (int k = -6; k <= 1; k++) begin
+      configure_frame(SMALL, 0, 1);
+      start_frame(SMALL, 0);
+      while (ring_cycle < start_ring_cycle + lead + k)
+        @(posedge clk_ring);
+      ring_reset_assert();
+      ring_reset_release(8);
+      repeat (20) @(posedge clk_ring);
+      started = u_memory.first_read_cycle >= 0;
+      if (started) begin
+        wait_complete();
+        void'(u_memory.end_frame());
+        check_output(SMALL, 0);
+      end else begin
+        u_memory.frame_active = 0;
+        expect_idle(1000, "a START cut by rst_ring_n");
+      end
+      repeat (20) @(posedge clk_ring);
+      top_expect(STATUS, started ? DONE : 32'h0, BUSY | DONE);
+      top_write(STATUS, DONE);
+      ring_sync();
+      if (irq_count != 1)
+        fail("ring_irq after rst_ring_n");
+      if (started)
+        outcome = "ran";
+      else
+        outcome = "not started";
+      note($sformatf("rst_ring_n %0d ring cycles from the first read: frame %s", k, outcome));
+    end
+
+    // The done event lands once or not at all, never as an interrupt
+    for (int k = 0; k <= int'(tail) + 1; k++) begin
+      configure_frame(SMALL, 0, 1);
+      start_frame(SMALL, 0);
+      wait_tiles(frame_tiles);
+      mark = ring_cycle;
+      while (ring_cycle < mark + k)
+        @(posedge clk_ring);
+      started = irq_count != irq_count_at_start;
+      ring_reset_assert();
+      ring_reset_release(8);
+      wait_complete();
+      void'(u_memory.end_frame());
+      check_output(SMALL, 0);
+      repeat (20) @(posedge clk_ring);
+      ring_read(TOP, STATUS, status);
+      if (status[0])
+        fail("STATUS.BUSY after the frame ended");
+      if (started)
+        outcome = "interrupt before the reset";
+      else if (status[1])
+        outcome = "DONE after the reset";
+      else
+        outcome = "no done event";
+      note($sformatf("rst_ring_n %0d ring cycles after the last write: %s", k, outcome));
+      top_write(STATUS, DONE);
+      ring_sync();
+      irq_count_at_start = irq_count;
+    end
+
+    // An odd number of STARTs so far, then a ring reset alone
+    if (start_count % 2 == 0) begin
+      configure_frame(SMALL, 0, 1);
+      start_frame(SMALL, 0);
+      finish_frame(SMALL, 0);
+    end
+    ring_reset_assert();
+    ring_reset_release(8);
+    u_memory.frame_active = 0;
+    expect_idle(3000, $sformatf("rst_ring_n after %0d START writes", start_count));
+    run_frame(SMALL, 1, 1);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1242,13 +1419,13 @@ module tnr_top_tb;
     reset_shadows();
     note($sformatf("test %s, seed %0d, clk_core period %.3f ns", test_name, seed, core_period));
 
-    // Both resets well past their minimum lengths
+    // Both resets from power-up, each at its minimum length
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
-    #100;
-    rst_core_n = 1'b1;
-    @(negedge clk_ring);
-    rst_ring_n = 1'b1;
+    fork
+      core_reset_release(32);
+      ring_reset_release(8);
+    join
     repeat (4) @(posedge clk_ring);
 
     case (test_name)
@@ -1260,6 +1437,8 @@ module tnr_top_tb;
       "ring_reset":     run_ring_reset();
       "both_resets":    run_both_resets();
       "start_in_reset": run_start_in_reset();
+      "core_sweep":     run_core_reset_sweep();
+      "ring_sweep":     run_ring_reset_sweep();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
