@@ -136,9 +136,10 @@ module tnr_top_tb;
 
   logic         ring_drive_valid = 1'b0;
   logic [7:0]   ring_drive_data  = 8'h00;
+  logic         ring_drive_in_reset = 1'b0;
 
-  // The upstream ring node is in reset with this one
-  assign ring_in_valid = ring_drive_valid & rst_ring_n;
+  // The upstream ring node is in reset with this one, except where a run drives bytes into a reset
+  assign ring_in_valid = ring_drive_valid & (rst_ring_n | ring_drive_in_reset);
   assign ring_in_data  = ring_drive_data;
 
   tnr_top dut (
@@ -1153,7 +1154,13 @@ module tnr_top_tb;
     ring_post(TOP, READ, STATUS, 32'h0, 0, 0, 0, 1);
     repeat (4) @(posedge clk_ring);
     ring_reset_assert();
+
+    // A whole packet sent into the reset must have no effect
+    repeat (1) @(negedge clk_ring);
+    ring_drive_in_reset = 1'b1;
+    ring_post(TOP, WRITE, CUR_BASE_LO, 32'h7654_3200, 0, 0, 0, 1, 1);
     ring_reset_release(8);
+    ring_drive_in_reset = 1'b0;
 
     // First ring cycle after the reset, then reset values while the frame runs on
     ring_post(TOP, READ, ID, 32'h0, 1, TOP_ID, 32'hFFFF_FFFF, 1, 1);
