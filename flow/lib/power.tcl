@@ -128,3 +128,62 @@ proc narrow_strap_pins {net_name layer_name} {
     }
     return $count
 }
+
+# The grid check follows the shapes of a supply net alone, so it passes a
+# cell whose supply pin is on no net and a macro that no via reaches. This
+# fails the stage on either.
+proc check_supply_pins {} {
+    set block [ord::get_db_block]
+    set loose {}
+    set unreached {}
+    set vias [dict create]
+
+    foreach inst [$block getInsts] {
+        set macro [[$inst getMaster] isBlock]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            if {!$macro} continue
+
+            # vias of the net by the layers that they join
+            set name [$net getName]
+            if {![dict exists $vias $name]} {
+                set found {}
+                foreach wire [$net getSWires] {
+                    foreach box [$wire getWires] {
+                        if {![$box isVia]} continue
+                        set via [$box getTechVia]
+                        if {$via eq "NULL"} { set via [$box getBlockVia] }
+                        lappend found [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                dict set vias $name $found
+            }
+            set reached 0
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                foreach via [dict get $vias $name] {
+                    lassign $via bottom top x0 y0 x1 y1
+                    if {[$layer getName] ni [list $bottom $top]} continue
+                    if {$x1 <= [$rect xMin] || $x0 >= [$rect xMax] || $y1 <= [$rect yMin] || $y0 >= [$rect yMax]} continue
+                    set reached 1
+                    break
+                }
+                if {$reached} break
+            }
+            if {!$reached} { lappend unreached "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+
+    if {[llength $loose] || [llength $unreached]} {
+        error "supply: [llength $loose] supply pins on no supply net (such as [lrange $loose 0 4]),\
+               [llength $unreached] macro supply pins that no via reaches (such as [lrange $unreached 0 4])"
+    }
+    puts "supply: every supply pin is on its net, and every macro supply pin has a via"
+}
