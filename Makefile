@@ -28,7 +28,11 @@ help:
 # Continuous integration
 # ============================================================================
 
-ci: bench-check early floorplan-check
+# The benches, the engine flow through placement, the placed engine's
+# equivalence with the RTL, the early sign-off of both levels and the
+# floorplan targets, in that order
+ci: bench-check engine-place engine-eqcheck early floorplan-check
+.NOTPARALLEL: ci
 
 bench-check:
 	signoff run signoff/tnr_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci_engine

@@ -215,8 +215,8 @@ top-floorplan-check: $(TOP)/place.odb
 # Constraints and taps before routing: the engine on its placed DEF, the top
 # on its synthesized netlist
 early: $(ENGINE)/place.odb $(TOP)/synth.v
-	signoff run signoff/tnr_engine.toml --early $(ENGINE)/place.def
-	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v
+	signoff run signoff/tnr_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/early_engine
+	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top
 
 # ============================================================================
 # Equivalence
@@ -283,3 +283,9 @@ eqcheck-bad-input: $(ENGINE)/place.odb
 	    work=$(BUILD)/tests/eqcheck/work || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on the changed netlist, not 1"; exit 1; fi
 	@echo "equivalence check finds the changed gate as it must"
+
+# ============================================================================
+# Engine routing and hand-off
+# ============================================================================
+
+include flow/backend.mk
