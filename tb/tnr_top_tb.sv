@@ -66,8 +66,8 @@ module tnr_top_tb;
   real  core_low;
   logic clk_core    = 1'b0;
   logic clk_ring    = 1'b0;
-  logic rst_core_n  = 1'b0;
-  logic rst_ring_n  = 1'b0;
+  logic rst_core_n  = 1'b1;
+  logic rst_ring_n  = 1'b1;
 
   initial begin
     int picoseconds;
@@ -1426,7 +1426,9 @@ module tnr_top_tb;
     reset_shadows();
     note($sformatf("test %s, seed %0d, clk_core period %.3f ns", test_name, seed, core_period));
 
-    // Both resets from power-up, each at its minimum length
+    // Both resets from power-up, each at its minimum length. They fall before the first clock
+    // edge, so that the asynchronous assertion clears a random start state.
+    #0.1;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     fork
