@@ -63,10 +63,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 31,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=zero_latency",
+      "+test=stalls +seed=1",
+      "+test=heights",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=start_in_reset",
+      "+test=core_sweep",
+      "+test=ring_sweep"
     ]
   },
   "spec": "doc/plan.rst",
