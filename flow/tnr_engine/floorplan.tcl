@@ -216,7 +216,10 @@ tapcell -distance $tap_distance \
 # M5 and M6 straps lose a track in four to the SoC, and a strap wider than
 # the minimum would need 72 nm to a reserved track. Each strap is therefore
 # two wires of minimum width on the outer free tracks between two reserved
-# ones; pdngen drops a third wire between them.
+# ones. pdngen draws the first M5 wire with its via stacks down to the
+# rails, and the second is drawn apart without them, because the M4 pads of
+# two stacks 96 nm apart are wide metal to the router and break its 72 nm
+# spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -229,10 +232,8 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set m5_offset [expr {[lindex $m5_groups 0 0] - $core_x0}]
-foreach wire {0 2} {
-    add_pdn_stripe -grid core -layer M5 -width 0.024 -pitch $strap_pitch \
-        -spacing [expr {$strap_pitch / 2 - 0.024}] -offset [expr {$m5_offset + $wire * 0.048}] -starts_with POWER
-}
+add_pdn_stripe -grid core -layer M5 -width 0.024 -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - 0.024}] -offset $m5_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -241,7 +242,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# M6 straps, their vias to M5 and the block's power pins
+# Second M5 wires, M6 straps, their vias to M5 and the block's power pins
+foreach {power ground} $m5_groups {
+    narrow_straps VDD M5 [list [lindex $power end]]
+    if {$ground ne ""} { narrow_straps VSS M5 [list [lindex $ground end]] }
+}
 set m6_groups [free_track_groups M6 [expr {$core_y0 + 2.0}] $core_y1 [expr {$strap_pitch / 2}]]
 foreach {power ground} $m6_groups {
     narrow_straps VDD M6 [list [lindex $power 0] [lindex $power end]]
