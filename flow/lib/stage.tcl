@@ -59,7 +59,7 @@ proc stage_constraints {} {
 }
 
 proc stage_rules {} {
-    global signal_layers rules_tcl rules_reserved_tracks
+    global signal_layers rules_tcl rules_reserved_tracks rules_clock_layers
     set_routing_layers -signal $signal_layers
     source $rules_tcl
 }

@@ -104,6 +104,7 @@ def generate(args):
         "",
         "# clock nets that drive buffers or gates",
         f"set_routing_layers -clock {low}-{high}",
+        f"set rules_clock_layers {low}-{high}",
         "",
         f"# cells with {PADDING_PINS} or more signal pins",
     ]
