@@ -2,8 +2,10 @@
 # setup.tcl : engine session, libraries and settings
 # ----------------------------------------------------------------------------
 
+# The build folder follows make's BUILD, so that runs can stand side by side
 set design    tnr_engine
-set build_dir build/tnr_engine
+set build_top [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_top/tnr_engine
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $kit_dir/lib/NLDM
 
@@ -11,6 +13,8 @@ source flow/lib/tracks.tcl
 source flow/lib/scan.tcl
 source flow/lib/stage.tcl
 source flow/lib/power.tcl
+source flow/lib/clock.tcl
+source tools/layout.tcl
 
 # ============================================================================
 # Timing views
@@ -39,7 +43,7 @@ foreach {corner tag} $corners {
 # ============================================================================
 
 set sdc_func  constraints/tnr_engine_func.sdc
-set rules_tcl build/rules/tnr_engine.rules.tcl
+set rules_tcl $build_top/rules/tnr_engine.rules.tcl
 
 set utilization  0.56
 set macro_halo   1.08
@@ -53,3 +57,16 @@ set ring_chain   15
 
 set signal_layers M2-M6
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Clock tree and repair, in ps
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew     30
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set setup_margin       10
+set hold_margin        10
+
+# Routing: global capacity held back, as a share of each layer, and fill
+set route_adjustment_low  0.25
+set route_adjustment_high 0.00
+set fill_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
