@@ -283,3 +283,9 @@ eqcheck-bad-input: $(ENGINE)/place.odb
 	    work=$(BUILD)/tests/eqcheck/work || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on the changed netlist, not 1"; exit 1; fi
 	@echo "equivalence check finds the changed gate as it must"
+
+# ============================================================================
+# Engine routing and hand-off
+# ============================================================================
+
+include flow/backend.mk
