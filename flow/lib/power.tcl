@@ -181,9 +181,15 @@ proc check_supply_pins {} {
         }
     }
 
-    if {[llength $loose] || [llength $unreached]} {
-        error "supply: [llength $loose] supply pins on no supply net (such as [lrange $loose 0 4]),\
-               [llength $unreached] macro supply pins that no via reaches (such as [lrange $unreached 0 4])"
+    set faults {}
+    if {[llength $loose]} {
+        lappend faults "[llength $loose] supply pins on no supply net, such as [join [lrange $loose 0 4] {, }]"
+    }
+    if {[llength $unreached]} {
+        lappend faults "[llength $unreached] macro supply pins that no via reaches, such as [join [lrange $unreached 0 4] {, }]"
+    }
+    if {[llength $faults]} {
+        error "supply: [join $faults {; }]"
     }
     puts "supply: every supply pin is on its net, and every macro supply pin has a via"
 }

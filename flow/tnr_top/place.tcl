@@ -81,6 +81,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock >
 if {[file size $build_dir/place.setup.rpt] > 0} {
     error "place: the constraints leave gaps, listed in $build_dir/place.setup.rpt"
 }
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 
