@@ -10,13 +10,16 @@ Tawny-TNR runs
 ======
 
 Each run that decided something has a row below and a record beside this
-file. Timing is setup at the SS corner, in ps, on the engine unless the stage
-names the top. A synthesis slack is the estimate with ideal clocks, before any
-repair. Area is that of the standard cells and macros in um2. A dash marks a
-figure that the stage reached does not give.
+file. Timing is setup at the SS corner in ps, and hold is at the FF corner
+before hold repair. A synthesis slack is the estimate with ideal clocks,
+before any repair. Area is that of the standard cells and macros in um2. A
+dash marks a figure that the stage reached does not give.
 
-===  ==========  =======================  ======  =======  ====  ========  =====  ======  ===========================
-run  date        stage reached            WNS     TNS      hold  overflow  DRC    area    record
-===  ==========  =======================  ======  =======  ====  ========  =====  ======  ===========================
-001  2026-12-23  synthesis, 4 to 8 lanes  -73.8   -13,232  -     -         -      26,472  ``001-first-synthesis.rst``
-===  ==========  =======================  ======  =======  ====  ========  =====  ======  ===========================
+===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
+run  date        stage reached            WNS     TNS      hold  overflow  DRC  area     record
+===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
+001  2026-12-23  engine synthesis         -73.8   -13,232  -     -         -    26,472   ``001-first-synthesis.rst``
+002  2026-12-23  engine placement         -38.1   -38.1    -4.3  -         -    28,772   ``002-placement.rst``
+002  2026-12-23  top placement            -528.5  -15,228  -6.2  -         -    420,177  ``002-placement.rst``
+003  2026-12-23  CI, engine placement     -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
+===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
