@@ -43,7 +43,13 @@ floorplan, rule and threshold checks of the engine   12 s    pass
 all but the bench check                              294 s
 ===================================================  ======  ========
 
-The engine placed with a setup WNS of -38.1 ps, the same DEF as in run 002.
+The whole ``make -k ci`` was run again on a fresh clone of commit dd69c59,
+which carries the engine's new power grid, with an empty home folder. It took
+340 s, bench check included, with the same verdicts, and the engine placed
+there with a setup WNS of +47.9 ps.
+
+At commit 5711981 the engine placed with a setup WNS of -38.1 ps, the same
+DEF as in run 002.
 The early sign-off ends with SIGNOFF PARTIAL at both levels, the best verdict
 that it gives, and the equivalence check with an EQUIVALENT verdict. The top's
 bench check failed its design and bench items.

@@ -21,5 +21,6 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 001  2026-12-23  engine synthesis         -73.8   -13,232  -     -         -    26,472   ``001-first-synthesis.rst``
 002  2026-12-23  engine placement         -38.1   -38.1    -4.3  -         -    28,772   ``002-placement.rst``
 002  2026-12-23  top placement            -528.5  -15,228  -6.2  -         -    420,177  ``002-placement.rst``
-003  2026-12-23  CI, engine placement     -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
+003  2026-12-23  CI at 5711981            -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
+003  2026-12-23  CI at dd69c59            47.9    0        -4.2  -         -    28,773   ``003-ci.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
