@@ -271,6 +271,7 @@ module tnr_engine_tb;
 
   // Parameters of the case last read
   int           case_rows;
+  int           loaded_rows;
   int           case_frames;
   int           case_noise;
   int           case_stripe;
@@ -314,19 +315,21 @@ module tnr_engine_tb;
       fail($sformatf("%s is missing or short", path));
   endtask
 
+  // A frame taller than its case loads the rows that the case holds
   task automatic load_frame(input string name, input int frame, input bit first, input int rows);
     int words;
     read_case(name);
-    words = rows * TILES_PER_ROW * TILE_WORDS;
+    loaded_rows = rows < case_rows ? rows : case_rows;
+    words       = loaded_rows * TILES_PER_ROW * TILE_WORDS;
     load_words(case_file(name, $sformatf("frame%0d_in.hex", frame)), words, current_mem);
     if (!first) begin
       if (frame < 1 || frame >= case_frames)
         fail($sformatf("%s has no frame %0d with a reference", name, frame));
       load_words(case_file(name, $sformatf("frame%0d_out.hex", frame - 1)), words, reference_mem);
       load_words(case_file(name, $sformatf("frame%0d_out.hex", frame)), words, expected_mem);
-      state_mem[rows * TILES_PER_ROW - 1] = 64'hFFFF_FFFF_FFFF_FFFF;
+      state_mem[loaded_rows * TILES_PER_ROW - 1] = 64'hFFFF_FFFF_FFFF_FFFF;
       $readmemh(case_file(name, $sformatf("frame%0d_state.hex", frame)), state_mem);
-      if (state_mem[rows * TILES_PER_ROW - 1][63:38] != 0)
+      if (state_mem[loaded_rows * TILES_PER_ROW - 1][63:38] != 0)
         fail($sformatf("%s: frame%0d_state.hex is missing or short", name, frame));
     end
   endtask
@@ -340,6 +343,8 @@ module tnr_engine_tb;
   string frame_name         = "";
   int    frame_index        = 0;
   int    frame_rows         = 1;
+  int    frame_data_rows    = 1;
+  int    frame_check_rows   = 1;
   int    frame_stripe       = 0;
   int    frame_first_tile   = -4;
   int    frame_refs_per_row = 128;
@@ -388,16 +393,17 @@ module tnr_engine_tb;
     endcase
   endfunction
 
+  // Rows below the loaded ones repeat them
   function automatic logic [127:0] tile_word(input int kind, input int index, input int word);
     int row;
     int tile;
     if (kind == 0 && index < frame_tiles()) begin
-      row  = index / BLOCKS_PER_ROW;
+      row  = index / BLOCKS_PER_ROW % frame_data_rows;
       tile = index % BLOCKS_PER_ROW;
       return current_mem[(row * TILES_PER_ROW + tile + HALO_TILES) * TILE_WORDS + word];
     end
     if (kind == 1 && index < frame_references()) begin
-      row  = index / frame_refs_per_row;
+      row  = index / frame_refs_per_row % frame_data_rows;
       tile = frame_first_tile + index % frame_refs_per_row;
       return reference_mem[(row * TILES_PER_ROW + tile + HALO_TILES) * TILE_WORDS + word];
     end
@@ -486,16 +492,19 @@ module tnr_engine_tb;
     int word;
     int row;
     int column;
+    bit checked;
     logic [127:0] expected;
     tile   = output_words / TILE_WORDS;
     word   = output_words % TILE_WORDS;
     row    = tile / BLOCKS_PER_ROW;
     column = tile % BLOCKS_PER_ROW;
+    checked  = frame_first || row < frame_check_rows;
+    expected = '0;
     if (frame_first)
-      expected = current_mem[(row * TILES_PER_ROW + column + HALO_TILES) * TILE_WORDS + word];
-    else
+      expected = current_mem[(row % frame_data_rows * TILES_PER_ROW + column + HALO_TILES) * TILE_WORDS + word];
+    else if (checked)
       expected = expected_mem[(row * TILES_PER_ROW + column + HALO_TILES) * TILE_WORDS + word];
-    if (out_data !== expected) begin
+    if (checked && out_data !== expected) begin
       output_mismatches++;
       if (output_mismatches <= REPORT_LIMIT)
         fail($sformatf("%s frame %0d: tile r %0d c %0d word %0d expected %032h got %032h",
@@ -578,13 +587,15 @@ module tnr_engine_tb;
   // Seam neighbours
   // ==========================================================================
 
-  bit          seam_frame     = 1'b0;
-  bit          seam_first     = 1'b0;
-  int          seam_rows      = 1;
-  int          seam_stripe    = 0;
-  bit          dut_sent       [MAX_ROWS][2][2];
-  int          seam_out_count = 0;
-  int          seam_in_count  = 0;
+  bit          seam_frame      = 1'b0;
+  bit          seam_first      = 1'b0;
+  int          seam_rows       = 1;
+  int          seam_data_rows  = 1;
+  int          seam_check_rows = 1;
+  int          seam_stripe     = 0;
+  bit          dut_sent        [MAX_ROWS][2][2];
+  int          seam_out_count  = 0;
+  int          seam_in_count   = 0;
   int          seam_mismatches;
   int          seam_late;
 
@@ -611,9 +622,11 @@ module tnr_engine_tb;
   // Neighbour row r of one side, released no earlier than a real neighbour
   // could send it. The earliest release comes almost two block rows ahead of
   // the need, so only a delay of about two rows or more makes the engine wait.
+  // Rows below the loaded ones carry zero states, which nothing compares.
   function automatic void release_neighbour(input bit left, input int row);
-    int due;
-    int line;
+    int          due;
+    int          line;
+    logic [63:0] state;
     if (row >= seam_rows)
       return;
     if (left && seam_stripe == 0)
@@ -627,8 +640,9 @@ module tnr_engine_tb;
       left_last_due = due;
       line = row * TILES_PER_ROW + HALO_TILES - 2;
       for (int index = 0; index < 2; index++) begin
+        state = row < seam_data_rows ? state_mem[line + index] : '0;
         left_due.push_back(due);
-        left_data.push_back(seam_message(row, 1'b1, index[0], state_mem[line + index]));
+        left_data.push_back(seam_message(row, 1'b1, index[0], state));
       end
     end else begin
       if (due < right_last_due)
@@ -636,8 +650,9 @@ module tnr_engine_tb;
       right_last_due = due;
       line = row * TILES_PER_ROW + HALO_TILES + BLOCKS_PER_ROW;
       for (int index = 0; index < 2; index++) begin
+        state = row < seam_data_rows ? state_mem[line + index] : '0;
         right_due.push_back(due);
-        right_data.push_back(seam_message(row, 1'b0, index[0], state_mem[line + index]));
+        right_data.push_back(seam_message(row, 1'b0, index[0], state));
       end
     end
   endfunction
@@ -656,6 +671,8 @@ module tnr_engine_tb;
     seam_frame      = 1'b1;
     seam_first      = frame_first;
     seam_rows       = frame_rows;
+    seam_data_rows  = frame_data_rows;
+    seam_check_rows = frame_check_rows;
     seam_stripe     = frame_stripe;
     seam_mismatches = 0;
     seam_out_count  = 0;
@@ -689,12 +706,15 @@ module tnr_engine_tb;
       fail($sformatf("seam message %016h with reserved bits set", message));
     else if (row >= seam_rows)
       fail($sformatf("seam message %016h for row %0d of %0d", message, row, seam_rows));
+    else if (row >= MAX_ROWS)
+      fail($sformatf("seam message %016h for row %0d, beyond the %0d rows the bench tracks",
+                     message, row, MAX_ROWS));
     else if (dut_sent[row][direction][index])
       fail($sformatf("seam message %016h sent twice", message));
     else begin
       column   = direction ? BLOCKS_PER_ROW - 2 + int'(index) : int'(index);
       expected = state_mem[row * TILES_PER_ROW + column + HALO_TILES];
-      if (message[37:0] !== expected[37:0]) begin
+      if (row < seam_check_rows && message[37:0] !== expected[37:0]) begin
         seam_mismatches++;
         if (seam_mismatches <= REPORT_LIMIT)
           fail($sformatf("%s frame %0d: seam message of block r %0d c %0d carries %s, expected %s",
@@ -715,7 +735,7 @@ module tnr_engine_tb;
     missing = 0;
     if (!seam_frame || seam_first)
       return 0;
-    for (int row = 0; row < seam_rows; row++)
+    for (int row = 0; row < seam_rows && row < MAX_ROWS; row++)
       for (int index = 0; index < 2; index++) begin
         if (seam_stripe > 0 && !dut_sent[row][0][index])
           missing++;
@@ -1173,6 +1193,8 @@ module tnr_engine_tb;
     frame_index        = start_index;
     frame_first        = start_first;
     frame_rows         = height;
+    frame_data_rows    = loaded_rows;
+    frame_check_rows   = start_first || height <= loaded_rows ? height : loaded_rows - 1;
     frame_stripe       = start_stripe >= 0 ? start_stripe : case_stripe;
     frame_first_tile   = frame_stripe == 0 ? 0 : -HALO_TILES;
     frame_refs_per_row = (frame_stripe == 7 ? BLOCKS_PER_ROW - 1 : BLOCKS_PER_ROW + HALO_TILES - 1)
@@ -1336,6 +1358,31 @@ module tnr_engine_tb;
     play_plan();
   endtask
 
+  // A frame taller than its case, compared over the rows that the case fixes
+  // and then ended by a core reset. Rows 0 to R-2 of an R-row case never see
+  // the bottom frame edge, so they are the same in any taller frame.
+  task automatic tall_frame(input string name, input int frame, input int rows);
+    int limit;
+    configure(name, 1'b0, rows);
+    start_frame(name, frame, 1'b0, rows);
+    limit = core_cycle + (frame_check_rows + 1) * BLOCKS_PER_ROW * BLOCK_PERIOD * 2;
+    while (frame_active && output_words < frame_check_rows * BLOCKS_PER_ROW * TILE_WORDS &&
+           core_cycle < limit)
+      @(posedge clk_core);
+    $display("frame %s/%0d filtered rows %0d: %0d tiles compared, %0d mismatches, %0d seam out %0d in",
+             name, frame, rows, output_words / TILE_WORDS, output_mismatches, seam_out_count,
+             seam_in_count);
+    if (!frame_active)
+      fail($sformatf("%s frame %0d of %0d rows ended after %0d tiles", name, frame, rows,
+                     output_words / TILE_WORDS));
+    else if (output_words < frame_check_rows * BLOCKS_PER_ROW * TILE_WORDS)
+      fail($sformatf("%s frame %0d of %0d rows: %0d of the first %0d tiles after %0d cycles",
+                     name, frame, rows, output_words / TILE_WORDS, frame_check_rows * BLOCKS_PER_ROW,
+                     core_cycle - frame_start_cycle));
+    core_reset_pulse();
+    wait_core(50);
+  endtask
+
   // Ring packets that the engine passes on, drops or takes back to back
   task automatic ring_protocol();
     logic [55:0] packet;
@@ -1394,6 +1441,10 @@ module tnr_engine_tb;
     plan_add("e_ties",       1, 1'b0, 0);
     plan_add("e_rows1",      2, 1'b0, 0);
     play_plan();
+
+    // last row numbers 32 and 128, above every case
+    tall_frame("e_workload", 1, 33);
+    tall_frame("e_workload", 1, 129);
   endtask
 
   task automatic run_edge(input string name);
