@@ -35,6 +35,10 @@ module tnr_engine_tb;
 
   localparam real RING_PERIOD_NS    = 10.0;
 
+  // The ring needs two cycles of its own to see a core reset end, so a
+  // frame started this soon after it comes before the registers are sent again
+  localparam int  EARLY_START       = 12;
+
   // Sequential code drives inputs this long after an edge, never on it
   localparam real CORE_DRIVE_NS     = 0.1;
   localparam real RING_DRIVE_NS     = 1.0;
@@ -1555,6 +1559,19 @@ module tnr_engine_tb;
       if (value !== blocks_before && value !== last_frame_blocks)
         fail($sformatf("BLOCKS reads %0d after a core reset %0d cycles past done, expected %0d or %0d",
                        value, offset, blocks_before, last_frame_blocks));
+    end
+
+    // Frame started at once after a core reset, before the registers come
+    // again: it runs on the reset values. Each core reset sends the registers
+    // once, so the two starts find the last toggle at 0 and at 1.
+    configure("e_workload", 1'b0, 0);
+    wait_ring(CONFIG_SETTLE);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      core_reset_pulse();
+      wait_core(EARLY_START);
+      start_frame("e_workload", 0, 1'b1, 1, 0);
+      wait_done();
+      report_frame();
     end
 
     // clean frame after all of it
