@@ -35,6 +35,11 @@ module tnr_engine_tb;
 
   localparam real RING_PERIOD_NS    = 10.0;
 
+  // Core clock slower than the ring, for the settle time of its receiver
+  localparam real SLOW_CORE_NS      = 60.0;
+  localparam int  SLOW_RESET_EDGES  = 24;
+  localparam int  SLOW_SETTLE       = 200;
+
   // The ring needs two cycles of its own to see a core reset end, so a
   // frame started this soon after it comes before the registers are sent again
   localparam int  EARLY_START       = 12;
@@ -152,13 +157,18 @@ module tnr_engine_tb;
   int  core_cycle   = 0;
   int  ring_cycle   = 0;
 
-  initial begin : core_clock
+  // Takes effect from the next half period
+  task automatic set_core_period(input real ns);
     int period_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.941;
-    period_ps    = $rtoi(period_ns * 1000.0 + 0.5);
+    period_ps    = $rtoi(ns * 1000.0 + 0.5);
     core_high_ns = (period_ps / 2) / 1000.0;
     core_low_ns  = (period_ps - period_ps / 2) / 1000.0;
+  endtask
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    set_core_period(period_ns);
     forever begin
       #(core_low_ns);
       clk_core = 1'b1;
@@ -1142,10 +1152,10 @@ module tnr_engine_tb;
     rst_core_n   = 1'b1;
   endtask
 
-  task automatic ring_reset_pulse(input real delay_ns);
+  task automatic ring_reset_pulse(input real delay_ns, input int edges = RING_RESET_EDGES);
     #(delay_ns);
     rst_ring_n = 1'b0;
-    repeat (RING_RESET_EDGES) @(posedge clk_ring);
+    repeat (edges) @(posedge clk_ring);
     #(RING_PERIOD_NS * 0.25);
     rst_ring_n = 1'b1;
   endtask
@@ -1654,9 +1664,47 @@ module tnr_engine_tb;
     wait_ring(CONFIG_SETTLE);
     check_status("frame from reset values");
 
-    // programmed again
-    plan_add("e_workload", 2, 1'b0, 0);
-    play_plan();
+    // With the core clock slower than the ring, the core's receiver settles
+    // after a ring reset for longer than a whole packet takes, and a write
+    // sent at once must still reach the core. The ring reset is held long
+    // enough for the slow clock to see it.
+    set_core_period(SLOW_CORE_NS);
+    ring_reset_pulse(RING_PERIOD_NS * 0.3, SLOW_RESET_EDGES);
+    wait_ring(RING_RESET_ACTS);
+    reg_write(REG_ROWS, 32'd2);
+    wait_ring(SLOW_SETTLE);
+    set_core_period(period_ns);
+    reg_expect(REG_ROWS, 32'd2, "write at once after a ring reset, slow core clock");
+    start_frame("e_workload", 2, 1'b1, 2, 0);
+    wait_done();
+    report_frame();
+    wait_ring(CONFIG_SETTLE);
+    check_status("two rows from a write at once after a ring reset");
+
+    // Programmed again, with a ring reset from before the last block's
+    // period to after its status update, so the status waits for the ring
+    configure("e_workload", 1'b0, 0);
+    start_frame("e_workload", 2, 1'b0, 0);
+    wait_output_tile(frame_rows - 1, BLOCKS_PER_ROW - 3);
+    if (!frame_active)
+      fail("frame ended before the ring reset at its last blocks");
+    #(RING_PERIOD_NS * 0.3);
+    rst_ring_n = 1'b0;
+    fork
+      wait_ring(RING_RESET_EDGES);
+      while (frame_active && output_words <= (frame_tiles() - 2) * TILE_WORDS)
+        @(posedge clk_core);
+    join
+    if (!frame_active)
+      fail("frame ended in the ring reset at its last blocks");
+    @(posedge clk_ring);
+    #(RING_PERIOD_NS * 0.25);
+    rst_ring_n = 1'b1;
+    wait_done();
+    report_frame();
+    wait_seam_complete();
+    wait_ring(CONFIG_SETTLE);
+    check_status("ring reset across the status update");
   endtask
 
   // Both resets: everything returns to reset, then frames run as from power-up
