@@ -82,7 +82,8 @@
   "model": "model/tnr_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "tnr_engine"
   ],
   "platform": "asap7",
   "flow": {
