@@ -25,6 +25,12 @@ LAYOUT_RUN   = taskset -c $(CPUS) $(LAYOUT_TOOL) -threads $(THREADS) -exit
 # are key=value
 EQUIV_RUN    = taskset -c $(CPUS) tclsh tools/eqcheck.tcl threads=$(THREADS)
 
+# Simulation in four states from an unknown start: the testbench's top
+# module follows, then its files and plusargs. The gate-level form runs the
+# cell models without their timing.
+SIM_RUN      = taskset -c $(CPUS) $(SIM_TOOL) sim --threads $(THREADS) --seed 1 --top
+GATE_SIM_RUN = taskset -c $(CPUS) $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1 --top
+
 # Pictures of a saved DEF, without a display
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit
 
