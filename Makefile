@@ -16,6 +16,7 @@ export BUILD THREADS
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: help ci bench-check early floorplan-check signoff
 
