@@ -13,8 +13,8 @@ SRAM_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 .PHONY: own-checks own-checks-bad-input scan scan-engine scan-top scan-bad-input \
         xcheck xcheck-engine xcheck-top xcheck-top-netlist xcheck-bad-input
 
-own-checks: scan xcheck
-own-checks-bad-input: scan-bad-input xcheck-bad-input
+own-checks: scan xcheck flat-timing channel-check
+own-checks-bad-input: scan-bad-input xcheck-bad-input flat-bad-input channel-bad-input
 
 $(CELL_MODELS): tests/scan/cell_models.py
 	mkdir -p $(@D)
@@ -124,3 +124,116 @@ xcheck-bad-input: $(CELL_MODELS)
 	    || ! grep -q '^xcheck: req_valid is' $(XCHECK)/bad/sim.log; then \
 	    echo "unknown-state check did not find req_valid unknown (exit $$status)"; exit 1; fi
 	@echo "unknown-state check fails on the bad netlist as it must"
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+# Each level's final netlist and parasitics. CORNER in a parasitics file name
+# stands for SS, FF or TT, as in a sign-off run's parasitics folder
+# (FLAT_ENGINE_SPEF=build/signoff/tnr_engine/parasitics/CORNER.spef). A top
+# without parasitics (FLAT_TOP_SPEF=none) is timed for a look only, and fails.
+FLAT_TOP_NETLIST    ?= $(TOP)/final.v
+FLAT_ENGINE_NETLIST ?= $(ENGINE)/final.v
+FLAT_TOP_SPEF       ?= $(TOP)/final.spef
+FLAT_ENGINE_SPEF    ?= $(ENGINE)/final.spef
+FLAT_MODES          ?= func shift
+FLAT_CORNERS        ?= SS FF TT
+FLAT                ?= $(CHECKS)/flat
+
+.PHONY: flat-timing flat-bad-input
+
+# One session a mode and corner: $(1) folder, $(2) engine parasitics,
+# $(3) modes, $(4) corners
+define flat_sessions
+	mkdir -p $(1)
+	rm -f $(1)/*.figures
+	for mode in $(3); do for corner in $(4); do \
+	    top_spef='$(FLAT_TOP_SPEF)'; engine_spef='$(2)'; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/tnr_top_$$mode.sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	    FLAT_TOP_SPEF=$${top_spef//CORNER/$$corner} FLAT_ENGINE_SPEF=$${engine_spef//CORNER/$$corner} \
+	    FLAT_FIGURES=$(1)/$${mode}_$$corner.figures FLAT_PATHS=$(1)/$${mode}_$$corner.paths.rpt \
+	        $(LAYOUT_RUN) tests/flat/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
+	        || { echo "flat: session $$mode $$corner failed"; grep -E '^Error|ERROR' $(1)/$${mode}_$$corner.log | tail -5; }; \
+	done; done
+endef
+
+flat-timing:
+	@missing=0; for file in $(sort $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) \
+	    $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_ENGINE_SPEF)))); do \
+	    test -f $$file || { echo "flat-timing: $$file is missing; the levels must be routed and extracted first"; missing=1; }; \
+	done; exit $$missing
+	$(call flat_sessions,$(FLAT),$(FLAT_ENGINE_SPEF),$(FLAT_MODES),$(FLAT_CORNERS))
+	$(PYTHON) tests/flat/flat_summary.py --folder $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	    --inputs $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_SPEF) \
+	    --report $(FLAT)/flat_timing.rpt
+
+# The engine's clk_core tree at twenty times its wire resistance, in the
+# functional mode at SS: the check must fail on insertion delay
+flat-bad-input:
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(subst CORNER,SS,$(FLAT_ENGINE_SPEF)); do \
+	    test -f $$file || { echo "flat-bad-input: $$file is missing"; exit 1; }; done
+	mkdir -p $(FLAT)/bad
+	$(PYTHON) tests/flat/make_bad_spef.py $(subst CORNER,SS,$(FLAT_ENGINE_SPEF)) $(FLAT)/bad/tnr_engine.spef
+	$(call flat_sessions,$(FLAT)/bad,$(FLAT)/bad/tnr_engine.spef,func,SS)
+	status=0; $(PYTHON) tests/flat/flat_summary.py --folder $(FLAT)/bad --modes func --corners SS \
+	    --inputs $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT)/bad/tnr_engine.spef \
+	    --report $(FLAT)/bad/flat_timing.rpt > /dev/null || status=$$?; \
+	grep -E 'clk_core|FLAT' $(FLAT)/bad/flat_timing.rpt || true; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL  func SS: clk_core insertion' $(FLAT)/bad/flat_timing.rpt; then \
+	    echo "flat timing check did not fail on insertion with the resistive clock tree (exit $$status)"; exit 1; fi
+	@echo "flat timing check fails on the resistive clock tree as it must"
+
+# ============================================================================
+# Channels and starting utilization
+# ============================================================================
+
+# The floorplan check of the flow measures both: the channels between the
+# top's engine columns, and the engine's utilization from its floorplan. It
+# runs here on the latest DEF of each level, and is shown to fail on a top
+# with one column moved and an engine whose die and setting are off.
+CHANNEL_TOP_DEF    ?= $(firstword $(wildcard $(TOP)/final.def) $(TOP)/place.def)
+CHANNEL_ENGINE_DEF ?= $(firstword $(wildcard $(ENGINE)/final.def) $(ENGINE)/place.def)
+CHANNEL            := $(CHECKS)/channel
+
+.PHONY: channel-check channel-bad-input
+
+# $(1) level, $(2) LEF files, $(3) DEF, $(4) setup, $(5) report
+floorplan_run = $(PYTHON) flow/checks/floorplan_check.py --level $(1) --lef $(2) --def $(3) \
+    --floorplan-def $(BUILD)/tnr_$(1)/floorplan.def --chains $(BUILD)/tnr_$(1)/scan_chains.txt \
+    --rules $(BUILD)/rules/tnr_$(1).rules.json --setup $(4) --report $(5)
+
+channel-check:
+	@for file in $(CHANNEL_TOP_DEF) $(CHANNEL_ENGINE_DEF) $(TOP)/floorplan.def $(ENGINE)/floorplan.def \
+	    $(ENGINE_VIEWS)/tnr_engine.lef; do \
+	    test -f $$file || { echo "channel-check: $$file is missing"; exit 1; }; done
+	mkdir -p $(CHANNEL)
+	$(call floorplan_run,top,$(TOP_LEFS),$(CHANNEL_TOP_DEF),flow/tnr_top/setup.tcl,$(CHANNEL)/top.rpt) > /dev/null \
+	    || true; grep -E 'channel|FLOORPLAN' $(CHANNEL)/top.rpt
+	test $$(grep -c 'pass  channel west of column' $(CHANNEL)/top.rpt) -eq 3
+	$(call floorplan_run,engine,$(ENGINE_LEFS),$(CHANNEL_ENGINE_DEF),flow/tnr_engine/setup.tcl,$(CHANNEL)/engine.rpt) \
+	    > /dev/null || true; grep -E 'utilization|FLOORPLAN' $(CHANNEL)/engine.rpt
+	grep -q 'pass  starting utilization set to 56.0%' $(CHANNEL)/engine.rpt
+	grep -q 'pass  scan netlist cells' $(CHANNEL)/engine.rpt
+	grep -q '^FLOORPLAN PASS' $(CHANNEL)/top.rpt
+	grep -q '^FLOORPLAN PASS' $(CHANNEL)/engine.rpt
+
+channel-bad-input:
+	@for file in $(TOP)/place.def $(ENGINE)/place.def $(TOP)/floorplan.def $(ENGINE)/floorplan.def \
+	    $(ENGINE_VIEWS)/tnr_engine.lef; do \
+	    test -f $$file || { echo "channel-bad-input: $$file is missing"; exit 1; }; done
+	mkdir -p $(CHANNEL)/bad
+	$(PYTHON) tests/channel/make_bad_floorplans.py top $(TOP)/place.def $(CHANNEL)/bad/top.def
+	$(PYTHON) tests/channel/make_bad_floorplans.py engine $(ENGINE)/place.def flow/tnr_engine/setup.tcl \
+	    $(CHANNEL)/bad/engine.def $(CHANNEL)/bad/setup.tcl
+	if $(call floorplan_run,top,$(TOP_LEFS),$(CHANNEL)/bad/top.def,flow/tnr_top/setup.tcl,$(CHANNEL)/bad/top.rpt) \
+	    > /dev/null; then echo "floorplan check passed a channel 6 um wider than placed"; exit 1; fi
+	grep -E 'channel' $(CHANNEL)/bad/top.rpt
+	grep -q 'FAIL  channel west of column 2' $(CHANNEL)/bad/top.rpt
+	if $(call floorplan_run,engine,$(ENGINE_LEFS),$(CHANNEL)/bad/engine.def,$(CHANNEL)/bad/setup.tcl,$(CHANNEL)/bad/engine.rpt) \
+	    > /dev/null; then echo "floorplan check passed an engine at the wrong utilization"; exit 1; fi
+	grep -E 'utilization' $(CHANNEL)/bad/engine.rpt
+	grep -q 'FAIL  starting utilization set to 60.0%' $(CHANNEL)/bad/engine.rpt
+	grep -q 'FAIL  scan netlist cells' $(CHANNEL)/bad/engine.rpt
+	@echo "floorplan check fails on the wide channel and the wrong utilization as it must"
