@@ -170,18 +170,21 @@ flat-timing:
 	    --report $(FLAT)/flat_timing.rpt
 
 # The engine's clk_core tree at twenty times its wire resistance, in the
-# functional mode at SS: the check must fail on insertion delay
+# functional mode: the check must fail on insertion delay. It runs at the
+# fast corner, where the real tree is furthest below the limit.
+FLAT_BAD_CORNER ?= FF
+
 flat-bad-input:
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(subst CORNER,SS,$(FLAT_ENGINE_SPEF)); do \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(subst CORNER,$(FLAT_BAD_CORNER),$(FLAT_ENGINE_SPEF)); do \
 	    test -f $$file || { echo "flat-bad-input: $$file is missing"; exit 1; }; done
 	mkdir -p $(FLAT)/bad
-	$(PYTHON) tests/flat/make_bad_spef.py $(subst CORNER,SS,$(FLAT_ENGINE_SPEF)) $(FLAT)/bad/tnr_engine.spef
-	$(call flat_sessions,$(FLAT)/bad,$(FLAT)/bad/tnr_engine.spef,func,SS)
-	status=0; $(PYTHON) tests/flat/flat_summary.py --folder $(FLAT)/bad --modes func --corners SS \
+	$(PYTHON) tests/flat/make_bad_spef.py $(subst CORNER,$(FLAT_BAD_CORNER),$(FLAT_ENGINE_SPEF)) $(FLAT)/bad/tnr_engine.spef
+	$(call flat_sessions,$(FLAT)/bad,$(FLAT)/bad/tnr_engine.spef,func,$(FLAT_BAD_CORNER))
+	status=0; $(PYTHON) tests/flat/flat_summary.py --folder $(FLAT)/bad --modes func --corners $(FLAT_BAD_CORNER) \
 	    --inputs $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT)/bad/tnr_engine.spef \
 	    --report $(FLAT)/bad/flat_timing.rpt > /dev/null || status=$$?; \
 	grep -E 'clk_core|FLAT' $(FLAT)/bad/flat_timing.rpt || true; \
-	if [ $$status -ne 1 ] || ! grep -q 'FAIL  func SS: clk_core insertion' $(FLAT)/bad/flat_timing.rpt; then \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL  func $(FLAT_BAD_CORNER): clk_core insertion' $(FLAT)/bad/flat_timing.rpt; then \
 	    echo "flat timing check did not fail on insertion with the resistive clock tree (exit $$status)"; exit 1; fi
 	@echo "flat timing check fails on the resistive clock tree as it must"
 

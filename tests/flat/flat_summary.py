@@ -6,6 +6,7 @@
 import argparse
 import os
 import sys
+import time
 
 # ============================================================================
 # Targets (Tawny-TNR requirements, Targets; specification, section 8.3)
@@ -38,7 +39,12 @@ def main():
     args = parser.parse_args()
 
     lines = ["flat timing of tnr_top with its eight engines", ""]
-    lines += [f"read: {path}" for path in args.inputs]
+    for path in args.inputs:
+        if os.path.exists(path):
+            stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(os.path.getmtime(path)))
+            lines.append(f"read: {path} ({os.path.getsize(path)} bytes, written {stamp} UTC)")
+        else:
+            lines.append(f"read: {path}")
     failed = []
 
     def judge(passed, text):
