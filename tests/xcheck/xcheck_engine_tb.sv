@@ -140,8 +140,15 @@ module xcheck_engine_tb;
   int outputs = 0;
   int frames_done = 0;
 
+  // The top's side of the links is reset with the core, so a core reset
+  // alone drops every tile still owed
+  bit core_in_reset = 1'b0;
+
   always @(posedge clk_core) begin
-    if (core_checked) begin
+    if (core_in_reset) begin
+      tiles_owed = 0;
+      word       = 0;
+    end else if (core_checked) begin
       if (req_valid === 1'b1 && req_ready === 1'b1) begin
         tiles_owed++;
         requests++;
@@ -161,7 +168,12 @@ module xcheck_engine_tb;
   end
 
   always @(negedge clk_core) begin
-    if (core_checked) begin
+    if (core_in_reset) begin
+      req_ready      <= 1'b0;
+      out_ready      <= 1'b0;
+      seam_out_ready <= 1'b0;
+      win_valid      <= 1'b0;
+    end else if (core_checked) begin
       req_ready      <= ($urandom_range(3) != 0);
       out_ready      <= ($urandom_range(3) != 0);
       seam_out_ready <= ($urandom_range(1) != 0);
@@ -195,6 +207,27 @@ module xcheck_engine_tb;
     ctl_frame_start = 1'b0;
   endtask
 
+  // Each reset alone, for its minimum length
+  task automatic core_reset_alone();
+    @(negedge clk_core);
+    core_in_reset = 1'b1;
+    rst_core_n    = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    core_in_reset = 1'b0;
+    repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic ring_reset_alone();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (8) @(posedge clk_ring);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -225,13 +258,22 @@ module xcheck_engine_tb;
     start_frame();
     repeat (FRAME_CYCLES) @(posedge clk_core);
 
+    // A core reset alone keeps the ring registers, so the third frame
+    // searches too; a ring reset alone restores first_frame for the fourth
+    core_reset_alone();
+    start_frame();
+    repeat (FRAME_CYCLES) @(posedge clk_core);
+    ring_reset_alone();
+    start_frame();
+    repeat (FRAME_CYCLES) @(posedge clk_core);
+
     $display("xcheck: %0d core and %0d ring cycles checked, %0d requests, %0d output words, %0d frames done",
              core_cycles_checked, ring_cycles_checked, requests, outputs, frames_done);
     if (unknown_cycles != 0) begin
       $error("xcheck: %0d unknown control outputs", unknown_cycles);
       $display("XCHECK FAIL");
-    end else if (frames_done != 2) begin
-      $error("xcheck: %0d of 2 frames done", frames_done);
+    end else if (frames_done != 4) begin
+      $error("xcheck: %0d of 4 frames done", frames_done);
       $display("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");

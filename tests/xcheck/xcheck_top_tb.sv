@@ -197,8 +197,16 @@ module xcheck_top_tb;
   int     read_bursts = 0;
   int     write_beats = 0;
 
+  // The NoC port is reset with the core, and drops every open transaction
+  bit core_in_reset = 1'b0;
+
   always @(posedge clk_core) begin
-    if (core_checked) begin
+    if (core_in_reset) begin
+      reads.delete();
+      writes.delete();
+      read_beat    = 0;
+      write_bursts = 0;
+    end else if (core_checked) begin
       if (axi_arvalid === 1'b1 && axi_arready) begin
         reads.push_back('{axi_arid, axi_arlen + 1});
         read_bursts++;
@@ -225,7 +233,14 @@ module xcheck_top_tb;
   end
 
   always @(negedge clk_core) begin
-    if (core_checked) begin
+    if (core_in_reset) begin
+      axi_arready <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+      axi_rvalid  <= 1'b0;
+      axi_rlast   <= 1'b0;
+      axi_bvalid  <= 1'b0;
+    end else if (core_checked) begin
       axi_arready <= ($urandom_range(3) != 0);
       axi_awready <= ($urandom_range(3) != 0);
       axi_wready  <= ($urandom_range(3) != 0);
@@ -277,6 +292,27 @@ module xcheck_top_tb;
     ring_write(8'h00, 8'h02, 32'h2);
   endtask
 
+  // Each reset alone, for its minimum length
+  task automatic core_reset_alone();
+    @(negedge clk_core);
+    core_in_reset = 1'b1;
+    rst_core_n    = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    core_in_reset = 1'b0;
+    repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic ring_reset_alone();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (8) @(posedge clk_ring);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -304,6 +340,13 @@ module xcheck_top_tb;
     ring_write(8'hff, 8'h03, 32'd0);
     run_frame();
 
+    // A core reset alone keeps the ring registers, so the third frame
+    // searches too; a ring reset alone restores first_frame for the fourth
+    core_reset_alone();
+    run_frame();
+    ring_reset_alone();
+    run_frame();
+
     $display("xcheck: %0d core and %0d ring cycles checked, %0d read bursts, %0d write beats, %0d frames done",
              core_cycles_checked, ring_cycles_checked, read_bursts, write_beats, frames_done);
     foreach (unknown_by_name[name])
@@ -312,8 +355,8 @@ module xcheck_top_tb;
     if (unknown_cycles != 0) begin
       $error("xcheck: %0d unknown control outputs", unknown_cycles);
       $display("XCHECK FAIL");
-    end else if (frames_done != 2) begin
-      $error("xcheck: %0d of 2 frames done", frames_done);
+    end else if (frames_done != 4) begin
+      $error("xcheck: %0d of 4 frames done", frames_done);
       $display("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
