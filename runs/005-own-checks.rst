@@ -27,9 +27,10 @@ channels and utilization           ``channel-check``         both ``place.def`` 
 
 The engine netlists were written at 22:57 (synthesis) and 23:11 (placement),
 and the top's at 22:53 (synthesis), 22:18 (clock tree) and 22:35 (placement).
-The top RTL was simulated both from the working copy, which held uncommitted
-RTL edits, and from commit dcb7e8b, with the same figures. All checks took
-1 min 45 s together.
+The top RTL was simulated from the working copy, which held uncommitted RTL
+edits, and the top was also simulated as synthesized netlists. The unknown
+cycle counts below are those of the RTL; the netlists differ by a few cycles. All checks took
+about 2 minutes together.
 
 2 Scan shift
 ============
@@ -67,25 +68,31 @@ has no ``final.v`` or ``place.v``.
 Both resets are asserted from the first instant, with every register
 unknown, for their minimum lengths (32 clk_core and 8 clk_ring cycles), and
 every control output is checked from the end of that time on, in every cycle
-of its clock. Two frames follow: a first frame, which passes through, and one
-that searches and blends against it. The engine bench answers each request
-with a tile, and the top bench is an AXI memory that answers with random tile
-words; at the top, a bound checker covers every engine's control ports too.
+of its clock. Four frames follow: a first frame, which passes through, one
+that searches against it, one after a core reset alone and one after a ring
+reset alone, each reset at its minimum length. The engine bench answers each
+request with a tile, and the top bench is an AXI memory that answers with
+random tile words; both drop what is open when the core is reset. At the top,
+a bound checker covers every engine's control ports too.
 
-The engine netlist passed: 32,213 clk_core and 3,030 clk_ring cycles, 364
-requests, 1,920 output words and two frames done, with no unknown output.
-The top failed, in RTL and as synthesized netlists alike, on the five outputs
-below. None of them is unknown while its valid is 1.
+The engine netlist passed: 64,458 clk_core and 6,067 clk_ring cycles, 728
+requests, 3,840 output words and four frames done, with no unknown output.
+The third frame searched (244 requests), since a core reset keeps the ring
+registers, and the fourth passed through (120 requests), since a ring reset
+restores first_frame. The top failed, in RTL and as synthesized netlists
+alike, on the five outputs below, after running all four frames (5,824 read
+bursts and 15,360 write beats). None of them is unknown while its valid is 1,
+and none becomes unknown again after the later resets.
 
 =============  ===============  ====================================================
 output         unknown cycles   cause
 =============  ===============  ====================================================
-axi_arid       883              ``arid_q`` of ``tnr_axi_rd`` has no reset and loads
+axi_arid       885              ``arid_q`` of ``tnr_axi_rd`` has no reset and loads
                                 at the first read request
-axi_araddr     883              the same, ``axi_araddr``
-axi_awid       993              ``awid_q`` of ``tnr_axi_wr``, as above
-axi_awaddr     993              the same, write address
-axi_wlast      994              ``axi_wlast`` of ``tnr_axi_wr``, loaded with the
+axi_araddr     885              the same, ``axi_araddr``
+axi_awid       988              ``awid_q`` of ``tnr_axi_wr``, as above
+axi_awaddr     988              the same, write address
+axi_wlast      989              ``axi_wlast`` of ``tnr_axi_wr``, loaded with the
                                 first write beat
 =============  ===============  ====================================================
 
@@ -149,8 +156,8 @@ target             bad input                                           result
 scan-bad-input     engine netlist with the scan enable of one flop     chain 5: 953 mismatches and 380 unknown bits of
                    (``u_blend.g_row[2].row_q[62]``) tied low; the      2,286, SCAN FAIL, exit 1
                    chain still traces
-xcheck-bad-input   engine netlist whose ``req_valid`` flop loads its   req_valid unknown from cycle 0 on, 48,205 unknown
-                   own output, so that reset never reaches it          cycles, XCHECK FAIL, exit 1
+xcheck-bad-input   engine netlist whose ``req_valid`` flop loads its   req_valid unknown from cycle 0 on, 112,615
+                   own output, so that reset never reaches it          unknown output samples, XCHECK FAIL, exit 1
 flat-bad-input     the stand-in above, engine clk_core tree at twenty  func FF: clk_core insertion 1016.7 ps (338.5 with
                    times its wire resistance                           the real SPEF), skew 633.2 ps, FLAT FAIL, exit 1
 channel-bad-input  top column 2 moved 6 um east; engine die 10%        channel west of column 2 10.25 um, utilization
@@ -163,5 +170,5 @@ channel-bad-input  top column 2 moved 6 um east; engine die 10%        channel w
 Flat timing on final databases waits for the routed top and for the
 engine's final stage in ``build/``. Scan shift runs on placed netlists only;
 it will be rerun on ``final.v`` of each level, which ``scan-engine`` and
-``scan-top`` take first once they exist. The unknown-state check asserts
-both resets together only, not each alone.
+``scan-top`` take first once they exist. The unknown-state check starts from
+unknown registers, not from a random two-state start.
