@@ -75,21 +75,9 @@ puts $figures "top_parasitics [expr {$::env(FLAT_TOP_SPEF) ne "none"}]"
 puts $figures "engines [llength $engines]"
 
 foreach {kind delay} {setup max hold min} {
-    set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {[llength $worst] == 0} {
-        error "flat: no $kind path found"
-    }
-    set slack [get_property [lindex $worst 0] slack]
-    set negative 0.0
-    set failing 0
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max 0] {
-        set negative [expr {$negative + [get_property $path slack]}]
-        incr failing
-    }
-    puts $figures [format "%s_wns_ps %.1f" $kind $slack]
-    puts $figures [format "%s_tns_ps %.1f" $kind $negative]
-    puts $figures "${kind}_failing_endpoints $failing"
+    puts $figures [format "%s_wns_ps %.1f" $kind [worst_slack -$delay]]
+    puts $figures [format "%s_tns_ps %.1f" $kind [total_negative_slack -$delay]]
+    puts $figures "${kind}_failing_endpoints [sta::endpoint_violation_count $delay]"
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $paths_out
