@@ -46,7 +46,7 @@ scan-engine: $(CELL_MODELS)
 	@test -f $(SCAN_ENGINE_NETLIST) || { echo "scan-engine: no engine netlist $(SCAN_ENGINE_NETLIST); run make engine-place first"; exit 1; }
 	mkdir -p $(SCAN)/engine
 	$(PYTHON) tests/scan/scan_trace.py --netlist $(SCAN_ENGINE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
-	    --top tnr_engine --chains 16 --hex $(SCAN)/engine/chains.hex --report $(SCAN)/engine/trace.rpt
+	    --top tnr_engine --chains 16 --ring-chains 15 --hex $(SCAN)/engine/chains.hex --report $(SCAN)/engine/trace.rpt
 	$(call run_bench,scan_engine_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_ENGINE_NETLIST) tests/scan/scan_shift.sv \
 	    tests/scan/scan_engine_tb.sv +chains=$(SCAN)/engine/chains.hex,$(SCAN)/engine/sim.log,SCAN,$(GATE_SIM_RUN))
 
@@ -59,7 +59,7 @@ scan-top: $(CELL_MODELS)
 	        > $(SCAN)/top/netlist.log 2>&1 || { tail -20 $(SCAN)/top/netlist.log; exit 1; }; \
 	else cp $(SCAN_TOP_SOURCE) $(SCAN)/top/tnr_top.v; fi
 	$(PYTHON) tests/scan/scan_trace.py --netlist $(SCAN)/top/tnr_top.v $(SCAN_ENGINE_NETLIST) \
-	    --models $(CELL_MODELS) $(SRAM_MODELS) --top tnr_top --chains 32 --hex $(SCAN)/top/chains.hex \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --top tnr_top --chains 32 --ring-chains 30 31 --hex $(SCAN)/top/chains.hex \
 	    --report $(SCAN)/top/trace.rpt
 	$(call run_bench,scan_top_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN)/top/tnr_top.v $(SCAN_ENGINE_NETLIST) \
 	    tests/scan/scan_shift.sv tests/scan/scan_top_tb.sv +chains=$(SCAN)/top/chains.hex,$(SCAN)/top/sim.log,SCAN,$(GATE_SIM_RUN))
@@ -71,7 +71,7 @@ scan-bad-input: $(CELL_MODELS)
 	mkdir -p $(SCAN)/bad
 	$(PYTHON) tests/scan/make_bad_netlist.py $(SCAN_ENGINE_NETLIST) $(SCAN)/bad/tnr_engine.v
 	$(PYTHON) tests/scan/scan_trace.py --netlist $(SCAN)/bad/tnr_engine.v --models $(CELL_MODELS) $(SRAM_MODELS) \
-	    --top tnr_engine --chains 16 --hex $(SCAN)/bad/chains.hex --report $(SCAN)/bad/trace.rpt
+	    --top tnr_engine --chains 16 --ring-chains 15 --hex $(SCAN)/bad/chains.hex --report $(SCAN)/bad/trace.rpt
 	status=0; $(GATE_SIM_RUN) scan_engine_tb $(CELL_MODELS) $(SRAM_MODELS) $(SCAN)/bad/tnr_engine.v \
 	    tests/scan/scan_shift.sv tests/scan/scan_engine_tb.sv +chains=$(SCAN)/bad/chains.hex \
 	    > $(SCAN)/bad/sim.log 2>&1 || status=$$?; \

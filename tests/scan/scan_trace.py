@@ -14,6 +14,7 @@ from netlist import Reader, pin_bits  # noqa: E402
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+CLOCK_GATE = re.compile(r"^ICGx")
 
 
 class TraceError(Exception):
@@ -61,9 +62,31 @@ class Tracer:
                     drivers[find(net)] = (len(connections) - 1, pin_bit)
         return find, drivers, connections
 
+    def clock_port(self, module, find, drivers, connections, net):
+        """The input port that clocks a net, back through buffers, inverters
+        and clock gates."""
+        for _ in range(64):
+            driver = drivers.get(find(net))
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return driver[1]
+            position, _ = driver
+            master = module.instances[position][0]
+            pins = connections[position]
+            if CLOCK_GATE.match(master):
+                net = pins.get("CLK")
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = pins.get("A")
+            else:
+                return None
+            if net is None:
+                return None
+        return None
+
     def trace(self, name, count):
         """Each chain of module name, traced back from scan_out to scan_in:
-        {index: (flops, inverting, engine chains, last elements)}."""
+        {index: (flops, inverting, engine chains, clock ports)}."""
         if name in self.chains:
             return self.chains[name]
         module = self.reader.modules.get(name)
@@ -94,7 +117,7 @@ class Tracer:
                 if SCAN_FLOP.match(master) and pin in ("QN", "Q"):
                     flops += 1
                     inversions += pin == "QN"
-                    clocks.add(find(pins.get("CLK", "")))
+                    clocks.add(self.clock_port(module, find, drivers, connections, pins.get("CLK", "")))
                     net = pins.get("SI")
                 elif INVERTER.match(master):
                     inversions += 1
@@ -109,6 +132,10 @@ class Tracer:
                     flops += sub[0]
                     inversions += sub[1]
                     blocks += 1
+                    for port in sub[3]:
+                        inner_net = pins.get(port) if port else None
+                        clocks.add(self.clock_port(module, find, drivers, connections, inner_net)
+                                   if inner_net else None)
                     net = pins.get(f"scan_in[{inner}]")
                 else:
                     raise TraceError(f"{name} chain {index}: driven by {instance} ({master}.{pin}) "
@@ -116,7 +143,7 @@ class Tracer:
                 if net is None:
                     raise TraceError(f"{name} chain {index}: {instance} has no scan input connected")
                 net = find(net)
-            result[index] = (flops, inversions % 2, blocks, len(clocks))
+            result[index] = (flops, inversions % 2, blocks, sorted(clocks, key=str))
         self.chains[name] = result
         return result
 
@@ -127,6 +154,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--ring-chains", type=int, nargs="*", default=[],
+                        help="chains on clk_ring; the others must be on clk_core")
     parser.add_argument("--hex", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -143,19 +172,25 @@ def main():
     except TraceError as error:
         lines.append(f"FAIL  {error}")
         chains = None
+    failed = chains is None
     if chains is not None:
-        lines.append(f"{'chain':>5}  {'flops':>6}  {'inverting':>9}  {'engine chains':>13}")
-        for index, (flops, inverting, blocks, _) in sorted(chains.items()):
-            lines.append(f"{index:>5}  {flops:>6}  {inverting:>9}  {blocks:>13}")
+        lines.append(f"{'chain':>5}  {'flops':>6}  {'inverting':>9}  {'engine chains':>13}  clock")
+        for index, (flops, inverting, blocks, clocks) in sorted(chains.items()):
+            expected = "clk_ring" if index in args.ring_chains else "clk_core"
+            wrong = clocks != [expected]
+            failed |= wrong
+            lines.append(f"{index:>5}  {flops:>6}  {inverting:>9}  {blocks:>13}  {' '.join(map(str, clocks))}"
+                         + (f"  FAIL  expected {expected} alone" if wrong else ""))
         lines.append(f"total  {sum(chain[0] for chain in chains.values()):>6}")
         with open(args.hex, "w") as handle:
             for index, (flops, inverting, _, _) in sorted(chains.items()):
                 handle.write(f"{(inverting << 31) | flops:08x}\n")
+    lines.append("TRACE FAIL" if failed else "TRACE PASS")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
-    return 0 if chains is not None else 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
