@@ -37,8 +37,10 @@ about 2 minutes together.
 
 Each chain is traced in the netlist from its ``scan_out`` back to its
 ``scan_in`` through scan flops, buffers, inverters and, at the top, the
-engines' chains. The trace gives its length and whether it inverts (every
-SDFH flop inverts, since it has only QN). The simulation holds ``scan_en``
+engines' chains. The trace gives its length, whether it inverts (every SDFH
+flop inverts, since it has only QN) and the clock port of its flops, which
+must be clk_ring alone for engine chain 15 and top chains 30 and 31, and
+clk_core alone for the others; every chain met that. The simulation holds ``scan_en``
 and ``test_mode`` at 1 with both clocks at 10 ns, shifts 0011 through every
 chain for the length of the longest, then a random stream of twice that
 length, and compares every ``scan_out`` bit from its first full shift on. The
