@@ -14,6 +14,7 @@ source flow/lib/scan.tcl
 source flow/lib/stage.tcl
 source flow/lib/power.tcl
 source flow/lib/clock.tcl
+source flow/lib/ports.tcl
 source tools/layout.tcl
 
 # ============================================================================
@@ -43,6 +44,7 @@ foreach {corner tag} $corners {
 # ============================================================================
 
 set sdc_func  constraints/tnr_engine_func.sdc
+set sdc_shift constraints/tnr_engine_shift.sdc
 set rules_tcl $build_top/rules/tnr_engine.rules.tcl
 
 set utilization  0.56
@@ -63,6 +65,7 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_SL
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew     30
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set port_buffer        BUFx4_ASAP7_75t_R
 set setup_margin       10
 set hold_margin        10
 
