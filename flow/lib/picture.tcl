@@ -12,4 +12,12 @@ foreach view [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.25 [file normalize $::env(PICTURE)]
+# Microns a pixel, and layers left out of the picture
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+set options {}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+    foreach layer [split $::env(PICTURE_HIDDEN)] {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
+save_image -resolution $resolution {*}$options [file normalize $::env(PICTURE)]
