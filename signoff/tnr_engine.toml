@@ -3,10 +3,14 @@
 include = "signoff/tnr_engine.limits.toml"
 design  = "designs/tnr_engine.json"
 
+# The build folder, as make's BUILD: -D build=FOLDER for a run beside it
+[vars]
+build = "build"
+
 [files]
-synth = "build/tnr_engine/synth.v"
-def   = "build/tnr_engine/final.def"
-gds   = "build/tnr_engine/final.gds"
+synth = "$build/tnr_engine/synth.v"
+def   = "$build/tnr_engine/final.def"
+gds   = "$build/tnr_engine/final.gds"
 
 [[mode]]
 name = "func"
