@@ -38,4 +38,4 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
                 $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
 # A stage reruns when the tools change too
-TOOL_STAMP   := tools/tools.mk tools/synth.tcl
+TOOL_STAMP   := tools/tools.mk tools/synth.tcl tools/layout.tcl
