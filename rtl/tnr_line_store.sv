@@ -510,21 +510,16 @@ module tnr_line_store (
   // ==========================================================================
 
   entry_t        queue [4];
-  logic [1:0]    queue_read;
   logic [1:0]    queue_write;
   logic [2:0]    queue_count;
   logic          pop;
   logic          push_step;
-  logic          merge;
-  logic [1:0]    merge_slot;
-  logic          merge_east;
-  logic          merge_odd;
-  logic [2:0]    merge_mask;
-  logic [119:0]  old_word;
+  logic          head_full;
+  logic          head_write;
+  logic          divert;
   entry_t        head;
 
-  // A one-hot copy of the read pointer selects the head, which drives the
-  // macro data pins
+  // A one-hot copy of the read pointer selects the head
   logic [3:0]    read_select;
 
   always_comb begin
@@ -535,18 +530,18 @@ module tnr_line_store (
       end
     end
   end
+
   // A step pushes two writes at most; room is judged from the count alone
   assign stall     = fill_any & queue_count >= 3'd3;
   assign push_step = fill_step & push_count != 2'd0;
+  assign pop       = head_write | divert;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      queue_read  <= '0;
       read_select <= 4'b0001;
       queue_write <= '0;
       queue_count <= '0;
     end else begin
-      queue_read  <= queue_read + 2'(pop);
       if (pop) begin
         read_select <= {read_select[2:0], read_select[3]};
       end
@@ -562,29 +557,165 @@ module tnr_line_store (
     if (push_step && push_count == 2'd2) begin
       queue[queue_write + 2'd1] <= entry_t'(push[1][134:0]);
     end
-    for (int quad = 0; quad < 3; quad++) begin
-      if (merge && !merge_mask[quad]) begin
-        queue[merge_slot].data[40*quad +: 40] <= old_word[40*quad +: 40];
+  end
+
+  // ==========================================================================
+  // Partial words
+  // ==========================================================================
+
+  // A partial word at the queue head moves to a buffer of its own, so that
+  // the whole words behind it go on to the macros while it waits. Partial
+  // words are merged one at a time and in order, so a merge always reads
+  // the word that an earlier merge into the same shared word has written.
+  //
+  // A row boundary brings at most 17 partial words, the line ends of one row
+  // and the line starts of the next. One enters a cycle at most, and the
+  // search reads a pair for at most 12 cycles in a row, so the first has
+  // been merged within 14 cycles, before the seventeenth enters, and 16
+  // entries never hold up the queue. The next boundary is a row of tiles
+  // later.
+  localparam int PARTIALS     = 16;
+  localparam int PARTIAL_BITS = $clog2(PARTIALS + 2);
+
+  // A partial word holds a line end (quads 0 or 0 and 1) or a line start
+  // (quads 2 or 1 and 2), so two quads are kept, from quad 0 or quad 1
+  typedef struct packed {
+    logic [2:0]   pair;
+    logic [8:0]   word;
+    logic [79:0]  quads;
+    logic [2:0]   mask;
+  } partial_t;
+
+  partial_t                 partial_entry [PARTIALS];
+  logic [PARTIALS-1:0]      partial_select;
+  logic [PARTIALS-1:0]      partial_place;
+  logic [PARTIALS-1:0]      partial_next;
+  logic [PARTIAL_BITS-1:0]  partial_count;
+  partial_t                 partial_head;
+  partial_t                 partial_next_entry;
+  logic                     partial_pop;
+
+  always_comb begin
+    partial_head       = '0;
+    partial_next_entry = '0;
+    for (int entry = 0; entry < PARTIALS; entry++) begin
+      if (partial_select[entry]) begin
+        partial_head = partial_head | partial_entry[entry];
+      end
+      if (partial_next[entry]) begin
+        partial_next_entry = partial_next_entry | partial_entry[entry];
       end
     end
-    if (merge) begin
-      queue[merge_slot].mask <= 3'b111;
+  end
+
+  // Order and count
+  assign head_full    = head.mask == 3'b111;
+  assign divert       = queue_count != 3'd0 & ~head_full & partial_count != PARTIAL_BITS'(PARTIALS);
+  assign partial_next = {partial_select[PARTIALS-2:0], partial_select[PARTIALS-1]};
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n || frame_start) begin
+      partial_select <= PARTIALS'(1);
+      partial_place  <= PARTIALS'(1);
+      partial_count  <= '0;
+    end else begin
+      if (partial_pop) begin
+        partial_select <= partial_next;
+      end
+      if (divert) begin
+        partial_place <= {partial_place[PARTIALS-2:0], partial_place[PARTIALS-1]};
+      end
+      partial_count <= partial_count + PARTIAL_BITS'(divert) - PARTIAL_BITS'(partial_pop);
+    end
+  end
+
+  // One gate an entry, so an entry is written without a load mux
+  for (genvar entry = 0; entry < PARTIALS; entry++) begin : g_partial
+    logic     partial_clk;
+    partial_t partial_q;
+
+    tnr_clock_gate u_cg_partial (
+      .clk     (clk),
+      .en      ((divert & partial_place[entry]) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      partial_q.pair  <= head.pair;
+      partial_q.word  <= head.word;
+      partial_q.quads <= head.mask[0] ? head.data[79:0] : head.data[119:40];
+      partial_q.mask  <= head.mask;
+    end
+
+    assign partial_entry[entry] = partial_q;
+  end
+
+  // Pair and word of the oldest entry are kept in registers of their own,
+  // so the macro controls see no entry mux. A partial word that enters an
+  // empty buffer, or becomes the oldest as it enters, loads them directly.
+  logic [5:0]    partial_pair;
+  logic [8:0]    partial_word;
+  logic          partial_reload;
+
+  assign partial_reload = divert
+                        & (partial_count == '0 | partial_pop & |(partial_place & partial_next));
+
+  always_ff @(posedge write_clk) begin
+    if (partial_reload) begin
+      for (int pair = 0; pair < 6; pair++) begin
+        partial_pair[pair] <= head.pair == 3'(pair);
+      end
+      partial_word <= head.word;
+    end else if (partial_pop) begin
+      for (int pair = 0; pair < 6; pair++) begin
+        partial_pair[pair] <= partial_next_entry.pair == 3'(pair);
+      end
+      partial_word <= partial_next_entry.word;
+    end
+  end
+
+  // Line ends and line starts only
+  always_ff @(posedge clk) begin
+    if (rst_n && divert) begin
+      assert (head.mask == 3'b001 || head.mask == 3'b011 || head.mask == 3'b110
+              || head.mask == 3'b100)
+        else $error("partial word with quad mask %b", head.mask);
+    end
+  end
+
+  // Room at every row boundary
+  always_ff @(posedge clk) begin
+    if (rst_n && queue_count != 3'd0 && !head_full) begin
+      assert (divert)
+        else $error("partial word waits for a free entry");
     end
   end
 
   // ==========================================================================
-  // Macro access
+  // Merge
   // ==========================================================================
 
-  // A partial word is read, merged and written back. The read waits for a
-  // cycle without any search read, so that the bank registers carry it.
-  logic          head_full;
-  logic          head_write;
-  logic          head_read;
-  logic [1:0]    merge_wait;
+  // The old word is taken from the capture register of its macro two cycles
+  // after the read, so the bank registers carry search rows alone and the
+  // read needs no more than a cycle in which the search leaves the pair.
+  logic          merge_read;
   logic          merge_busy;
+  logic          merge_take;
+  logic [11:0]   merge_macro;
+  logic [119:0]  old_word;
+  logic          merged_valid;
+  logic          merged_next;
+  logic          merged_write;
+  logic [5:0]    merged_pair;
+  logic [8:0]    merged_word;
+  logic [119:0]  merged_data;
+  logic          merged_clk;
+  logic [127:0]  macro_rd [12];
+  logic [119:0]  capture  [12];
 
   logic [5:0]    head_pair;
+  logic          head_pair_read;
 
   always_comb begin
     for (int pair = 0; pair < 6; pair++) begin
@@ -592,57 +723,106 @@ module tnr_line_store (
     end
   end
 
-  assign head_full  = head.mask == 3'b111;
-  assign head_write = queue_count != 3'd0 & head_full & ~(rd_valid & |(rd_pair & head_pair));
-  assign head_read  = queue_count != 3'd0 & ~head_full & ~merge_busy & ~rd_valid;
-  assign pop        = head_write;
-  assign merge      = merge_busy & merge_wait == 2'd3;
+  assign head_pair_read = rd_valid & |(rd_pair & head_pair);
 
-  // The merge keeps the entry's own quads and takes the others from the old
-  // word, chosen by what was latched when the read went out
-  always_ff @(posedge write_clk) begin
-    if (head_read) begin
-      merge_slot <= queue_read;
-      merge_east <= head.pair >= 3'd3;
-      merge_odd  <= head.word[0];
-      merge_mask <= head.mask;
-    end
-  end
+  // Port order: search, merged word, merge read, queue head. The merged word
+  // holds the data pins until it is written. A merge read needs none, so the
+  // head may write another pair beside it.
+  assign merged_write = merged_valid & ~(rd_valid & |(rd_pair & merged_pair));
+  assign merged_next  = merge_take | (merged_valid & ~merged_write);
+  assign merge_read   = partial_count != '0 & ~merge_busy & ~merged_valid
+                      & ~(rd_valid & |(rd_pair & partial_pair));
+  assign head_write   = queue_count != 3'd0 & head_full & ~head_pair_read & ~merged_valid
+                      & ~(merge_read & |(partial_pair & head_pair));
+  assign partial_pop  = merge_take;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      merge_busy <= 1'b0;
-      merge_wait <= '0;
-    end else if (head_read) begin
-      merge_busy <= 1'b1;
-      merge_wait <= 2'd1;
-    end else if (merge) begin
-      merge_busy <= 1'b0;
-      merge_wait <= '0;
-    end else if (merge_busy) begin
-      merge_wait <= merge_wait + 2'd1;
+      merge_busy   <= 1'b0;
+      merge_take   <= 1'b0;
+      merged_valid <= 1'b0;
+    end else begin
+      merge_busy   <= merge_read | (merge_busy & ~merge_take);
+      merge_take   <= merge_busy & ~merge_take;
+      merged_valid <= merged_next;
     end
   end
 
-  always_comb begin
-    case ({merge_east, merge_odd})
-      2'b00:   old_word = west_even;
-      2'b01:   old_word = west_odd;
-      2'b10:   old_word = east_even;
-      default: old_word = east_odd;
-    endcase
+  always_ff @(posedge write_clk) begin
+    if (merge_read) begin
+      for (int pair = 0; pair < 6; pair++) begin
+        merge_macro[2*pair]     <= partial_pair[pair] & ~partial_word[0];
+        merge_macro[2*pair + 1] <= partial_pair[pair] & partial_word[0];
+      end
+    end
   end
 
+  // The merge keeps the entry's own quads and takes the others from the old
+  // word
+  always_comb begin
+    old_word = '0;
+    for (int macro = 0; macro < 12; macro++) begin
+      if (merge_macro[macro]) begin
+        old_word = old_word | capture[macro];
+      end
+    end
+  end
+
+  tnr_clock_gate u_cg_merged (
+    .clk     (clk),
+    .en      (merge_take | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
+    merged_pair         <= partial_pair;
+    merged_word         <= partial_word;
+    merged_data[39:0]   <= partial_head.mask[0] ? partial_head.quads[39:0] : old_word[39:0];
+    merged_data[79:40]  <= !partial_head.mask[1] ? old_word[79:40]
+                         : partial_head.mask[0] ? partial_head.quads[79:40]
+                                                : partial_head.quads[39:0];
+    merged_data[119:80] <= partial_head.mask[2] ? partial_head.quads[79:40] : old_word[119:80];
+  end
+
+  // ==========================================================================
+  // Macro access
+  // ==========================================================================
+
+  logic [7:0]    write_address;
+  logic [119:0]  write_data;
+  logic [4:0]    data_select;
   logic [11:0]   macro_read;
   logic [11:0]   macro_read_q;
   logic [5:0]    pair_read_q;
   logic [5:0]    pair_read_q2;
-  logic [127:0]  macro_rd [12];
-  logic [119:0]  capture  [12];
+
+  assign write_address = merged_valid ? merged_word[8:1] : head.word[8:1];
+
+  // The data pins take the merged word or the queue head through one
+  // AND-OR, with a one-hot select of its own loaded a cycle ahead
+  always_ff @(posedge write_clk) begin
+    if (!rst_n || frame_start) begin
+      data_select <= 5'b00001;
+    end else begin
+      data_select <= {merged_next,
+                      (pop ? {read_select[2:0], read_select[3]} : read_select) & {4{~merged_next}}};
+    end
+  end
+
+  always_comb begin
+    write_data = {120{data_select[4]}} & merged_data;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (data_select[entry]) begin
+        write_data = write_data | queue[entry].data;
+      end
+    end
+  end
 
   assign read_busy  = |macro_read | |macro_read_q | |pair_read_q2;
   assign write_busy = frame_start | accept | in_valid | place[0].valid | fill_any
-                    | queue_count != 3'd0 | merge_busy | ref_wait_valid;
+                    | queue_count != 3'd0 | partial_count != '0 | merge_busy
+                    | merged_valid | ref_wait_valid;
 
   for (genvar pair = 0; pair < 6; pair++) begin : g_pair
     logic        search_read;
@@ -652,20 +832,30 @@ module tnr_line_store (
     logic        read_odd;
 
     assign search_read = rd_valid & rd_pair[pair];
-    assign write_even  = head_write & head_pair[pair] & ~head.word[0];
-    assign write_odd   = head_write & head_pair[pair] & head.word[0];
-    assign read_even   = head_read & head_pair[pair] & ~head.word[0];
-    assign read_odd    = head_read & head_pair[pair] & head.word[0];
+    assign write_even  = head_write & head_pair[pair] & ~head.word[0]
+                       | merged_write & merged_pair[pair] & ~merged_word[0];
+    assign write_odd   = head_write & head_pair[pair] & head.word[0]
+                       | merged_write & merged_pair[pair] & merged_word[0];
+    assign read_even   = merge_read & partial_pair[pair] & ~partial_word[0];
+    assign read_odd    = merge_read & partial_pair[pair] & partial_word[0];
 
     assign macro_read[2*pair]     = search_read | read_even;
     assign macro_read[2*pair + 1] = search_read | read_odd;
+
+    // The search has the pair to itself, so a merge reads its own word
+    always_ff @(posedge clk) begin
+      if (rst_n && search_read) begin
+        assert (!(write_even || write_odd || read_even || read_odd))
+          else $error("pair %0d written or merge-read beside a search read", pair);
+      end
+    end
 
     tnr_sram_256x128 u_even (
       .clk  (clk),
       .ce   (search_read | write_even | read_even),
       .we   (write_even),
-      .addr (search_read ? rd_even_addr : head.word[8:1]),
-      .wd   ({8'd0, head.data}),
+      .addr (search_read ? rd_even_addr : read_even ? partial_word[8:1] : write_address),
+      .wd   ({8'd0, write_data}),
       .rd   (macro_rd[2*pair])
     );
 
@@ -673,8 +863,8 @@ module tnr_line_store (
       .clk  (clk),
       .ce   (search_read | write_odd | read_odd),
       .we   (write_odd),
-      .addr (search_read ? rd_odd_addr : head.word[8:1]),
-      .wd   ({8'd0, head.data}),
+      .addr (search_read ? rd_odd_addr : read_odd ? partial_word[8:1] : write_address),
+      .wd   ({8'd0, write_data}),
       .rd   (macro_rd[2*pair + 1])
     );
   end
@@ -690,9 +880,7 @@ module tnr_line_store (
       pair_read_q2 <= '0;
     end else begin
       macro_read_q <= macro_read;
-      for (int pair = 0; pair < 6; pair++) begin
-        pair_read_q[pair] <= macro_read[2*pair] | macro_read[2*pair + 1];
-      end
+      pair_read_q  <= rd_valid ? rd_pair : 6'd0;
       pair_read_q2 <= pair_read_q;
     end
   end
@@ -759,35 +947,46 @@ module tnr_line_store (
 
   // A tile is complete in the macros once the next tile of its row has filled
   // the words it shares, or its row has ended, and the queue entries ahead of
-  // that point have been written.
-  logic [16:0]   tiles_done;
-  logic [16:0]   ref_wait_count;
-  logic [2:0]    ref_wait_pops;
-  logic          tile_marker;
-  logic [2:0]    queue_after;
+  // that point have been written. Partial words ahead of it leave their
+  // buffer in order, so a count of each kind suffices.
+  logic [16:0]              tiles_done;
+  logic [16:0]              ref_wait_count;
+  logic [2:0]               ref_wait_pops;
+  logic [PARTIAL_BITS-1:0]  ref_wait_partials;
+  logic                     tile_marker;
+  logic [2:0]               queue_after;
+  logic [PARTIAL_BITS-1:0]  partials_after;
 
-  assign tile_marker = fill_step & fill_tile_end;
-  assign queue_after = queue_count + (push_step ? 3'(push_count) : 3'd0) - 3'(pop);
+  assign tile_marker    = fill_step & fill_tile_end;
+  assign queue_after    = queue_count + (push_step ? 3'(push_count) : 3'd0) - 3'(pop);
+  assign partials_after = partial_count + PARTIAL_BITS'(merged_valid) + PARTIAL_BITS'(divert)
+                        - PARTIAL_BITS'(merged_write);
 
   always_ff @(posedge write_clk) begin
     if (!rst_n || frame_start) begin
-      tiles_done     <= '0;
-      ref_count      <= '0;
-      ref_wait_valid <= 1'b0;
-      ref_wait_pops  <= '0;
-      ref_wait_count <= '0;
+      tiles_done        <= '0;
+      ref_count         <= '0;
+      ref_wait_valid    <= 1'b0;
+      ref_wait_pops     <= '0;
+      ref_wait_partials <= '0;
+      ref_wait_count    <= '0;
     end else begin
       if (tile_marker) begin
-        tiles_done     <= tiles_done + 17'd1;
-        ref_wait_count <= fill_row_end ? tiles_done + 17'd1 : tiles_done;
-        ref_wait_pops  <= queue_after;
-        ref_wait_valid <= 1'b1;
+        tiles_done        <= tiles_done + 17'd1;
+        ref_wait_count    <= fill_row_end ? tiles_done + 17'd1 : tiles_done;
+        ref_wait_pops     <= queue_after;
+        ref_wait_partials <= partials_after;
+        ref_wait_valid    <= 1'b1;
       end else if (ref_wait_valid) begin
-        if (ref_wait_pops == 3'd0) begin
+        if (ref_wait_pops == 3'd0 && ref_wait_partials == '0) begin
           ref_count      <= ref_wait_count;
           ref_wait_valid <= 1'b0;
-        end else if (pop) begin
-          ref_wait_pops <= ref_wait_pops - 3'd1;
+        end else begin
+          if (pop && ref_wait_pops != 3'd0) begin
+            ref_wait_pops <= ref_wait_pops - 3'd1;
+          end
+          ref_wait_partials <= ref_wait_partials + PARTIAL_BITS'(divert && ref_wait_pops != 3'd0)
+                             - PARTIAL_BITS'(merged_write && ref_wait_partials != '0);
         end
       end
     end
