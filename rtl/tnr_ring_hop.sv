@@ -50,12 +50,14 @@ module tnr_ring_hop #(
   assign take_broadcast = TAKE_BROADCAST & hop_broadcast_q & command[0];
   assign take           = aligned_q & (take_unicast | take_broadcast);
 
-  // A gap ends any packet. After reset the node waits for a gap before it
-  // parses, so the tail of a packet is never read as a new header.
+  // A gap ends any packet. A node that leaves reset in the middle of a
+  // packet waits for a gap and drops the bytes until then, so the tail of a
+  // packet is never read or passed on as a new header. The input is watched
+  // during reset too, so an idle ring is parsed from the first cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_q <= 3'd0;
-      aligned_q  <= 1'b0;
+      aligned_q  <= ~in_valid;
     end else if (!in_valid) begin
       position_q <= 3'd0;
       aligned_q  <= 1'b1;
@@ -168,7 +170,7 @@ module tnr_ring_hop #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= in_valid & aligned_q;
     end
   end
 
