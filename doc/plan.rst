@@ -20,9 +20,11 @@ generation, the spine slices that distribute tiles, the seam exchange between
 neighbouring stripes, and the register ring root. The engine is hardened once
 and placed eight times.
 
-The block runs at 1.0625 GHz (941 ps) in ASAP7. At one block every 112 cycles
-per engine it filters 4.86 Gpixel/s, so an 8K frame at 120 frames per second
-loads it to 82%.
+The block runs at 1.0625 GHz (941 ps) in ASAP7. Each engine has four blend
+lanes and takes one block every 124 cycles, so the block filters 4.39
+Gpixel/s and an 8K frame at 120 frames per second loads it to 91%. The lane
+count was set at the first synthesis to bring the engine nearest its size
+estimate (section 10).
 
 2 Function
 ==========
@@ -262,8 +264,9 @@ sample ``s`` is in word ``s / 12`` at bits ``10(s mod 12) + 9`` to
 256-bit bus, beat j carrying words ``2j`` (bits 127:0) and ``2j + 1``
 (bits 255:128).
 
-The traffic at the planned rate, for 8 engines at one block per 112 cycles,
-is given below.
+The traffic at the planned rate, for 8 engines at one block per 112 cycles
+(8 lanes, the highest rate), is given below. At the default of 4 lanes every
+figure is 10% lower.
 
 =====================================  ====================  =================
 stream                                 per engine and block  AXI beats a cycle
@@ -307,8 +310,8 @@ kit's behavioural models of both SRAMs OR a write into the old word, so the
 project's own overwriting models (``tb/models/``) replace them in every
 simulation and in sign-off.
 
-``BLEND_LANES`` is set by the engine's own default (8, legal 4 to 8, dividing
-96), never by an instance parameter.
+``BLEND_LANES`` is set by the engine's own default (4, legal 4, 6 and 8,
+which divide 96), never by an instance parameter.
 
 5.2 Line store
 --------------
@@ -367,9 +370,9 @@ blend reads of block b-1 (vector final)        96 / L       12 at 8 lanes
 slack (shared-word merges)                     none         2
 =============================================  ===========  ==================
 
-With L blend lanes the period is ``100 + 96 / L`` cycles: 112 at 8 lanes and
-124 at 4. A block row is 120 blocks, so a row takes ``120 x 112`` cycles and
-blocks are blended in the period after their search. At the end of a frame one
+With L blend lanes the period is ``100 + 96 / L`` cycles: 124 at the default
+of 4 lanes, 116 at 6 and 112 at 8. A block row is 120 blocks, and blocks are
+blended in the period after their search. At the end of a frame one
 drain period carries the blend reads of the last block.
 
 The 10-cycle turnaround is the critical loop. Counted in clock edges from the
@@ -399,9 +402,11 @@ The current-block buffer holds six tiles: block b-1 (being blended), block b
 (being searched) and four requested ahead. Block b-1 is freed at the end of
 period b, and block b+5 is requested then and needed four periods later. The
 read latency from an engine's request to its complete tile may therefore be up
-to ``4 x 112 = 448`` cycles (421 ns) at full rate, and up to
-``4 x 136.6 = 546`` cycles (514 ns) while still sustaining 8K120. Section 7
-states this as an integration requirement.
+to ``4 x 124 = 496`` cycles (467 ns) at full rate, and up to
+``4 x 136.6 = 546`` cycles (514 ns) while still sustaining 8K120. The window
+input keeps up to twelve requests in flight, which covers 2.07 tiles a block
+over such a latency. Section 7 states the latency as an integration
+requirement.
 
 5.5 Seam exchange
 -----------------
@@ -444,8 +449,8 @@ The SoC must meet the conditions below.
 condition                       value
 ==============================  ==============================================
 rst_core_n                      also resets the NoC port of both AXI masters
-loaded read latency             at most 421 ns from AR to the last R beat of a
-                                tile, at 1.0625 GHz, for the 112-cycle period
+loaded read latency             at most 467 ns from AR to the last R beat of a
+                                tile, at 1.0625 GHz, for the 124-cycle period
 AXI clock                       clk_core, with no latency agreement beyond the
                                 port budgets of the specification
 ==============================  ==============================================
@@ -516,3 +521,28 @@ cells with five or more signal pins    one site of padding  same
                                        each side
 reserved SoC tracks, index 3 mod 4     M5 and M6            M7
 =====================================  ===================  ==================
+
+10 Sizes and margins
+====================
+
+The engine was sized at its first synthesis (run 001). The blend lanes move
+the size least of the engine's parts: 46,110 cells at 4 lanes against 47,927
+at 8, both far above the estimate of 26,000. Four lanes come nearest, so they
+are the default, at 124 cycles a block and a load of 91% at 8K120, within the
+specification's bound of 91%. Most of the size lies in five register arrays,
+the six-entry current-block buffer (5,760 flops) first, then the output slots,
+the bank capture registers, the blend rows and the reference slots.
+
+The margins below follow from the sections above.
+
+================================  ============================================
+margin                            derivation
+================================  ============================================
+load at 8K120                     7680 x 4320 x 120 / 8 / 64 blocks a second
+                                  per engine leave 136.6 cycles a block; 124
+                                  of them is 91%
+read latency at full rate         4 periods of 124 cycles, 467 ns (5.4)
+AXI output budget                 941 - 376 - 28 = 537 ps after the clock edge
+                                  at the top pin (8.3)
+static drop                       3% shared as 1.0% engine and 2.0% top (8.4)
+================================  ============================================

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module tnr_engine #(
-  parameter int BLEND_LANES = 8
+  parameter int BLEND_LANES = 4
 ) (
   input  logic          clk_core,
   input  logic          clk_ring,

@@ -113,14 +113,18 @@ u_ring_root     711
 ============
 
 Four lanes come nearest the estimate of 26,000 cells per engine, at 46,110
-cells and 124 cycles per block, which raises the load at 8K120 to 91%. The
-lane count does not close the gap, however. Going from 8 lanes to 4 saves
+cells and 124 cycles per block, which raises the load at 8K120 to 91%, the
+specification's bound. The RTL default was therefore set to 4 after this run.
+The lane count does not close the gap, however. Going from 8 lanes to 4 saves
 1,817 cells (3.8%), while the engine stays 20,110 cells over its estimate, and
 the registers alone (17,056 at 4 lanes) take up 66% of it. The size lies in the
-register arrays of section 3 and in the line store's assembly logic, so the
-lane count is left to the RTL, and its default of 8 is unchanged. At 8 lanes
-the placed total would be 8 x 47,927 + 37,684 = 421,100 cells, against
-223,000 in the requirements.
+register arrays of section 3 and in the line store's assembly logic, and
+neither padding nor a cut of function is made to move it. At 4 lanes the
+placed total would be 8 x 46,110 + 37,684 = 406,564 cells, against 223,000 in
+the requirements.
+
+The engine bench was run at 4 lanes on the RTL of this change: all twelve runs
+pass, and the workload run measures 123.62 cycles a block (90.5% load).
 
 6 Not run
 =========

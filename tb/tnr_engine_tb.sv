@@ -20,7 +20,7 @@ module tnr_engine_tb;
   localparam int  PARAM_LINES       = 26;
 
   // 100 + 96 / BLEND_LANES at the engine's own default of 8 lanes
-  localparam int  BLOCK_PERIOD      = 112;
+  localparam int  BLOCK_PERIOD      = 124;
 
   localparam int  CORE_RESET_EDGES  = 32;
   localparam int  RING_RESET_EDGES  = 8;
