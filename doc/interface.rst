@@ -116,8 +116,11 @@ output may depend on nothing but registers.
 
 An engine asks for one tile a request. Each accepted request is answered by
 exactly one tile of eight words on the window link, ``win_last`` on the
-eighth, in the order of the requests, whatever their kind. The engine requests
-a tile only when it can store all of it.
+eighth, in the order of the requests, whatever their kind. The engine keeps
+up to twelve requests in flight. A current tile is requested only when a
+current-block entry is free, and a reference tile only when its line slots are
+free, so ``win_ready`` falls only for a few cycles while a word waits for its
+macro (7 cycles at most in the engine bench).
 
 In each frame the engine requests its tiles of each kind in the fixed order
 below, and the top's address generation counts them to form the addresses.
@@ -190,8 +193,12 @@ byte  field     meaning
 
 A write takes effect in the node after byte 6. A read returns the register in
 bytes 3 to 6 of the forwarded packet. A packet that no node takes comes back
-with bit 7 clear. A broadcast read is ignored. A packet that breaks off in
-the middle is dropped by the next node. Address bits 6:0 of the base
+with bit 7 clear. A broadcast read is ignored. A node acts only on a whole
+packet of seven bytes. A node that has lost the packet boundaries, after a
+packet broke off or after its reset, forwards nothing until it sees a cycle
+without a valid byte. A node leaves its reset aligned when its input was idle
+in the last cycle of the reset, so a packet sent in the first ring cycle after
+a reset is taken. Address bits 6:0 of the base
 registers read as 0.
 
 4.2 Top registers (node 0)

@@ -334,7 +334,11 @@ different macros, so one candidate row of eight samples is read in one cycle.
 Four words of each pair (85, 170, 341 and 426) hold the end of one line and the
 start of the next. The macros have no write mask, so a write into a shared word
 is a read, merge and write, made in a cycle in which the search does not read
-that pair. The neighbouring line's samples are kept.
+that pair. The neighbouring line's samples are kept. Partial words wait for
+their merge in a buffer of sixteen entries of their own, so whole words keep
+flowing behind them. A row boundary brings at most 17 partial words, and the
+search reads one pair for at most 12 cycles in a row, so the buffer never
+fills.
 
 Tiles of the stripe are numbered -4 to 123 (halo tiles -4 to -1 and 120 to
 123 belong to the neighbours' stripes). Stripe 0 has no tiles -4 to -1 and
@@ -367,7 +371,7 @@ turnaround, last predictive row to first       none         at most 10
 refinement row in the SAD lanes
 refinement rows of block b                     4 x 8        32
 blend reads of block b-1 (vector final)        96 / L       12 at 8 lanes
-slack (shared-word merges)                     none         2
+slack                                          none         2
 =============================================  ===========  ==================
 
 With L blend lanes the period is ``100 + 96 / L`` cycles: 124 at the default
@@ -439,6 +443,13 @@ u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
 
 A new frame starts only after every write response of the previous frame has
 returned and every engine has reported done.
+
+The R channel is shared by the eight engines in arrival order, so one engine
+that stops taking window words would hold RREADY low for all. Each engine
+drains its window at one word a cycle but for a few cycles while a word waits
+for a macro, and each slice holds three beats and a link register an engine.
+RREADY is therefore low for at most 4 cycles in a row (2 seen in the top
+workload run).
 
 7 Integration requirements
 ==========================
