@@ -112,9 +112,11 @@ set_output_delay {*}$ring_clock -min 0                 $scan_ring_outputs
 set crossing_bound 941
 
 # The engines' views check their reset pins against a clock, so the resets
-# start on their own clocks; the bounds below replace these delays.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$ring_clock 0 [get_ports rst_ring_n]
+# start on their own clocks; the bounds below replace these delays. They
+# start at the clock edge itself and not at the registers' mean arrival,
+# which the bounds would otherwise count as part of the reset's way.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
 # core to ring: two-flop or toggle synchronizers, bounded by one functional core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -302,3 +302,6 @@ eqcheck-bad-input: $(ENGINE)/place.odb
 # ============================================================================
 
 include flow/backend.mk
+
+# Top routing and hand-off
+include flow/top_backend.mk

@@ -4,16 +4,18 @@
 
 source flow/tnr_top/setup.tcl
 
-set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "clock"}]
-stage_open $from
-set block [ord::get_db_block]
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 
 # A database behind the tree times with its propagated clocks and the port
 # budgets counted from the mean register arrival.
-if {$from ne "floorplan" && $from ne "place"} {
-    set_propagated_clock [all_clocks]
+if {$from ni {floorplan place}} {
     set ::clock_tree_built 1
-    read_sdc $sdc_func
+}
+stage_open $from
+set block [ord::get_db_block]
+if {$from ni {floorplan place}} {
+    set_propagated_clock [all_clocks]
 }
 
 # Routed nets keep their wires; only those that the repair touches are
@@ -24,31 +26,43 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
-# Repair
+# Parasitics
 # ============================================================================
 
+# The kit has one set of extraction rules, so the routed database's
+# parasitics serve both corners. Nets that the repair makes are estimated
+# on their global routes.
 if {$routed} {
-    set parasitics $build_dir/$from
-    foreach corner {slow fast} {
-        if {[file exists $parasitics.$corner.spef]} {
-            read_spef -corner $corner $parasitics.$corner.spef
-        }
-    }
+    read_spef $build_dir/$from.spef
     remove_fillers
+    layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
+    layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
     global_route -start_incremental
-    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
+report_worst_slack -max
+report_worst_slack -min
+
+# Cells as they stand before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
 
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -59,23 +73,60 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-if {$routed} {
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/eco.drc.rpt
-    global_connect
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Every net on a new, resized or moved cell loses its wire and is routed
+# again from its global route.
+set changed 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] $net
+    }
 }
+puts "eco: $changed new, resized or moved cells, [dict size $rerouted] nets routed again"
+
+if {$routed} {
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/$to.congestion.rpt
+    detailed_route -output_drc $build_dir/$to.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    set antennas [check_antennas -report_file $build_dir/$to.antenna.rpt]
+    puts "eco: $antennas antenna violations"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -check_only -output_drc $build_dir/$to.drc.rpt
+}
+stage_save $to
 
 # ============================================================================
 # Timing
 # ============================================================================
 
-report_checks -corner slow -path_delay max -group_path_count 5 > $build_dir/eco.timing.rpt
-report_checks -corner fast -path_delay min -group_path_count 5 >> $build_dir/eco.timing.rpt
+if {$routed} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/$to.spef
+    read_spef $build_dir/$to.spef
+} else {
+    estimate_parasitics -placement
+}
+foreach clock {clk_core clk_ring} {
+    clock_figures $clock
+}
+port_register_figures clk_core axi_*
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/$to.timing.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 >> $build_dir/$to.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/$to.timing.rpt
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-
-stage_save eco

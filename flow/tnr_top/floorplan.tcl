@@ -115,7 +115,7 @@ set axi  [port_names {axi_*}]
 set ring [port_names {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_irq}]
 set test [port_names {rst_core_n rst_ring_n scan_en test_mode scan_in[*] scan_out[*]}]
 
-set axi_half [expr {[llength $axi] * 0.32 / 2}]
+set axi_half [expr {[llength $axi] * $axi_pin_pitch / 2}]
 set_io_pin_constraint -region top:[format %.3f [expr {$centre - $axi_half}]]-[format %.3f [expr {$centre + $axi_half}]] -pin_names $axi
 set_io_pin_constraint -region left:[format %.3f [expr {$spine_y0 + 1}]]-[format %.3f [expr {$ring_clock_y - 1}]] -pin_names $ring
 set_io_pin_constraint -region left:[format %.3f [expr {$ring_clock_y + 1}]]-[format %.3f [expr {$spine_y1 - 1}]] -pin_names $test
@@ -130,6 +130,28 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $engine_halo -halo_width_y $engine_halo
 
+# The channels between engines are kept free of cells. Repair would
+# otherwise fill them with repeaters for the wires between the north strip
+# and the spine, and the router then overfills their M3 and M5 on the way
+# to those repeaters. Their taps go too, as no cell is left to need them.
+set north_top [expr {$die_height - $north_strip}]
+for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {$edge + ($column + 1) * $engine_width + $column * $channel}]
+    set x1 [expr {$x0 + $channel}]
+    foreach {y0 y1} [list $edge $spine_y0 $spine_y1 $north_top] {
+        set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        foreach inst [$block getInsts] {
+            if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] > [lindex $box 0] && [$cell xMin] < [lindex $box 2]
+                && [$cell yMax] > [lindex $box 1] && [$cell yMin] < [lindex $box 3]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        odb::dbBlockage_create $block {*}$box
+    }
+}
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -143,7 +165,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set strap_pitch 5.12
-set m7_groups [free_track_groups M7 [expr {$core_margin + 2.0}] [expr {$die_width - $core_margin}] [expr {$strap_pitch / 2}]]
+set m7_groups [free_track_groups M7 [expr {$core_margin + 4.0}] [expr {$die_width - $core_margin}] [expr {$strap_pitch / 2}]]
 set m7_offset [expr {[lindex $m7_groups 0 0] - $core_margin}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9

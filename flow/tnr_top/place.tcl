@@ -14,21 +14,45 @@ set block [ord::get_db_block]
 global_placement -density $place_density
 
 # ============================================================================
+# Spine
+# ============================================================================
+
+set dbu [$block getDbUnitsPerMicron]
+set spine_low  [[[$block findInst u_engine_1] getBBox] yMax]
+set spine_high [[[$block findInst u_engine_0] getBBox] yMin]
+set spine_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+# ============================================================================
+# Reset trees
+# ============================================================================
+
+# Both resets reach the eight engines across the die under the bound of one
+# clk_core period, so each gets a trunk of its own, placed along the spine.
+set reset_cells [concat \
+    [reset_tree rst_core_n [expr {$spine_middle + $reset_offset}] $reset_trunk_cell $reset_tap_cell] \
+    [reset_tree rst_ring_n [expr {$spine_middle - $reset_offset}] $reset_trunk_cell $reset_tap_cell]]
+global_connect
+detailed_placement
+foreach name $reset_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $reset_cells]
+set_dont_touch [get_nets $reset_cells]
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
 # Each top chain joins four engine chains of one clock and a share of the
 # top's flops of that clock. Engine chains 0 to 14 are on clk_core and 15 on
-# clk_ring; they are taken column by column, west to east.
+# clk_ring; they are grouped column by column, west to east.
 set engine_chains {clk_core {} clk_ring {}}
 foreach column {0 1 2 3} {
     foreach engine [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-        set inst [$block findInst u_engine_$engine]
-        lassign [$inst getLocation] x y
         for {set chain 0} {$chain < 16} {incr chain} {
             set clock [expr {$chain == 15 ? "clk_ring" : "clk_core"}]
-            dict lappend engine_chains $clock \
-                [list block u_engine_$engine $x $y [list u_engine_$engine "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+            dict lappend engine_chains $clock [chain_block_element u_engine_$engine $chain]
         }
     }
 }
@@ -37,25 +61,33 @@ set flops [scan_flops_by_clock]
 foreach clock [dict keys $flops] {
     if {$clock ni {clk_core clk_ring}} { error "place: scan flops on clock $clock" }
 }
-set band [expr {[[$block getCoreArea] dy] / 4.0}]
 
+# Top flops are dealt to the chains of their clock in order of x, so that
+# every chain has flops all along the spine for its way out and back.
 set chains {}
 set index 0
 foreach {clock count} [list clk_core $core_chains clk_ring $ring_chains] {
     set own {}
     if {[dict exists $flops $clock]} { set own [dict get $flops $clock] }
-    set segments [scan_split [lsort -real -index 2 $own] $count]
+    set shares [lrepeat $count {}]
+    set rank 0
+    foreach flop [lsort -integer -index 2 $own] {
+        lset shares [expr {$rank % $count}] end+1 $flop
+        incr rank
+    }
     set groups [scan_split [dict get $engine_chains $clock] $count]
-    foreach segment $segments group $groups {
-        set elements [concat [scan_serpentine $segment $band] $group]
-        lappend chains $index $clock $elements
+    foreach share $shares group $groups {
+        set elements [chain_order $share $group [expr {$spine_low - round($spine_reach * $dbu)}] \
+            [expr {$spine_high + round($spine_reach * $dbu)}] $centre]
+        lappend chains $index $clock [scan_fix_chain_end $elements $clock]
         incr index
     }
 }
 
 foreach {index clock elements} $chains {
     scan_connect_chain $index $elements "scan_in\[$index\]" "scan_out\[$index\]"
-    puts "scan: chain $index on $clock, [llength $elements] elements"
+    puts [format "scan: chain %d on %s, %d elements, %.0f um of hops" $index $clock [llength $elements] \
+        [chain_length $elements]]
 }
 scan_write_chains $build_dir/scan_chains.txt $chains
 
@@ -64,6 +96,21 @@ scan_write_chains $build_dir/scan_chains.txt $chains
 # ============================================================================
 
 global_placement -timing_driven -density $place_density -skip_initial_place
+
+reset_reattach rst_core_n
+reset_reattach rst_ring_n
+layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
+
+# Wires between the north strip and the spine cross the engines on M7,
+# where no repeater can stand. Repair would pile their repeaters at the
+# mouths of the middle channel, so these nets are held as they are: a
+# whole clk_core period is left for each.
+set corridor [corridor_nets [expr {[[$block getDieArea] yMax] - round($north_strip * $dbu)}] \
+    [expr {$spine_high + round($spine_reach * $dbu)}]]
+foreach net $corridor {
+    $net setDoNotTouch 1
+}
+puts "place: [llength $corridor] nets between the north strip and the spine held against repair"
 
 estimate_parasitics -placement
 repair_design

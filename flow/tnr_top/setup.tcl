@@ -2,9 +2,12 @@
 # setup.tcl : top session, libraries and settings
 # ----------------------------------------------------------------------------
 
+# The build folder follows make's BUILD, and the engine's views may come
+# from another build of the engine (TOP_ENGINE_VIEWS)
 set design    tnr_top
-set build_dir build/tnr_top
-set views_dir build/tnr_engine/abstract
+set build_top [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_top/tnr_top
+set views_dir [expr {[info exists ::env(TOP_ENGINE_VIEWS)] ? $::env(TOP_ENGINE_VIEWS) : "$build_top/tnr_engine/abstract"}]
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $kit_dir/lib/NLDM
 
@@ -12,6 +15,13 @@ source flow/lib/tracks.tcl
 source flow/lib/scan.tcl
 source flow/lib/stage.tcl
 source flow/lib/power.tcl
+source flow/lib/clock.tcl
+source flow/tnr_top/chains.tcl
+source flow/tnr_top/reset.tcl
+source flow/tnr_top/figures.tcl
+source flow/tnr_top/trunk.tcl
+source flow/tnr_top/corridor.tcl
+source tools/layout.tcl
 
 # ============================================================================
 # Timing views
@@ -27,6 +37,8 @@ foreach {corner tag} $corners {
         }
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
     }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
     read_liberty -corner $corner $views_dir/tnr_engine_$corner.lib
 }
 
@@ -35,7 +47,7 @@ foreach {corner tag} $corners {
 # ============================================================================
 
 set sdc_func  constraints/tnr_top_func.sdc
-set rules_tcl build/rules/tnr_top.rules.tcl
+set rules_tcl $build_top/rules/tnr_top.rules.tcl
 
 set channel      7.9
 set spine        40.0
@@ -46,9 +58,46 @@ set engine_halo  1.08
 set tap_distance 25
 set place_density 0.60
 
+# AXI pins spread over about 450 um of the north edge, since at half that
+# the port cells and their repair buffers overfilled the strip's middle
+set axi_pin_pitch 0.64
+
 set scan_enable  scan_en
 set core_chains  30
 set ring_chains  2
+set spine_reach  5.0
+
+# Reset trees, in um from the spine's middle
+set reset_trunk_cell BUFx12f_ASAP7_75t_L
+set reset_tap_cell   BUFx8_ASAP7_75t_L
+set reset_offset     6.0
+set reset_layers     M6-M7
+
+# Clock tree and repair, in ps. SLVT buffers, a slew of 70 ps at the slow
+# corner and clusters of 64 keep the registers within 400 ps of the clock
+# pin, where LVT ones at the libraries' slew took 510 on average.
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew     40
+set clock_max_slew     70
+set clock_cluster_size 64
+set trunk_cell         BUFx16f_ASAP7_75t_SL
+set trunk_tap_cell     BUFx12f_ASAP7_75t_SL
+set setup_margin      10
+set hold_margin       10
+
+# Routing: global capacity held back, as a share of each layer, and fill
+set route_adjustment_low  0.10
+set route_adjustment_high 0.00
+set fill_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 set signal_layers M2-M7
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+# The platform's bar on the small *xp* cells is kept, but for the delay
+# cells (HB*), which hold repair of the scan hops needs: with buffers alone
+# it took over 4,800 cells, piled at the north strip.
+set dont_use_cells {*x1p*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+foreach cell [get_lib_cells */*xp*_ASAP7*] {
+    set name [get_name $cell]
+    if {![string match HB* $name]} { lappend dont_use_cells $name }
+}
+set dont_use_cells [lsort -unique $dont_use_cells]
