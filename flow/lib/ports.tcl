@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Puts a buffer at each input port whose net reaches a gate other than a
-# buffer, an inverter or a register, and at each output port that such a
-# gate drives, so that every port that switches meets a buffer first. Clock
-# ports and unread inputs are left as they are. Repairs would remove a
-# buffer put in by hand, so each is kept by dont_touch.
+# buffer, an inverter or a register's data input (a reset pin counts as a
+# gate), and at each output port that such a gate drives, so that every
+# port that switches meets a buffer first. Clock ports and unread inputs
+# are left as they are. Repairs would remove a buffer put in by hand, so
+# each is kept by dont_touch.
 proc ports_buffer_bare {buffer_cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -22,11 +23,11 @@ proc ports_buffer_bare {buffer_cell} {
             if {[$iterm isOutputSignal]} {
                 set driver [[[$iterm getInst] getMaster] getName]
             } else {
-                lappend loads [[[$iterm getInst] getMaster] getName]
+                lappend loads [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
             }
         }
         if {[$bterm getIoType] eq "INPUT"} {
-            set gates [lsearch -all -inline -regexp -not $loads {^(BUF|INV|SDF|DFF)}]
+            set gates [lsearch -all -inline -regexp -not $loads {^(BUF|INV)|^(SDF|DFF)\w*/(D|SI)$}]
             if {![llength $gates]} continue
         } elseif {$driver eq "" || [regexp {^(BUF|INV)} $driver]} {
             continue

@@ -64,7 +64,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set clock_root_buffer  BUFx12f_ASAP7_75t_SL
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew     30
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set port_buffer        BUFx4_ASAP7_75t_R
 set setup_margin       10
 set hold_margin        10
