@@ -14,8 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tnr_model as model
 
 # The seam and up-left cases need 28 block rows for their vectors and take
-# 7.7 MB of the total.
-SIZE_LIMIT   = 14 * 1000 * 1000
+# 7.7 MB of the total. The top workload needs four block rows to show the
+# steady state across row boundaries, and takes 4.1 MB.
+SIZE_LIMIT   = 15 * 1000 * 1000
 STRIPE_TILES = 128
 HALO_TILES   = 4
 
@@ -277,7 +278,7 @@ CASES = [
     Case("e_ties",       0, 1, 3,  2, KIND_TIES,       1107, motion_ties, count_ties,
          "periodic pattern of 4 columns, predictors tie at the seams too",
          texture=Periodic, sigma=0.0),
-    Case("t_workload",   1, 0, 2,  3, KIND_NATURAL,    1108, motion_natural, count_moving,
+    Case("t_workload",   1, 0, 4,  2, KIND_NATURAL,    1108, motion_natural, count_moving,
          "natural motion, the top workload"),
     Case("t_small",      1, 0, 1,  2, KIND_NATURAL,    1109, motion_natural, count_moving,
          "small top case for reset tests"),
