@@ -82,11 +82,16 @@ def main():
             lines.append(f"{name}")
             judge(figures.get("top_parasitics") == "1", f"{name}: top parasitics read")
             if corner in SETUP_CORNERS:
-                judge(setup >= 0.0, f"{name}: setup slack {setup:.1f} ps, "
-                                    f"{figures['setup_failing_endpoints']} failing endpoints")
+                judge(setup >= 0.0, f"{name}: setup slack between registers {setup:.1f} ps, "
+                                    f"{figures['setup_failing_endpoints']} failing endpoints, worst "
+                                    f"{figures['setup_worst_path']}")
             if corner in HOLD_CORNERS:
-                judge(hold >= 0.0, f"{name}: hold slack {hold:.1f} ps, "
-                                   f"{figures['hold_failing_endpoints']} failing endpoints")
+                judge(hold >= 0.0, f"{name}: hold slack between registers {hold:.1f} ps, "
+                                   f"{figures['hold_failing_endpoints']} failing endpoints, worst "
+                                   f"{figures['hold_worst_path']}")
+            lines.append(f"  note  {name}: with port paths, setup {float(figures['setup_all_wns_ps']):.1f} ps "
+                         f"and hold {float(figures['hold_all_wns_ps']):.1f} ps; port budgets are judged "
+                         f"at each level, against that level's own clock arrival")
             for index, clock in enumerate(CLOCKS):
                 skew, insertion = row[6 + 2 * index], row[7 + 2 * index]
                 judge(skew <= SKEW_PS, f"{name}: {clock} skew {skew:.1f} ps over "
@@ -100,6 +105,7 @@ def main():
     lines.append("")
     lines.append("Figures in ps; insertion is the latest clock pin, SRAMs included, from the top's clock pin.")
     lines.append("")
+    lines.append("Setup and hold are those of paths between registers and macros.")
     header = ("mode", "corner", "setup", "setup TNS", "hold", "hold TNS", "core skew", "core ins.",
               "ring skew", "ring ins.", "AXI lat.")
     lines.append("  ".join(f"{word:>10}" for word in header))

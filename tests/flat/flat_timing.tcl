@@ -74,10 +74,35 @@ puts $figures "corner $corner"
 puts $figures "top_parasitics [expr {$::env(FLAT_TOP_SPEF) ne "none"}]"
 puts $figures "engines [llength $engines]"
 
+# Port delays count from the register nearest the mean clock arrival, which
+# in a flat design is taken over the engines' registers too. Port paths are
+# therefore reported here but judged by sign-off at each level, and only
+# paths between registers and macros are held to zero slack.
+set register_clocks [all_registers -clock_pins]
+set register_data   [all_registers -data_pins]
+
 foreach {kind delay} {setup max hold min} {
-    puts $figures [format "%s_wns_ps %.1f" $kind [worst_slack -$delay]]
-    puts $figures [format "%s_tns_ps %.1f" $kind [total_negative_slack -$delay]]
-    puts $figures "${kind}_failing_endpoints [sta::endpoint_violation_count $delay]"
+    puts $figures [format "%s_all_wns_ps %.1f" $kind [worst_slack -$delay]]
+    puts $figures [format "%s_all_tns_ps %.1f" $kind [total_negative_slack -$delay]]
+    puts $figures "${kind}_all_failing_endpoints [sta::endpoint_violation_count $delay]"
+
+    set worst [find_timing_paths -from $register_clocks -to $register_data -path_delay $delay \
+                   -group_path_count 1 -sort_by_slack]
+    if {[llength $worst] == 0} {
+        error "flat: no $kind path between registers"
+    }
+    set negative 0.0
+    set failing 0
+    foreach path [find_timing_paths -from $register_clocks -to $register_data -path_delay $delay \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set negative [expr {$negative + [get_property $path slack]}]
+        incr failing
+    }
+    puts $figures [format "%s_wns_ps %.1f" $kind [get_property [lindex $worst 0] slack]]
+    puts $figures [format "%s_tns_ps %.1f" $kind $negative]
+    puts $figures "${kind}_failing_endpoints $failing"
+    puts $figures "${kind}_worst_path [get_full_name [get_property [lindex $worst 0] startpoint]] ->\
+        [get_full_name [get_property [lindex $worst 0] endpoint]]"
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $paths_out
