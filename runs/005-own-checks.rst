@@ -9,28 +9,37 @@ Run 005: scan, unknown-state, flat timing and channels
 1 Run
 =====
 
-The project's own checks of ``tests/checks.mk`` were run at commit dcb7e8b on
-4 threads, on the build files that the flow had left in ``build/``. The
-checks, their make targets and results are listed below.
+The project's own checks of ``tests/checks.mk`` were run on 4 threads, first
+at commit dcb7e8b on the files that the flow had left in ``build/``, then at
+commit 1bc921c on the first routed top and the engine's final database,
+which were built in other build folders and copied aside so that they could
+not change during the run. The checks, their make targets and results are
+listed below.
 
-=================================  ========================  ==========================  ==========
-check                              target                    input                       result
-=================================  ========================  ==========================  ==========
-scan shift, engine                 ``scan-engine``           engine ``place.v``          pass
-scan shift, top                    ``scan-top``              top ``place.odb``           pass
-no unknown control output, engine  ``xcheck-engine``         engine ``synth.v``          pass
-same, top RTL                      ``xcheck-top``            ``rtl/``                    fail
-same, top netlist                  ``xcheck-top-netlist``    both ``synth.v``            fail
-flat timing                        ``flat-timing``           final netlists and SPEF     not run
-channels and utilization           ``channel-check``         both ``place.def``          pass
-=================================  ========================  ==========================  ==========
+=================================  ========================  ==============================  ==========
+check                              target                    input                           result
+=================================  ========================  ==============================  ==========
+scan shift, engine                 ``scan-engine``           engine ``place.v``,             pass
+                                                             ``final.v``
+scan shift, top                    ``scan-top``              top ``place.odb``,              pass
+                                                             ``route_eco.v``
+no unknown control output, engine  ``xcheck-engine``         engine ``synth.v``              pass
+same, top RTL                      ``xcheck-top``            ``rtl/``                        fail
+same, top netlist                  ``xcheck-top-netlist``    both ``synth.v``                fail
+flat timing                        ``flat-timing``           top ``route_eco``, engine       fail
+                                                             ``final``
+channels and utilization           ``channel-check``         both ``place.def``              pass
+=================================  ========================  ==============================  ==========
 
-The engine netlists were written at 22:57 (synthesis) and 23:11 (placement),
-and the top's at 22:53 (synthesis), 22:18 (clock tree) and 22:35 (placement).
-The top RTL was simulated from the working copy, which held uncommitted RTL
-edits, and the top was also simulated as synthesized netlists. The unknown
-cycle counts below are those of the RTL; the netlists differ by a few cycles. All checks took
-about 2 minutes together.
+In ``build/``, the engine netlists were written at 22:57 (synthesis) and
+23:11 (placement), and the top's at 22:53 (synthesis), 22:18 (clock tree) and
+22:35 (placement). The routed top is the ECO stage after routing, written at
+00:31, and the routed engine is the final stage of 00:30. The top RTL was
+simulated from the working copy, which held uncommitted RTL edits, and the top
+was also simulated as synthesized netlists. The unknown cycle counts below are
+those of the RTL; the netlists differ by a few cycles. The checks on ``build/``
+took about 2 minutes together, and flat timing 1 to 1.5 minutes a mode and
+corner.
 
 2 Scan shift
 ============
@@ -53,16 +62,16 @@ engine ``place.v``               15      1142 to 1143     17,602    3,429   0 mi
                                  1       459 (clk_ring)
 top ``place.odb`` with it        30      5171 to 5173     159,202   15,519  0 mismatches
                                  2       2028, 2029
-routed engine of another build   15      1257 to 1258     19,317    3,774   0 mismatches
+routed engine ``final.v``        15      1221 to 1222     18,782    3,666   0 mismatches
                                  1       459 (clk_ring)
-top ``place.odb`` with it        30      5628 to 5630     172,922   16,890  0 mismatches
-                                 2       2028, 2029
+routed top ``route_eco.v``       30      5495 to 5496     168,907   16,488  0 mismatches
+with it                          2       2023, 2024
 ===============================  ======  ===============  ========  ======  ============
 
 Each top chain holds four engine chains. The top simulation with eight
-engines took 8 s. The top has no routed netlist yet, so its netlist was
-written from the placed database, which ``scan-top`` does whenever the top
-has no ``final.v`` or ``place.v``.
+engines took 8 s. The placed top had no netlist, so ``scan-top`` wrote one
+from its database, as it does whenever the top has no ``final.v`` or
+``place.v``.
 
 3 Unknown control outputs
 =========================
@@ -104,36 +113,49 @@ stays a listed miss until these registers are reset or the rule is changed.
 4 Flat timing
 =============
 
-``flat-timing`` links the top's and the engine's final netlists, reads the
-top's SPEF and the engine's under each of the eight instances, and times the
-modes func and shift at SS, FF and TT, one session each. It reports setup and
-hold slack, the skew of each clock over every register of both levels, the
-insertion delay from the top's clock pin (SRAMs included) and the latest AXI
-port register. It could not run: neither level has a final database in
-``build/`` yet, and the target stops on the missing files.
+``flat-timing`` links the top's and the engine's netlists, reads the top's
+SPEF and the engine's under each of the eight instances, and times the modes
+func and shift at SS, FF and TT, one session each. Setup and hold are judged
+on paths between registers and macros. Paths from and to ports are reported
+only, because the port delays count from the register nearest the mean clock
+arrival, which a flat design takes over the engines' registers too. Against
+that register the AXI outputs read -122.8 ps of hold at SS.
+Skew counts every register of both levels, insertion delay runs from the
+top's clock pin to the latest register or SRAM, and the AXI port registers
+are those that launch to or capture from an AXI port.
 
-To try the script, it was run once on a stand-in: the top's clock-tree
-database of 22:18, with no top parasitics, and the routed engine of another
-build folder with its own SPEF. The figures below are therefore an estimate
-of the structure only (ps).
+The build folder has no final database of either level yet, so
+``flat-timing`` stops there on the missing files. It was run on the routed top
+and engine named in section 1, with the figures below (ps).
 
 =====  ======  ======  ======  =========  ===========  =========  ===========  ========
 mode   corner  setup   hold    core skew  core insert  ring skew  ring insert  AXI reg.
 =====  ======  ======  ======  =========  ===========  =========  ===========  ========
-func   SS      -15.9   -300.8  280.3      646.5        197.8      524.7        646.5
-func   FF      226.6   -137.2  126.5      338.5        134.6      305.2        338.5
-func   TT      137.6   -200.3  183.1      451.2        155.7      383.7        451.2
-shift  SS      -630.9  -300.8  280.3      646.5        197.8      524.7        646.5
-shift  FF      93.7    -137.2  126.5      338.5        134.6      305.2        338.5
-shift  TT      -162.3  -200.3  183.1      451.2        155.7      383.7        451.2
+func   SS      -60.5   23.3    286.9      623.5        88.9       538.3        389.8
+func   FF      260.2   -46.2   232.6      456.1        71.3       398.6        266.7
+func   TT      142.9   11.0    247.7      512.3        74.6       443.9        308.4
+shift  SS      702.5   23.3    286.9      623.5        88.9       538.3        389.8
+shift  FF      825.6   -46.2   232.6      456.1        71.3       398.6        266.7
+shift  TT      785.7   11.0    247.7      512.3        74.6       443.9        308.4
 =====  ======  ======  ======  =========  ===========  =========  ===========  ========
 
-The latest clk_core register of the stand-in is the top's ``rdata_q[93]``, an
-AXI port register, at 646.5 ps, and the earliest is in an engine at 312.6
-ps. The shift mode's worst setup paths run from ``rst_core_n`` into the line
-stores' valid flags of the far engines, against the 941 ps bound of the
-asynchronous reset, which only flat timing sees whole. These figures decide
-nothing until the top is routed; the check will be run again then.
+The check fails on four targets. At SS the top's registers are clocked from
+291 ps (``u_addr_gen``) and the engines' up to 624 ps (``u_engine_5``
+``u_win_in``), so clk_core skew is 287 ps against 100 and insertion 624 ps
+against 595. The same spread costs the paths across the boundary: 120
+endpoints miss setup at SS by up to 60.5 ps, from an engine's output register
+(``u_engine_1/u_out.out_word_q[109]``) into a slice of the top
+(``u_slice_0.g_word[0].data_q[109]``), and 7 endpoints miss hold at FF by up
+to 46.2 ps, from a slice's ``req_ready_q`` into an engine's ``u_win_in``. The
+AXI port registers meet 400 ps (389.8 at SS), and clk_ring meets both
+limits. The top was routed against engine views written at 23:38, from an
+earlier engine than the one timed here.
+
+In shift mode, asynchronous reset paths from ``rst_ring_n`` into the ring
+registers of the far engines miss the 941 ps bound by up to 571 ps; the bound
+is set at each level, and only a flat run sees the whole path. An earlier
+stand-in run on the top's clock-tree database of 22:18, without top
+parasitics, gave 280 ps of clk_core skew and 646.5 ps of insertion at SS.
 
 5 Channels and starting utilization
 ===================================
@@ -160,8 +182,8 @@ scan-bad-input     engine netlist with the scan enable of one flop     chain 5: 
                    chain still traces
 xcheck-bad-input   engine netlist whose ``req_valid`` flop loads its   req_valid unknown from cycle 0 on, 112,615
                    own output, so that reset never reaches it          unknown output samples, XCHECK FAIL, exit 1
-flat-bad-input     the stand-in above, engine clk_core tree at twenty  func FF: clk_core insertion 1016.7 ps (338.5 with
-                   times its wire resistance                           the real SPEF), skew 633.2 ps, FLAT FAIL, exit 1
+flat-bad-input     the routed levels above, engine clk_core tree at    func FF: clk_core insertion 1249.8 ps (456.1 with
+                   twenty times its wire resistance                    the real SPEF), skew 1026.3 ps, FLAT FAIL, exit 1
 channel-bad-input  top column 2 moved 6 um east; engine die 10%        channel west of column 2 10.25 um, utilization
                    taller and a setup asking for 60%                   setting 60.0% and measured 50.8%, all FAIL
 =================  ==================================================  ==================================================
@@ -169,8 +191,8 @@ channel-bad-input  top column 2 moved 6 um east; engine die 10%        channel w
 7 Not run
 =========
 
-Flat timing on final databases waits for the routed top and for the
-engine's final stage in ``build/``. Scan shift runs on placed netlists only;
-it will be rerun on ``final.v`` of each level, which ``scan-engine`` and
-``scan-top`` take first once they exist. The unknown-state check starts from
-unknown registers, not from a random two-state start.
+Flat timing has not run on the final stage of the top, which did not exist
+yet, nor on files in ``build/``. Scan shift ran on the routed top's ECO
+netlist, not its final one; ``scan-engine`` and ``scan-top`` take
+``final.v`` first once it exists. The unknown-state check starts from unknown
+registers, not from a random two-state start.
