@@ -162,11 +162,22 @@ parasitics, gave 280 ps of clk_core skew and 646.5 ps of insertion at SS.
 
 The flow's floorplan check already measures both targets, so
 ``channel-check`` runs it on the latest DEF of each level and requires its
-lines. The engine's starting utilization is 56.0% (9,874 um2 of cells and
-18,258 um2 of macros over a core of 50,267 um2). The channels between the
-top's engine columns read 4.25 um against the present engine LEF, which is
-wider than the one the top was placed with (7.92 um then), so the top's
-placement is older than the engine's abstract.
+lines. The figures are given below.
+
+==========================================  ==================================  ========
+layout                                      figure                              result
+==========================================  ==================================  ========
+engine ``place.def`` in ``build/``          56.0% (9,874 um2 of cells, 18,258   pass
+                                            um2 of macros, core 50,267 um2)
+routed engine's floorplan                   56.0% (10,395 um2 of cells, core    pass
+                                            51,194 um2)
+top ``place.def`` in ``build/``             4.25 um each                        pass
+routed top ``route_eco.def``                7.85, 7.99 and 7.85 um              pass
+==========================================  ==================================  ========
+
+The top in ``build/`` reads 4.25 um because the engine LEF there is wider than
+the one that top was placed with (7.92 um then); the routed top was measured
+against its own engine views.
 
 6 Bad inputs
 ============
