@@ -9,12 +9,12 @@ Run 005: scan, unknown-state, flat timing and channels
 1 Run
 =====
 
-The project's own checks of ``tests/checks.mk`` were run on 4 threads, first
-at commit dcb7e8b on the files that the flow had left in ``build/``, then at
-commit 1bc921c on the first routed top and the engine's final database,
-which were built in other build folders and copied aside so that they could
-not change during the run. The checks, their make targets and results are
-listed below.
+The project's own checks of ``tests/checks.mk`` were run on 4 threads as of
+commit 1bc921c, first on the files that the flow had left in ``build/``, then
+on the first routed top and the engine's final database, which were built in
+other build folders and copied aside so that they could not change during the
+run. The checks, their make targets and results are listed below.
+
 
 =================================  ========================  ==============================  ==========
 check                              target                    input                           result
@@ -28,7 +28,7 @@ same, top RTL                      ``xcheck-top``            ``rtl/``           
 same, top netlist                  ``xcheck-top-netlist``    both ``synth.v``                fail
 flat timing                        ``flat-timing``           top ``route_eco``, engine       fail
                                                              ``final``
-channels and utilization           ``channel-check``         both ``place.def``              pass
+channels and utilization           ``channel-check``         placed and routed DEFs          pass
 =================================  ========================  ==============================  ==========
 
 In ``build/``, the engine netlists were written at 22:57 (synthesis) and
@@ -49,11 +49,12 @@ Each chain is traced in the netlist from its ``scan_out`` back to its
 engines' chains. The trace gives its length, whether it inverts (every SDFH
 flop inverts, since it has only QN) and the clock port of its flops, which
 must be clk_ring alone for engine chain 15 and top chains 30 and 31, and
-clk_core alone for the others; every chain met that. The simulation holds ``scan_en``
-and ``test_mode`` at 1 with both clocks at 10 ns, shifts 0011 through every
-chain for the length of the longest, then a random stream of twice that
-length, and compares every ``scan_out`` bit from its first full shift on. The
-chain lengths found are given below.
+clk_core alone for the others; every chain met that. The simulation holds
+``scan_en`` and ``test_mode`` at 1 with both clocks at 10 ns, shifts 0011
+through every chain for the length of the longest, then a random stream of
+twice that length, and compares every ``scan_out`` bit from its first full
+shift on. The chain lengths found are given below.
+
 
 ===============================  ======  ===============  ========  ======  ============
 netlist                          chains  length           total     cycles  result
@@ -119,10 +120,11 @@ func and shift at SS, FF and TT, one session each. Setup and hold are judged
 on paths between registers and macros. Paths from and to ports are reported
 only, because the port delays count from the register nearest the mean clock
 arrival, which a flat design takes over the engines' registers too. Against
-that register the AXI outputs read -122.8 ps of hold at SS.
-Skew counts every register of both levels, insertion delay runs from the
-top's clock pin to the latest register or SRAM, and the AXI port registers
-are those that launch to or capture from an AXI port.
+that register the AXI outputs read -122.8 ps of hold at SS. Skew counts every
+register of both levels, insertion delay runs from the top's clock pin to the
+latest register or SRAM, and the AXI port registers are those that launch to
+or capture from an AXI port.
+
 
 The build folder has no final database of either level yet, so
 ``flat-timing`` stops there on the missing files. It was run on the routed top
