@@ -15,7 +15,6 @@ on the first routed top and the engine's final database, which were built in
 other build folders and copied aside so that they could not change during the
 run. The checks, their make targets and results are listed below.
 
-
 =================================  ========================  ==============================  ==========
 check                              target                    input                           result
 =================================  ========================  ==============================  ==========
@@ -54,7 +53,6 @@ clk_core alone for the others; every chain met that. The simulation holds
 through every chain for the length of the longest, then a random stream of
 twice that length, and compares every ``scan_out`` bit from its first full
 shift on. The chain lengths found are given below.
-
 
 ===============================  ======  ===============  ========  ======  ============
 netlist                          chains  length           total     cycles  result
@@ -124,7 +122,6 @@ that register the AXI outputs read -122.8 ps of hold at SS. Skew counts every
 register of both levels, insertion delay runs from the top's clock pin to the
 latest register or SRAM, and the AXI port registers are those that launch to
 or capture from an AXI port.
-
 
 The build folder has no final database of either level yet, so
 ``flat-timing`` stops there on the missing files. It was run on the routed top
