@@ -113,8 +113,8 @@ report_check_types -max_slew -max_capacitance -violators >> $paths_out
 # Clock arrival at every register
 # ============================================================================
 
-# Latency counts from the top's clock pin, so the port's own arrival, which
-# holds the driving cell that the constraints put on it, is taken off
+# Clock pins of the registers and, apart, the SRAMs of one clock; clock
+# gates are no sinks and are left out
 proc register_pins {clock} {
     set registers {}
     set macros {}
@@ -134,6 +134,8 @@ proc register_pins {clock} {
     return [list $registers $macros]
 }
 
+# Latency counts from the top's clock pin, so the port's own arrival, which
+# holds the driving cell that the constraints put on it, is taken off
 foreach clock {clk_core clk_ring} {
     set source [get_property [get_ports $clock] arrival_max_rise]
     lassign [register_pins $clock] registers macros
