@@ -21,19 +21,19 @@ check                              target                    input              
 scan shift, engine                 ``scan-engine``           engine ``place.v``,             pass
                                                              ``final.v``
 scan shift, top                    ``scan-top``              top ``place.odb``,              pass
-                                                             ``route_eco.v``
+                                                             ``final.v``
 no unknown control output, engine  ``xcheck-engine``         engine ``synth.v``              pass
 same, top RTL                      ``xcheck-top``            ``rtl/``                        fail
 same, top netlist                  ``xcheck-top-netlist``    both ``synth.v``                fail
-flat timing                        ``flat-timing``           top ``route_eco``, engine       fail
-                                                             ``final``
+flat timing                        ``flat-timing``           top and engine ``final``        fail
 channels and utilization           ``channel-check``         placed and routed DEFs          pass
 =================================  ========================  ==============================  ==========
 
 In ``build/``, the engine netlists were written at 22:57 (synthesis) and
 23:11 (placement), and the top's at 22:53 (synthesis), 22:18 (clock tree) and
-22:35 (placement). The routed top is the ECO stage after routing, written at
-00:31, and the routed engine is the final stage of 00:30. The top RTL was
+22:35 (placement). The routed top is the final stage of 00:31, whose netlist
+equals that of the ECO stage after routing, and the routed engine is the final
+stage of 00:30. The top RTL was
 simulated from the working copy, which held uncommitted RTL edits, and the top
 was also simulated as synthesized netlists. The unknown cycle counts below are
 those of the RTL; the netlists differ by a few cycles. The checks on ``build/``
@@ -63,7 +63,7 @@ top ``place.odb`` with it        30      5171 to 5173     159,202   15,519  0 mi
                                  2       2028, 2029
 routed engine ``final.v``        15      1221 to 1222     18,782    3,666   0 mismatches
                                  1       459 (clk_ring)
-routed top ``route_eco.v``       30      5495 to 5496     168,907   16,488  0 mismatches
+routed top ``final.v``           30      5495 to 5496     168,907   16,488  0 mismatches
 with it                          2       2023, 2024
 ===============================  ======  ===============  ========  ======  ============
 
@@ -124,8 +124,10 @@ latest register or SRAM, and the AXI port registers are those that launch to
 or capture from an AXI port.
 
 The build folder has no final database of either level yet, so
-``flat-timing`` stops there on the missing files. It was run on the routed top
-and engine named in section 1, with the figures below (ps).
+``flat-timing`` stops there on the missing files. It was run on the final
+stages of the routed top and engine named in section 1, and gave the figures
+below (ps). The top's ECO stage, run first with its own SPEF, gave the same
+figures to 0.1 ps.
 
 =====  ======  ======  ======  =========  ===========  =========  ===========  ========
 mode   corner  setup   hold    core skew  core insert  ring skew  ring insert  AXI reg.
@@ -171,7 +173,7 @@ engine ``place.def`` in ``build/``          56.0% (9,874 um2 of cells, 18,258   
 routed engine's floorplan                   56.0% (10,395 um2 of cells, core    pass
                                             51,194 um2)
 top ``place.def`` in ``build/``             4.25 um each                        pass
-routed top ``route_eco.def``                7.85, 7.99 and 7.85 um              pass
+routed top ``final.def``                    7.85, 7.99 and 7.85 um              pass
 ==========================================  ==================================  ========
 
 The top in ``build/`` reads 4.25 um because the engine LEF there is wider than
@@ -201,8 +203,8 @@ channel-bad-input  top column 2 moved 6 um east; engine die 10%        channel w
 7 Not run
 =========
 
-Flat timing has not run on the final stage of the top, which did not exist
-yet, nor on files in ``build/``. Scan shift ran on the routed top's ECO
-netlist, not its final one; ``scan-engine`` and ``scan-top`` take
-``final.v`` first once it exists. The unknown-state check starts from unknown
-registers, not from a random two-state start.
+Flat timing and scan shift have not run on final databases in ``build/``,
+which do not exist yet; both ran on the routed levels copied from the other
+build folders. ``scan-engine`` and ``scan-top`` take ``final.v`` first once it
+exists. The unknown-state check starts from unknown registers, not from a
+random two-state start.
