@@ -108,6 +108,8 @@ axi_wlast      989              ``axi_wlast`` of ``tnr_axi_wr``, loaded with the
 
 The check holds every control field to the rule in every cycle, so the top
 stays a listed miss until these registers are reset or the rule is changed.
+It was run again on the RTL of commit 326e1c8, with four blend lanes, and
+failed on the same five outputs (at most 1,006 cycles).
 
 4 Flat timing
 =============
