@@ -63,6 +63,13 @@ module tnr_tb_memory #(
   int unsigned rresp_error_at  = 0;
   int unsigned bresp_error_at  = 0;
   bit          freeze          = 0;
+
+  // Reads of engine late_id after its first late_after of the frame return late_cycles later,
+  // which leaves that engine last at the frame end
+  int          late_id         = -1;
+  int unsigned late_after      = 0;
+  int unsigned late_cycles     = 0;
+
   int unsigned random_state    = 32'h1234_5678;
 
   // ==========================================================================
@@ -420,6 +427,8 @@ module tnr_tb_memory #(
         burst.beat_address = araddr >> 5;
         burst.accepted     = cycle;
         burst.due          = cycle + read_latency + (latency_spread != 0 ? random_next() % (latency_spread + 1) : 0);
+        if (int'(arid) == late_id && cur_next[arid] + ref_next[arid] > late_after)
+          burst.due += late_cycles;
         burst.sent         = 0;
         burst.error        = (rresp_error_at != 0 && read_bursts == rresp_error_at);
         read_queue[arid].push_back(burst);

@@ -768,6 +768,28 @@ module tnr_top_tb;
     note($sformatf("%s frame %0d started (%0d block rows)", case_name[c], k, case_rows[c]));
   endtask
 
+  // BLOCK_CYCLES of every engine against the spacing of its output writes. Tile t is written in
+  // the period of block t + 1, so tiles 0 to blocks - 2 span all periods but block 0's, and
+  // the register, which spans all but the last block's, can exceed their mean only by what
+  // block 0's period adds over the others.
+  bit every_block_cycles = 0;
+
+  task automatic check_block_cycles(int c);
+    logic [31:0] value;
+    int          blocks;
+    longint      span;
+    int          mean;
+    blocks = 120 * case_rows[c];
+    for (int e = 0; e < engine_count; e++) begin
+      ring_read(8'(e + 1), BLOCK_CYCLES, value);
+      span = u_memory.write_cycles[e][blocks - 2] - u_memory.write_cycles[e][0];
+      mean = int'(span / longint'(blocks - 2));
+      if (int'(value) + 2 < mean || int'(value) > mean + 3)
+        fail($sformatf("engine %0d BLOCK_CYCLES %0d, but its output writes are %0d cycles apart on average", e,
+                       value, mean));
+    end
+  endtask
+
   // Done by interrupt or by polling, then the frame's status, counters and output
   task automatic do_finish(int c, int k);
     logic [31:0] value;
@@ -826,6 +848,8 @@ module tnr_top_tb;
       fail($sformatf("engine 0 BLOCK_CYCLES %0d, more than FRAME_CYCLES over its blocks or zero", value));
     note($sformatf("%s frame %0d done: FRAME_CYCLES %0d, engine 0 BLOCK_CYCLES %0d", case_name[c], k,
                    last_frame_cycles, value));
+    if (every_block_cycles)
+      check_block_cycles(c);
     void'(u_memory.end_frame());
     check_output(c, k);
   endtask
@@ -1052,6 +1076,7 @@ module tnr_top_tb;
       finish_run();
     end
     preload_reference(WORKLOAD, 0);
+    every_block_cycles = 1;
     for (int k = 1; k < case_frames[WORKLOAD]; k++) begin
       sequence_case.push_back(WORKLOAD);
       sequence_frame.push_back(k);
@@ -1150,6 +1175,10 @@ module tnr_top_tb;
     base_low_bits            = 1;
     load_case(SMALL);
 
+    // One engine in each frame left far behind the others at the frame end
+    u_memory.late_id     = 1;
+    u_memory.late_after  = 112;
+    u_memory.late_cycles = 2000;
     configure_frame(SMALL, 0, 1);
     check_registers(0);
     start_frame(SMALL, 0);
@@ -1163,6 +1192,8 @@ module tnr_top_tb;
     u_memory.rresp_error_at = u_memory.read_bursts + 700;
     u_memory.bresp_error_at = u_memory.write_bursts + 300;
     expect_resp_err         = 1;
+    u_memory.late_id        = 6;
+    u_memory.late_after     = 240;
     start_frame(SMALL, 1);
     finish_frame(SMALL, 1);
     note($sformatf("read bursts %0d, same-ID bursts back to back %0d", u_memory.read_bursts, u_memory.back_to_back));
@@ -1176,6 +1207,7 @@ module tnr_top_tb;
     u_memory.awready_gap_pct = 10;
     u_memory.wready_gap_pct  = 10;
     u_memory.b_delay_max     = 20;
+    every_block_cycles = 1;
     load_case(SMALL);
     load_case(WORKLOAD, 2);
     sequence_case  = '{SMALL, WORKLOAD, SMALL};
