@@ -7,11 +7,12 @@
 # engine: its placement abstract and final GDS by default, or the views and
 # GDS of another engine build (TOP_ENGINE_VIEWS, TOP_ENGINE_GDS).
 
-.PHONY: top-global-route top-route top-route-eco top-finish top-gds top-rules top-routed-picture
+.PHONY: top-global-route top-route top-route-shift top-route-eco top-finish top-gds top-rules top-routed-picture
 
 TOP_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
 TOP_ENGINE_GDS   ?= $(ENGINE)/final.gds
-TOP_ROUTED_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(TOP_ENGINE_VIEWS)/tnr_engine.lef
+# Paths are made whole, since KLayout reads those of a DEF from its folder
+TOP_ROUTED_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_ENGINE_VIEWS)/tnr_engine.lef)
 export TOP_ENGINE_VIEWS
 
 TOP_FLOW     += flow/tnr_top/chains.tcl flow/tnr_top/reset.tcl flow/tnr_top/figures.tcl \
@@ -34,14 +35,23 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # ECO and final database
 # ============================================================================
 
-# The repair round of eco.tcl on the routed database, with its extracted
-# parasitics
-$(TOP)/route_eco.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb $(TOP)/route.spef $(TOP_FLOW) flow/tnr_top/eco.tcl $(TOP_SDC) $(RULES_TOP) \
-	    $(TOOL_STAMP)
+# Repair rounds of eco.tcl on the routed database with its extracted
+# parasitics: shift mode first, whose reset bypass paths the functional
+# hold repair had slowed, then functional mode
+$(TOP)/route_shift.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb $(TOP)/route.spef $(TOP_FLOW) flow/tnr_top/eco.tcl constraints/tnr_top_shift.sdc \
+	    $(RULES_TOP) $(TOOL_STAMP)
+
+$(TOP)/route_shift.odb: $(TOP)/route_shift.stamp
+	ECO_FROM=route ECO_TO=route_shift ECO_MODE=shift $(LAYOUT_RUN) flow/tnr_top/eco.tcl > $(TOP)/route_shift.log 2>&1 \
+	    || { tail -30 $(TOP)/route_shift.log; exit 1; }
+
+$(TOP)/route_eco.stamp: $(TOP)/route_shift.odb FORCE
+	@$(STAMP) $@ $(TOP)/route_shift.odb $(TOP)/route_shift.spef $(TOP_FLOW) flow/tnr_top/eco.tcl $(TOP_SDC) \
+	    $(RULES_TOP) $(TOOL_STAMP)
 
 $(TOP)/route_eco.odb: $(TOP)/route_eco.stamp
-	ECO_FROM=route ECO_TO=route_eco $(LAYOUT_RUN) flow/tnr_top/eco.tcl > $(TOP)/route_eco.log 2>&1 \
+	ECO_FROM=route_shift ECO_TO=route_eco $(LAYOUT_RUN) flow/tnr_top/eco.tcl > $(TOP)/route_eco.log 2>&1 \
 	    || { tail -30 $(TOP)/route_eco.log; exit 1; }
 
 $(TOP)/final.stamp: $(TOP)/route_eco.odb FORCE
@@ -72,7 +82,7 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 # ============================================================================
 
 # Manufacturability rules on the routed databases; each must have none
-TOP_ROUTED ?= route route_eco final
+TOP_ROUTED ?= route route_shift route_eco final
 
 top-rules: $(foreach stage,$(TOP_ROUTED),$(TOP)/$(stage).odb)
 	for stage in $(TOP_ROUTED); do \
@@ -93,6 +103,7 @@ top-routed-picture: $(TOP)/final.odb
 
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
+top-route-shift: $(TOP)/route_shift.odb
 top-route-eco: $(TOP)/route_eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds

@@ -3,10 +3,16 @@
 include = "signoff/tnr_top.limits.toml"
 design  = "designs/tnr_top.json"
 
+# Build folders, as make's BUILD: -D build=FOLDER for a run beside it, and
+# -D engine=FOLDER for the engine's final views and GDS of another build
+[vars]
+build  = "build"
+engine = "build"
+
 [files]
-synth = "build/tnr_top/synth.v"
-def   = "build/tnr_top/final.def"
-gds   = "build/tnr_top/final.gds"
+synth = "$build/tnr_top/synth.v"
+def   = "$build/tnr_top/final.def"
+gds   = "$build/tnr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +24,9 @@ sdc  = ["constraints/tnr_top_shift.sdc"]
 
 [[macro]]
 name = "tnr_engine"
-lef  = "build/tnr_engine/abstract/tnr_engine.lef"
-gds  = "build/tnr_engine/final.gds"
-lib  = { slow = "build/tnr_engine/abstract/tnr_engine_slow.lib", typical = "build/tnr_engine/abstract/tnr_engine_typical.lib", fast = "build/tnr_engine/abstract/tnr_engine_fast.lib" }
+lef  = "$engine/tnr_engine/views/tnr_engine.lef"
+gds  = "$engine/tnr_engine/final.gds"
+lib  = { slow = "$engine/tnr_engine/views/tnr_engine_slow.lib", typical = "$engine/tnr_engine/views/tnr_engine_typical.lib", fast = "$engine/tnr_engine/views/tnr_engine_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

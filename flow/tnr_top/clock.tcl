@@ -45,14 +45,15 @@ foreach name $trunk_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets $trunk_cells]
+set_dont_touch [get_nets [lmap name $trunk_cells { string cat $name _out }]]
 
-# The trunk's wires are twice as wide as the layer's own, which halves
-# their resistance: the engine pins lie 650 um of wire from the port.
-create_ndr -name trunk_wide -width {M2:M7 *2} -spacing {M2:M7 *2}
+# The trunk's wires are three times as wide as the layer's own, which cuts
+# their resistance to a third: the engine pins lie 650 um of wire from the
+# port.
+create_ndr -name trunk_wide -width {M2:M7 *3} -spacing {M2:M7 *2}
 foreach name $trunk_cells {
     if {[string match *_tap_* $name]} continue
-    assign_ndr -ndr trunk_wide -net $name
+    assign_ndr -ndr trunk_wide -net ${name}_out
 }
 set_propagated_clock [all_clocks]
 

@@ -4,7 +4,8 @@
 
 # Signal nets with a pin above the north strip's lower edge and another
 # below the spine's upper edge (both in database units); ports count at
-# their pins, and engine pins not at all. Clock nets are left to the tree.
+# their pins, and engine pins not at all. Clock nets, and those of the
+# clock gates' outputs, are left to the tree.
 proc corridor_nets {north_low spine_high} {
     set block [ord::get_db_block]
     set clocks {}
@@ -16,9 +17,11 @@ proc corridor_nets {north_low spine_high} {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getName] in $clocks} continue
         set north 0
         set south 0
+        set gated 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} continue
+            if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} { set gated 1 }
             set y [lindex [$inst getLocation] 1]
             if {$y >= $north_low} { set north 1 }
             if {$y <= $spine_high} { set south 1 }
@@ -28,7 +31,44 @@ proc corridor_nets {north_low spine_high} {
             if {[$box yMin] >= $north_low} { set north 1 }
             if {[$box yMax] <= $spine_high} { set south 1 }
         }
-        if {$north && $south} { lappend found $net }
+        if {$north && $south && !$gated} { lappend found $net }
     }
     return $found
+}
+
+# Puts a strong buffer at the driver of each net, which then drives the
+# long wire alone; returns the buffers' output nets.
+proc corridor_drive {nets buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driven {}
+    set index 0
+    foreach net $nets {
+        set box ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+        }
+        if {$box eq ""} {
+            foreach bterm [$net getBTerms] { set box [$bterm getBBox] }
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name corridor_buffer_$index -net_name corridor_net_$index
+        # The new buffer drives either the old net (a port's, which keeps
+        # its name) or the new one
+        set long ""
+        foreach candidate [list [$block findNet [$net getName]] [$block findNet corridor_net_$index]] {
+            if {$candidate eq "NULL"} continue
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $buffer_cell} {
+                    set long $candidate
+                }
+            }
+        }
+        if {$long eq ""} { error "corridor_drive: no buffer found on [$net getName]" }
+        lappend driven $long
+        incr index
+    }
+    return $driven
 }

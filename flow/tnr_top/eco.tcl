@@ -6,6 +6,15 @@ source flow/tnr_top/setup.tcl
 
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+
+# A round in shift mode is timed by the scan constraints alone, since the
+# timer holds one mode at a time. Its paths from the reset ports through the
+# synchronizer bypass are bounded by one functional period too, and the
+# functional hold repair fills them with delay cells.
+if {$mode eq "shift"} {
+    set sdc_func $sdc_shift
+}
 
 # A database behind the tree times with its propagated clocks and the port
 # budgets counted from the mean register arrival.
@@ -33,7 +42,9 @@ foreach net [$block getNets] {
 # parasitics serve both corners. Nets that the repair makes are estimated
 # on their global routes.
 if {$routed} {
-    read_spef $build_dir/$from.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$from.spef
+    }
     remove_fillers
     layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
     layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
@@ -54,6 +65,7 @@ foreach inst [$block getInsts] {
 # Repair
 # ============================================================================
 
+ports_repair_held $sdc_func
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
@@ -116,7 +128,9 @@ stage_save $to
 if {$routed} {
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $build_dir/$to.spef
-    read_spef $build_dir/$to.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$to.spef
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -28,7 +28,9 @@ stage_save final
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
 
 foreach clock {clk_core clk_ring} {
     clock_figures $clock

@@ -38,7 +38,7 @@ foreach name $reset_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $reset_cells]
-set_dont_touch [get_nets $reset_cells]
+set_dont_touch [get_nets [lmap name $reset_cells { string cat $name _out }]]
 
 # ============================================================================
 # Scan chains
@@ -101,19 +101,33 @@ reset_reattach rst_core_n
 reset_reattach rst_ring_n
 layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
 
+ports_buffer_bare $port_buffer
+
+# Each load of a tie cell gets a tie of its own beside it, so that no tie
+# net runs far on the tie's weak drive
+repair_tie_fanout -separation 1.0
+
 # Wires between the north strip and the spine cross the engines on M7,
 # where no repeater can stand. Repair would pile their repeaters at the
-# mouths of the middle channel, so these nets are held as they are: a
-# whole clk_core period is left for each.
+# mouths of the middle channel, so each of these nets gets one strong
+# buffer at its driver and is then held as it is.
 set corridor [corridor_nets [expr {[[$block getDieArea] yMax] - round($north_strip * $dbu)}] \
     [expr {$spine_high + round($spine_reach * $dbu)}]]
+set corridor [corridor_drive $corridor $corridor_buffer]
 foreach net $corridor {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    }
 }
 puts "place: [llength $corridor] nets between the north strip and the spine held against repair"
 
 estimate_parasitics -placement
 repair_design
+
+# The scan enable and test mode are held by case analysis, which hides
+# their nets from repair, so they get their buffer trees here
+ports_repair_held $sdc_func
 
 detailed_placement
 improve_placement

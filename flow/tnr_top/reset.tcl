@@ -9,7 +9,9 @@ proc reset_buffer {name master input x y} {
     set dbu [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} { error "reset_buffer: $name not made from $master" }
-    set output [odb::dbNet_create $block $name]
+    # The net is named apart from the cell: a SPEF node of a net that shares
+    # an instance's name is read as a pin of that instance.
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -45,7 +45,9 @@ stage_save route
 # Extraction drops the router's patches, so it comes after the save
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
 
 foreach clock {clk_core clk_ring} {
     clock_figures $clock

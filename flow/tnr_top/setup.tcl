@@ -16,6 +16,7 @@ source flow/lib/scan.tcl
 source flow/lib/stage.tcl
 source flow/lib/power.tcl
 source flow/lib/clock.tcl
+source flow/lib/ports.tcl
 source flow/tnr_top/chains.tcl
 source flow/tnr_top/reset.tcl
 source flow/tnr_top/figures.tcl
@@ -47,6 +48,7 @@ foreach {corner tag} $corners {
 # ============================================================================
 
 set sdc_func  constraints/tnr_top_func.sdc
+set sdc_shift constraints/tnr_top_shift.sdc
 set rules_tcl $build_top/rules/tnr_top.rules.tcl
 
 set channel      7.9
@@ -83,6 +85,8 @@ set clock_max_slew     70
 set clock_cluster_size 64
 set trunk_cell         BUFx16f_ASAP7_75t_SL
 set trunk_tap_cell     BUFx12f_ASAP7_75t_SL
+set port_buffer        BUFx4_ASAP7_75t_R
+set corridor_buffer    BUFx12f_ASAP7_75t_L
 set setup_margin      10
 set hold_margin       10
 
