@@ -23,4 +23,6 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 002  2026-12-23  top placement            -528.5  -15,228  -6.2  -         -    420,177  ``002-placement.rst``
 003  2026-12-23  CI at 5711981            -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
 003  2026-12-23  CI at dd69c59            47.9    0        -4.2  -         -    28,773   ``003-ci.rst``
+003  2026-12-24  engine global route      34.4    0        10.0  22        -    29,835   ``003-engine-first-pass.rst``
+003  2026-12-24  engine final, GDS        49.0    0        8.4   -         0    29,604   ``003-engine-first-pass.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
