@@ -12,11 +12,15 @@ Run 003: engine routing, GDS and first sign-off
 The engine was built from the engine RTL of commit ee33096 (four blend lanes)
 through clock tree, global and detailed routing, two ECO rounds, the final
 database, the GDS and the hand-off views, in a build folder of its own, on 8
-threads pinned to cores 7 to 14:
+threads pinned to cores 7 to 14. The RTL files were written from the commit
+into the build folder (``git show``), since top files in the checkout were
+being edited at the time; the engine's own sources in the checkout equalled
+the commit's when sign-off read them.
 
 .. code-block:: sh
 
-   make BUILD=build/pnr CPUS=7-14 engine-finish engine-gds engine-views engine-rules
+   make BUILD=build/pnr CPUS=7-14 RTL_FILES="$(ls build/pnr/rtl_head/*.sv)" \
+        engine-finish engine-gds engine-views engine-rules
    signoff run signoff/tnr_engine.toml -D build=build/pnr -j 8 --out build/signoff/tnr_engine_full
 
 The layout stages from the floorplan to the final database took about 2.5
