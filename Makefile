@@ -35,6 +35,19 @@ help:
 ci: bench-check engine-place engine-eqcheck early floorplan-check
 .NOTPARALLEL: ci
 
+# Mutants run from the first landing whose benches passed
 bench-check:
-	signoff run signoff/tnr_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci_engine
-	signoff run signoff/tnr_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	signoff run signoff/tnr_engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_engine
+	signoff run signoff/tnr_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+
+# ============================================================================
+# Sign-off of both levels from a clean checkout
+# ============================================================================
+
+# Each level is built to GDS with its views, then judged whole, the engine
+# first since the top's levels check reads the engine's run; the project's
+# own checks follow. A failing step stops the target.
+signoff: engine-gds engine-views top-gds
+	signoff run signoff/tnr_engine.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_engine
+	signoff run signoff/tnr_top.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_top
+	$(MAKE) own-checks
