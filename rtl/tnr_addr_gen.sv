@@ -1,175 +1,216 @@
 // ----------------------------------------------------------------------------
-// tnr_addr_gen.sv : tile addresses by stripe and request order
+// tnr_addr_gen.sv : tile addresses from frame bases and tile indices
 // ----------------------------------------------------------------------------
 
 module tnr_addr_gen (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               frame_start,
 
-  // frame bases, held through the frame
-  input  logic [39:0]        cur_base,
-  input  logic [39:0]        ref_base,
-  input  logic [39:0]        out_base,
+  // frame bases, tile aligned and held through the frame
+  input  logic [39:7]        cur_base,
+  input  logic [39:7]        ref_base,
+  input  logic [39:7]        out_base,
 
-  // reads
+  // reads, with the tile index of each slice's taken request
   input  logic               rd_pick_valid,
   input  logic [2:0]         rd_pick_engine,
   input  logic               rd_pick_reference,
+  input  logic [3:0][18:0]   req_index,
   output logic               rd_addr_valid,
   output logic [2:0]         rd_addr_engine,
   output logic [39:0]        rd_addr,
 
-  // writes
+  // writes, with the tile index of each slice's output tile
   input  logic               wr_pick_valid,
   input  logic [2:0]         wr_pick_engine,
+  input  logic [3:0][18:0]   tile_index,
   output logic               wr_addr_valid,
   output logic [2:0]         wr_addr_engine,
   output logic [39:0]        wr_addr
 );
 
-  // Tile index 960 r + C of tile (r, C) and the count along the tile row
-  localparam int         INDEX_BITS  = 19;
-  localparam logic [6:0] STRIPE_LAST = 7'd119;
-
-  typedef logic [INDEX_BITS-1:0] index_t;
-
   // ==========================================================================
-  // Stripe geometry
+  // Bases
   // ==========================================================================
 
-  // Current and output tiles: columns 120 e to 120 e + 119
-  function automatic index_t stripe_first(input int engine);
-    return index_t'(120 * engine);
-  endfunction
+  logic [39:7]  cur_base_q;
+  logic [39:7]  ref_base_q;
+  logic [39:7]  out_base_q;
+  logic [39:26] cur_top_next_q;
+  logic [39:26] ref_top_next_q;
+  logic [39:26] out_top_next_q;
 
-  // Reference tiles: columns 120 e - 4 to 120 e + 123, cut at the frame edges
-  function automatic index_t reference_first(input int engine);
-    return (engine == 0) ? index_t'(0) : index_t'(120 * engine - 4);
-  endfunction
-
-  function automatic logic [6:0] reference_last(input logic [2:0] engine);
-    return (engine == 3'd0 || engine == 3'd7) ? 7'd123 : 7'd127;
-  endfunction
-
-  // Next tile: along the row, or to the first column of the next row
-  function automatic index_t index_step(input index_t     index,
-                                        input logic [6:0] count,
-                                        input logic [6:0] last);
-    logic [9:0] row_step;
-    row_step = 10'd960 - {3'd0, last};
-    return (count == last) ? index + index_t'(row_step) : index + index_t'(1);
-  endfunction
-
-  // Base plus 128 bytes a tile. The high part is chosen by the carry out of
-  // the index sum, so the 33-bit add costs one 19-bit add and a mux.
-  function automatic logic [39:0] tile_address(input logic [39:0] base,
-                                               input index_t      index);
-    logic [INDEX_BITS:0] low;
-    logic [39:26]        high;
-    low  = {1'b0, base[25:7]} + {1'b0, index};
-    high = low[INDEX_BITS] ? base[39:26] + 14'd1 : base[39:26];
-    return {high, low[INDEX_BITS-1:0], base[6:0]};
-  endfunction
-
-  // ==========================================================================
-  // Counters
-  // ==========================================================================
-
-  index_t [7:0]     cur_index_q;
-  index_t [7:0]     ref_index_q;
-  index_t [7:0]     out_index_q;
-  logic [7:0][6:0]  cur_count_q;
-  logic [7:0][6:0]  ref_count_q;
-  logic [7:0][6:0]  out_count_q;
-
-  index_t           rd_index;
-  logic [6:0]       rd_count;
-  logic [6:0]       rd_last;
-  index_t           wr_index;
-  logic [6:0]       wr_count;
-
-  assign rd_index = rd_pick_reference ? ref_index_q[rd_pick_engine] : cur_index_q[rd_pick_engine];
-  assign rd_count = rd_pick_reference ? ref_count_q[rd_pick_engine] : cur_count_q[rd_pick_engine];
-  assign rd_last  = rd_pick_reference ? reference_last(rd_pick_engine) : STRIPE_LAST;
-  assign wr_index = out_index_q[wr_pick_engine];
-  assign wr_count = out_count_q[wr_pick_engine];
-
+  // Copies beside the adders, with the upper part plus one ready for a
+  // carry. The bases change only at a frame start, several cycles before
+  // the engines can make their first request.
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      for (int e = 0; e < 8; e++) begin
-        cur_index_q[e] <= stripe_first(e);
-        ref_index_q[e] <= reference_first(e);
-        out_index_q[e] <= stripe_first(e);
-        cur_count_q[e] <= 7'd0;
-        ref_count_q[e] <= 7'd0;
-        out_count_q[e] <= 7'd0;
-      end
-    end else begin
-      if (rd_pick_valid) begin
-        if (rd_pick_reference) begin
-          ref_index_q[rd_pick_engine] <= index_step(rd_index, rd_count, rd_last);
-          ref_count_q[rd_pick_engine] <= (rd_count == rd_last) ? 7'd0 : rd_count + 7'd1;
-        end else begin
-          cur_index_q[rd_pick_engine] <= index_step(rd_index, rd_count, rd_last);
-          cur_count_q[rd_pick_engine] <= (rd_count == rd_last) ? 7'd0 : rd_count + 7'd1;
-        end
-      end
-
-      if (wr_pick_valid) begin
-        out_index_q[wr_pick_engine] <= index_step(wr_index, wr_count, STRIPE_LAST);
-        out_count_q[wr_pick_engine] <= (wr_count == STRIPE_LAST) ? 7'd0 : wr_count + 7'd1;
-      end
-    end
+    cur_base_q     <= cur_base;
+    ref_base_q     <= ref_base;
+    out_base_q     <= out_base;
+    cur_top_next_q <= cur_base_q[39:26] + 14'd1;
+    ref_top_next_q <= ref_base_q[39:26] + 14'd1;
+    out_top_next_q <= out_base_q[39:26] + 14'd1;
   end
 
   // ==========================================================================
-  // Address pipeline, index then address
+  // Tile index of the pick
   // ==========================================================================
 
-  logic       rd_stage_valid_q;
-  logic [2:0] rd_stage_engine_q;
-  logic       rd_stage_reference_q;
-  index_t     rd_stage_index_q;
-  logic       wr_stage_valid_q;
-  logic [2:0] wr_stage_engine_q;
-  index_t     wr_stage_index_q;
+  // A slice shows a taken request's index in the cycle after the take,
+  // which comes with the pick, and zero at other times, so a read waits a
+  // cycle, takes the four columns' indices as they are and merges them in
+  // the next stage. An output tile's index holds until its last beat is
+  // commanded.
+  logic             rd_wait_valid_q;
+  logic [2:0]       rd_wait_engine_q;
+  logic             rd_wait_reference_q;
+  logic             rd_in_valid_q;
+  logic [2:0]       rd_in_engine_q;
+  logic             rd_in_reference_q;
+  logic [3:0][18:0] rd_in_column_q;
+  logic [18:0]      rd_in_index;
+  logic        wr_in_valid_q;
+  logic [2:0]  wr_in_engine_q;
+  logic [18:0] wr_in_index_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_stage_valid_q <= 1'b0;
-      wr_stage_valid_q <= 1'b0;
-      rd_addr_valid    <= 1'b0;
-      wr_addr_valid    <= 1'b0;
+      rd_wait_valid_q <= 1'b0;
+      rd_in_valid_q   <= 1'b0;
+      wr_in_valid_q   <= 1'b0;
     end else begin
-      rd_stage_valid_q <= rd_pick_valid;
-      wr_stage_valid_q <= wr_pick_valid;
-      rd_addr_valid    <= rd_stage_valid_q;
-      wr_addr_valid    <= wr_stage_valid_q;
+      rd_wait_valid_q <= rd_pick_valid;
+      rd_in_valid_q   <= rd_wait_valid_q;
+      wr_in_valid_q   <= wr_pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rd_pick_valid) begin
-      rd_stage_engine_q    <= rd_pick_engine;
-      rd_stage_reference_q <= rd_pick_reference;
-      rd_stage_index_q     <= rd_index;
+      rd_wait_engine_q    <= rd_pick_engine;
+      rd_wait_reference_q <= rd_pick_reference;
+    end
+    if (rd_wait_valid_q) begin
+      rd_in_engine_q    <= rd_wait_engine_q;
+      rd_in_reference_q <= rd_wait_reference_q;
+      rd_in_column_q    <= req_index;
     end
     if (wr_pick_valid) begin
-      wr_stage_engine_q <= wr_pick_engine;
-      wr_stage_index_q  <= wr_index;
+      wr_in_engine_q <= wr_pick_engine;
+      wr_in_index_q  <= tile_index[wr_pick_engine[2:1]];
+    end
+  end
+
+  // ==========================================================================
+  // Sums
+  // ==========================================================================
+
+  // Bits 16:7 are summed, and bits 25:17 both with and without the carry
+  // of the low part, so that the last stage only selects. A read sums with
+  // both of its bases and keeps the sums of its kind, so the kind's select
+  // waits on the adders and not the other way round.
+  logic [10:0] rd_cur_low;
+  logic [10:0] rd_ref_low;
+  logic [9:0]  rd_cur_mid;
+  logic [9:0]  rd_ref_mid;
+  logic [9:0]  rd_cur_mid_carry;
+  logic [9:0]  rd_ref_mid_carry;
+  logic [10:0] wr_low;
+  logic [9:0]  wr_mid;
+  logic [9:0]  wr_mid_carry;
+
+  logic         rd_sum_valid_q;
+  logic [2:0]   rd_sum_engine_q;
+  logic [10:0]  rd_low_q;
+  logic [9:0]   rd_mid_q;
+  logic [9:0]   rd_mid_carry_q;
+  logic [39:26] rd_top_q;
+  logic [39:26] rd_top_next_q;
+  logic         wr_sum_valid_q;
+  logic [2:0]   wr_sum_engine_q;
+  logic [10:0]  wr_low_q;
+  logic [9:0]   wr_mid_q;
+  logic [9:0]   wr_mid_carry_q;
+
+  assign rd_in_index      = rd_in_column_q[0] | rd_in_column_q[1] | rd_in_column_q[2] | rd_in_column_q[3];
+  assign rd_cur_low       = {1'b0, cur_base_q[16:7]} + {1'b0, rd_in_index[9:0]};
+  assign rd_ref_low       = {1'b0, ref_base_q[16:7]} + {1'b0, rd_in_index[9:0]};
+  assign rd_cur_mid       = {1'b0, cur_base_q[25:17]} + {1'b0, rd_in_index[18:10]};
+  assign rd_ref_mid       = {1'b0, ref_base_q[25:17]} + {1'b0, rd_in_index[18:10]};
+  assign rd_cur_mid_carry = {1'b0, cur_base_q[25:17]} + {1'b0, rd_in_index[18:10]} + 10'd1;
+  assign rd_ref_mid_carry = {1'b0, ref_base_q[25:17]} + {1'b0, rd_in_index[18:10]} + 10'd1;
+  assign wr_low           = {1'b0, out_base_q[16:7]} + {1'b0, wr_in_index_q[9:0]};
+  assign wr_mid           = {1'b0, out_base_q[25:17]} + {1'b0, wr_in_index_q[18:10]};
+  assign wr_mid_carry     = {1'b0, out_base_q[25:17]} + {1'b0, wr_in_index_q[18:10]} + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_sum_valid_q <= 1'b0;
+      wr_sum_valid_q <= 1'b0;
+    end else begin
+      rd_sum_valid_q <= rd_in_valid_q;
+      wr_sum_valid_q <= wr_in_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_stage_valid_q) begin
-      rd_addr_engine <= rd_stage_engine_q;
-      rd_addr        <= tile_address(rd_stage_reference_q ? ref_base : cur_base,
-                                     rd_stage_index_q);
+    if (rd_in_valid_q) begin
+      rd_sum_engine_q <= rd_in_engine_q;
+      if (rd_in_reference_q) begin
+        rd_low_q       <= rd_ref_low;
+        rd_mid_q       <= rd_ref_mid;
+        rd_mid_carry_q <= rd_ref_mid_carry;
+        rd_top_q       <= ref_base_q[39:26];
+        rd_top_next_q  <= ref_top_next_q;
+      end else begin
+        rd_low_q       <= rd_cur_low;
+        rd_mid_q       <= rd_cur_mid;
+        rd_mid_carry_q <= rd_cur_mid_carry;
+        rd_top_q       <= cur_base_q[39:26];
+        rd_top_next_q  <= cur_top_next_q;
+      end
     end
-    if (wr_stage_valid_q) begin
-      wr_addr_engine <= wr_stage_engine_q;
-      wr_addr        <= tile_address(out_base, wr_stage_index_q);
+    if (wr_in_valid_q) begin
+      wr_sum_engine_q <= wr_in_engine_q;
+      wr_low_q        <= wr_low;
+      wr_mid_q        <= wr_mid;
+      wr_mid_carry_q  <= wr_mid_carry;
+    end
+  end
+
+  // ==========================================================================
+  // Address
+  // ==========================================================================
+
+  // The part above bit 25 is the base or the base plus one
+  logic [9:0]   rd_mid;
+  logic [39:26] rd_top;
+  logic [9:0]   wr_mid_sum;
+  logic [39:26] wr_top;
+
+  assign rd_mid     = rd_low_q[10] ? rd_mid_carry_q : rd_mid_q;
+  assign rd_top     = rd_mid[9] ? rd_top_next_q : rd_top_q;
+  assign wr_mid_sum = wr_low_q[10] ? wr_mid_carry_q : wr_mid_q;
+  assign wr_top     = wr_mid_sum[9] ? out_top_next_q : out_base_q[39:26];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_addr_valid <= 1'b0;
+      wr_addr_valid <= 1'b0;
+    end else begin
+      rd_addr_valid <= rd_sum_valid_q;
+      wr_addr_valid <= wr_sum_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_sum_valid_q) begin
+      rd_addr_engine <= rd_sum_engine_q;
+      rd_addr        <= {rd_top, rd_mid[8:0], rd_low_q[9:0], 7'd0};
+    end
+    if (wr_sum_valid_q) begin
+      wr_addr_engine <= wr_sum_engine_q;
+      wr_addr        <= {wr_top, wr_mid_sum[8:0], wr_low_q[9:0], 7'd0};
     end
   end
 

@@ -73,6 +73,8 @@ module tnr_axi_rd (
   // Request pick
   // ==========================================================================
 
+  logic [7:0] req_valid_q;
+  logic [7:0] req_reference_q;
   logic [7:0] taken_q;
   logic [7:0] eligible;
   logic [7:0] grant;
@@ -81,9 +83,24 @@ module tnr_axi_rd (
   logic [1:0] ar_used_q;
   logic       ar_fire;
 
-  // A taken request stays masked until its slice has dropped it. The last
-  // engine picked is where the next round starts.
-  assign eligible = req_valid & ~taken_q;
+  // The flags come from slices up to half the spine away, so they are
+  // registered here and the choice is made from local flops alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= 8'd0;
+    end else begin
+      req_valid_q <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_reference_q <= req_reference;
+  end
+
+  // A taken request stays masked until its slice has dropped it, which the
+  // flags show for at least one cycle. The last engine picked is where the
+  // next round starts.
+  assign eligible = req_valid_q & ~taken_q;
   assign grant    = rr_grant(eligible, pick_engine);
   assign pick     = (|eligible) & (ar_used_q != AR_SLOTS);
   assign take     = grant & {8{pick}};
@@ -97,7 +114,7 @@ module tnr_axi_rd (
       req_take    <= 8'd0;
       ar_used_q   <= 2'd0;
     end else begin
-      taken_q    <= req_valid & (taken_q | take);
+      taken_q    <= req_valid_q & (taken_q | take);
       pick_valid <= pick;
       req_take   <= take;
       if (pick) begin
@@ -109,7 +126,7 @@ module tnr_axi_rd (
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      pick_reference <= |(grant & req_reference);
+      pick_reference <= |(grant & req_reference_q);
     end
   end
 

@@ -54,10 +54,10 @@ module tnr_axi_wr (
   // Beats asked of the slices and not yet sent: three queue entries and WDATA
   localparam logic [2:0] W_SLOTS  = 3'd4;
 
-  // Tiles chosen and not yet answered on B. A complete tile is chosen in the
-  // cycle after its slice shows it, or is behind tiles already counted, and
-  // an engine's done reaches the ring root three registers after its last
-  // word, so a count of zero means that no write of the frame is left.
+  // Tiles chosen and not yet answered on B. A column reports done only once
+  // its last tile has had its last beat commanded, which is after the tile
+  // was chosen, so a count of zero after all four reports means that no
+  // write of the frame is left.
   localparam int         OPEN_BITS = 6;
 
   // ==========================================================================

@@ -24,12 +24,12 @@ module tnr_ring_root (
 
   // frame control, clk_core
   output logic        frame_start,
-  input  logic [7:0]  engine_done,
+  input  logic [3:0]  column_done,
   input  logic        writes_idle,
   input  logic        resp_err,
-  output logic [39:0] cfg_cur_base,
-  output logic [39:0] cfg_ref_base,
-  output logic [39:0] cfg_out_base
+  output logic [39:7] cfg_cur_base,
+  output logic [39:7] cfg_ref_base,
+  output logic [39:7] cfg_out_base
 );
 
   localparam logic [31:0] ID_VALUE     = 32'h544E_5201;
@@ -331,13 +331,21 @@ module tnr_ring_root (
   // Frame control, clk_core
   // ==========================================================================
 
-  logic [7:0]              engine_done_q;
+  logic [3:0]              column_done_q;
   logic                    writes_idle_q;
   logic                    resp_err_in_q;
   logic                    start_pending_q;
+  logic                    launch_q;
   logic                    running_q;
-  logic [7:0]              done_seen_q;
-  logic [31:0]             cycles_q;
+  logic [3:0]              done_seen_q;
+  logic                    all_done_q;
+  logic                    finish_q;
+  logic                    finished_q;
+  logic [15:0]             cycles_low_q;
+  logic [15:0]             cycles_high_q;
+  logic                    cycles_carry_q;
+  logic                    cycles_full_q;
+  logic                    cycles_count;
   logic [31:0]             last_cycles_q;
   logic                    report_done_q;
   logic                    report_err_q;
@@ -350,18 +358,18 @@ module tnr_ring_root (
   // Port capture
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_local) begin
-      engine_done_q <= 8'd0;
+      column_done_q <= 4'd0;
       writes_idle_q <= 1'b0;
       resp_err_in_q <= 1'b0;
     end else begin
-      engine_done_q <= engine_done;
+      column_done_q <= column_done;
       writes_idle_q <= writes_idle;
       resp_err_in_q <= resp_err;
     end
   end
 
   assign launch = start_pending_q & ~running_q & writes_idle_q;
-  assign finish = running_q & (&done_seen_q) & writes_idle_q;
+  assign finish = running_q & all_done_q;
 
   // Configuration of the pending START
   tnr_clock_gate u_cg_next (
@@ -385,27 +393,56 @@ module tnr_ring_root (
     end
   end
 
-  // Frame start and done
+  // Frame start and done. A column reports once a frame, after its last
+  // tile has been counted by the write master, and the frame ends when all
+  // four have reported and no write is open. The start to the slices has
+  // an output register of its own, which can sit apart from this logic.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_local) begin
+      launch_q    <= 1'b0;
       frame_start <= 1'b0;
       running_q   <= 1'b0;
-      done_seen_q <= 8'd0;
-      cycles_q    <= 32'd0;
+      done_seen_q <= 4'd0;
+      all_done_q  <= 1'b0;
+      finish_q    <= 1'b0;
+      finished_q  <= 1'b0;
     end else begin
-      frame_start <= launch;
+      launch_q    <= launch;
+      frame_start <= launch_q;
+      all_done_q  <= running_q & ~launch_q & (&done_seen_q) & writes_idle_q;
+      finish_q    <= finish;
+      finished_q  <= finish_q;
+      if (launch_q) begin
+        done_seen_q <= 4'd0;
+      end else begin
+        done_seen_q <= done_seen_q | column_done_q;
+      end
       if (launch) begin
-        running_q   <= 1'b1;
-        done_seen_q <= 8'd0;
-        cycles_q    <= 32'd0;
-      end else if (running_q) begin
-        done_seen_q <= done_seen_q | engine_done_q;
-        if (cycles_q != 32'hFFFF_FFFF) begin
-          cycles_q <= cycles_q + 32'd1;
-        end
-        if (finish) begin
-          running_q <= 1'b0;
-        end
+        running_q <= 1'b1;
+      end else if (finish) begin
+        running_q <= 1'b0;
+      end
+    end
+  end
+
+  // Cycles from the frame start, held at the limit. A carry out of the low
+  // half reaches the high half a cycle later, so the count is read two
+  // cycles after the frame has ended. No carry is on its way while the low
+  // half is at FFFE, where the limit is found a cycle ahead.
+  assign cycles_count = running_q & ~cycles_full_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_local || launch_q) begin
+      cycles_low_q   <= 16'd0;
+      cycles_high_q  <= 16'd0;
+      cycles_carry_q <= 1'b0;
+      cycles_full_q  <= 1'b0;
+    end else begin
+      cycles_carry_q <= cycles_count & (&cycles_low_q);
+      cycles_high_q  <= cycles_high_q + 16'(cycles_carry_q);
+      if (cycles_count) begin
+        cycles_low_q  <= cycles_low_q + 16'd1;
+        cycles_full_q <= (&cycles_high_q) & (cycles_low_q == 16'hFFFE);
       end
     end
   end
@@ -442,10 +479,9 @@ module tnr_ring_root (
     end
   end
 
-  // Bases are tile aligned
-  assign cfg_cur_base = {frame_cur_base_q, 7'd0};
-  assign cfg_ref_base = {frame_ref_base_q, 7'd0};
-  assign cfg_out_base = {frame_out_base_q, 7'd0};
+  assign cfg_cur_base = frame_cur_base_q;
+  assign cfg_ref_base = frame_ref_base_q;
+  assign cfg_out_base = frame_out_base_q;
 
   // Done with the cycle count, and response errors
   always_ff @(posedge clk_core) begin
@@ -454,11 +490,11 @@ module tnr_ring_root (
       report_done_q <= 1'b0;
       report_err_q  <= 1'b0;
     end else begin
-      if (finish) begin
-        last_cycles_q <= cycles_q;
+      if (finished_q) begin
+        last_cycles_q <= {cycles_high_q, cycles_low_q};
       end
 
-      if (finish) begin
+      if (finished_q) begin
         report_done_q <= 1'b1;
       end else if (report_take) begin
         report_done_q <= 1'b0;

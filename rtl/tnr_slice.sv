@@ -27,6 +27,7 @@ module tnr_slice #(
   // tile requests
   output logic [1:0]            req_valid,
   output logic [1:0]            req_reference,
+  output logic [18:0]           req_index,
   input  logic [1:0]            req_take,
 
   // read beats
@@ -39,6 +40,7 @@ module tnr_slice #(
   // output tile
   output logic                  tile_ready,
   output logic                  tile_owner,
+  output logic [18:0]           tile_index,
   input  logic                  wcmd_valid,
   input  logic [1:0]            wcmd_slice,
   input  logic [1:0]            wcmd_beat,
@@ -46,10 +48,50 @@ module tnr_slice #(
 
   // frame control
   input  logic                  frame_start,
-  output logic [1:0]            frame_done
+  output logic                  column_done
 );
 
   localparam logic [1:0] COLUMN_INDEX = 2'(COLUMN);
+
+  // Tile index 960 r + C of tile (r, C) and the count along the tile row
+  localparam int         INDEX_BITS   = 19;
+  localparam logic [6:0] STRIPE_LAST  = 7'd119;
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+
+  // ==========================================================================
+  // Stripe geometry
+  // ==========================================================================
+
+  // Current and output tiles: columns 120 e to 120 e + 119
+  function automatic index_t stripe_first(input int engine);
+    return index_t'(120 * engine);
+  endfunction
+
+  // Reference tiles: columns 120 e - 4 to 120 e + 123, cut at the frame edges
+  function automatic index_t reference_first(input int engine);
+    return (engine == 0) ? index_t'(0) : index_t'(120 * engine - 4);
+  endfunction
+
+  function automatic logic [6:0] reference_last(input int engine);
+    return (engine == 0 || engine == 7) ? 7'd123 : 7'd127;
+  endfunction
+
+  // ==========================================================================
+  // Frame control registers
+  // ==========================================================================
+
+  logic frame_start_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start_q <= 1'b0;
+    end else begin
+      frame_start_q <= frame_start;
+    end
+  end
+
+  assign eng_frame_start = {2{frame_start_q}};
 
   // ==========================================================================
   // Read beats, written straight into the engine's buffer entries
@@ -137,6 +179,66 @@ module tnr_slice #(
   assign tile_ready    = tile_ready_q;
   assign tile_owner    = owner_q;
 
+  // Output tile order: two cycles after a tile starts, the buffer takes
+  // its index and the owner's counter moves on. The tile is shown ready no
+  // earlier than nine cycles after its start. The step is a copy of the
+  // start beside the counters.
+  logic [1:0]   started_q;
+  logic [1:0]   out_step_q;
+  index_t [1:0] out_index;
+  index_t       tile_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_q  <= 2'b00;
+      out_step_q <= 2'b00;
+    end else begin
+      started_q  <= {start & next_owner, start & ~next_owner};
+      out_step_q <= started_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|out_step_q) begin
+      tile_index_q <= out_step_q[1] ? out_index[1] : out_index[0];
+    end
+  end
+
+  assign tile_index = tile_index_q;
+
+  // ==========================================================================
+  // Column done
+  // ==========================================================================
+
+  // The column is done once both engines are done and its buffer is empty,
+  // so every tile of the column has had its last beat commanded and has
+  // been counted by the write master. The ring root is told by one pulse.
+  logic [1:0] engine_done_q;
+  logic       column_empty;
+  logic       column_done_d;
+  logic       column_done_q;
+
+  assign column_empty  = ~filling_q & ~tile_ready_q;
+  assign column_done_d = (&engine_done_q) & column_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start_q) begin
+      engine_done_q <= 2'b00;
+    end else begin
+      engine_done_q <= engine_done_q | eng_frame_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_done_q <= 1'b0;
+      column_done   <= 1'b0;
+    end else begin
+      column_done_q <= column_done_d;
+      column_done   <= column_done_d & ~column_done_q;
+    end
+  end
+
   // Beat b carries word 2b in its low half
   logic         wbeat_clk;
   logic [255:0] beat_select;
@@ -162,26 +264,12 @@ module tnr_slice #(
   end
 
   // ==========================================================================
-  // Frame control registers
-  // ==========================================================================
-
-  logic frame_start_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_start_q <= 1'b0;
-      frame_done    <= 2'b00;
-    end else begin
-      frame_start_q <= frame_start;
-      frame_done    <= eng_frame_done;
-    end
-  end
-
-  assign eng_frame_start = {2{frame_start_q}};
-
-  // ==========================================================================
   // Per engine
   // ==========================================================================
+
+  index_t [1:0] taken_index;
+
+  assign req_index = taken_index[0] | taken_index[1];
 
   for (genvar j = 0; j < 2; j++) begin : g_engine
 
@@ -193,7 +281,10 @@ module tnr_slice #(
     logic       req_pending_d;
     logic       req_pending_q;
     logic       req_ready_q;
-    logic [1:0] req_kind_q;
+    logic       req_moved_q;
+    logic       req_reference_q;
+    logic       req_shown_q;
+    logic       req_shown_reference_q;
 
     assign req_move      = eng_req_valid[j] & req_ready_q;
     assign req_pending_d = req_move | (req_pending_q & ~req_take[j]);
@@ -202,22 +293,132 @@ module tnr_slice #(
       if (!rst_n) begin
         req_pending_q <= 1'b0;
         req_ready_q   <= 1'b0;
+        req_moved_q   <= 1'b0;
       end else begin
         req_pending_q <= req_pending_d;
         req_ready_q   <= ~req_pending_d;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (req_move) begin
-        req_kind_q <= eng_req_kind[j];
+        req_moved_q   <= req_move;
       end
     end
 
     // Kinds 2 and 3 are not defined and are read as current tiles
+    always_ff @(posedge clk) begin
+      if (req_move) begin
+        req_reference_q <= (eng_req_kind[j] == 2'd1);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tile order of each kind
+    // ------------------------------------------------------------------------
+
+    localparam int ENGINE = 2 * COLUMN + j;
+
+    logic         order_start_q;
+    logic         req_step_q;
+    index_t [2:0] order_index;
+    logic [2:0]   order_step;
+    index_t       req_index_q;
+    index_t       taken_index_q;
+
+    // The counters take their own copies of the frame start and of the
+    // move, since they sit nearer the centre than the engine's ports
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_start_q <= 1'b0;
+        req_step_q    <= 1'b0;
+      end else begin
+        order_start_q <= frame_start;
+        req_step_q    <= req_moved_q;
+      end
+    end
+
+    // Current, reference and output tiles, in that order
+    assign order_step = {out_step_q[j], req_step_q & req_reference_q, req_step_q & ~req_reference_q};
+
+    for (genvar k = 0; k < 3; k++) begin : g_order
+      localparam index_t     FIRST    = (k == 1) ? reference_first(ENGINE) : stripe_first(ENGINE);
+      localparam logic [6:0] LAST     = (k == 1) ? reference_last(ENGINE) : STRIPE_LAST;
+      localparam logic [9:0] ROW_STEP = 10'(960 - int'(LAST));
+
+      logic [9:0]  low_q;
+      logic [8:0]  high_q;
+      logic        carry_q;
+      logic [6:0]  count_q;
+      logic        row_end_q;
+      logic [10:0] low_next;
+
+      // A step moves along the row, or at the row's last tile (count equal
+      // to LAST, flagged a step ahead) to the first tile of the next row.
+      // The carry out of bits 9:0 reaches bits 18:10 a cycle later, which
+      // is before the next step: steps are four cycles apart at least.
+      assign low_next = {1'b0, low_q} + (row_end_q ? {1'b0, ROW_STEP} : 11'd1);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || order_start_q) begin
+          low_q     <= FIRST[9:0];
+          high_q    <= FIRST[18:10];
+          carry_q   <= 1'b0;
+          count_q   <= 7'd0;
+          row_end_q <= 1'b0;
+        end else begin
+          carry_q <= order_step[k] & low_next[10];
+          high_q  <= high_q + 9'(carry_q);
+          if (order_step[k]) begin
+            low_q     <= low_next[9:0];
+            count_q   <= row_end_q ? 7'd0 : count_q + 7'd1;
+            row_end_q <= ~row_end_q & (count_q == LAST - 7'd1);
+          end
+        end
+      end
+
+      assign order_index[k] = {high_q, low_q};
+
+      a_carry_landed : assert property (@(posedge clk) disable iff (!rst_n)
+        !(order_step[k] && carry_q));
+    end
+
+    // Two cycles after a request moves, the request register takes the
+    // index of the tile. The take comes three cycles after the move at the
+    // earliest, and the index goes to the centre in the cycle after it,
+    // zero otherwise, so that the centre merges the engines' indices with
+    // an OR.
+    always_ff @(posedge clk) begin
+      if (req_step_q) begin
+        req_index_q <= req_reference_q ? order_index[1] : order_index[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_index_q <= '0;
+      end else begin
+        taken_index_q <= req_take[j] ? req_index_q : '0;
+      end
+    end
+
+    a_take_loaded : assert property (@(posedge clk) disable iff (!rst_n)
+      !(req_take[j] && !(req_pending_q && !req_moved_q && !req_step_q)));
+
+    assign out_index[j]   = order_index[2];
+    assign taken_index[j] = taken_index_q;
+
+    // Copies of the flags for the centre, apart from the engine's handshake
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_shown_q <= 1'b0;
+      end else begin
+        req_shown_q <= req_pending_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      req_shown_reference_q <= req_reference_q;
+    end
+
     assign eng_req_ready[j] = req_ready_q;
-    assign req_valid[j]     = req_pending_q;
-    assign req_reference[j] = (req_kind_q == 2'd1);
+    assign req_valid[j]     = req_shown_q;
+    assign req_reference[j] = req_shown_reference_q;
 
     // ------------------------------------------------------------------------
     // R buffer, three beats

@@ -395,6 +395,7 @@ module tnr_top (
 
   logic [7:0]         req_valid;
   logic [7:0]         req_reference;
+  logic [3:0][18:0]   req_index;
   logic [7:0]         req_take;
   logic               fwd_valid;
   logic [2:0]         fwd_engine;
@@ -403,12 +404,13 @@ module tnr_top (
   logic [7:0]         beat_free;
   logic [3:0]         tile_ready;
   logic [3:0]         tile_owner;
+  logic [3:0][18:0]   tile_index;
   logic               wcmd_valid;
   logic [1:0]         wcmd_slice;
   logic [1:0]         wcmd_beat;
   logic [3:0][255:0]  wbeat_data;
   logic               frame_start;
-  logic [7:0]         frame_done;
+  logic [3:0]         column_done;
 
   tnr_slice #(
     .COLUMN (0)
@@ -431,6 +433,7 @@ module tnr_top (
     .eng_frame_done  (engine_frame_done[1-:2]),
     .req_valid       (req_valid[1-:2]),
     .req_reference   (req_reference[1-:2]),
+    .req_index       (req_index[0]),
     .req_take        (req_take[1-:2]),
     .fwd_valid       (fwd_valid),
     .fwd_engine      (fwd_engine),
@@ -439,12 +442,13 @@ module tnr_top (
     .beat_free       (beat_free[1-:2]),
     .tile_ready      (tile_ready[0]),
     .tile_owner      (tile_owner[0]),
+    .tile_index      (tile_index[0]),
     .wcmd_valid      (wcmd_valid),
     .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[0]),
     .frame_start     (frame_start),
-    .frame_done      (frame_done[1-:2])
+    .column_done     (column_done[0])
   );
 
   tnr_slice #(
@@ -468,6 +472,7 @@ module tnr_top (
     .eng_frame_done  (engine_frame_done[3-:2]),
     .req_valid       (req_valid[3-:2]),
     .req_reference   (req_reference[3-:2]),
+    .req_index       (req_index[1]),
     .req_take        (req_take[3-:2]),
     .fwd_valid       (fwd_valid),
     .fwd_engine      (fwd_engine),
@@ -476,12 +481,13 @@ module tnr_top (
     .beat_free       (beat_free[3-:2]),
     .tile_ready      (tile_ready[1]),
     .tile_owner      (tile_owner[1]),
+    .tile_index      (tile_index[1]),
     .wcmd_valid      (wcmd_valid),
     .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[1]),
     .frame_start     (frame_start),
-    .frame_done      (frame_done[3-:2])
+    .column_done     (column_done[1])
   );
 
   tnr_slice #(
@@ -505,6 +511,7 @@ module tnr_top (
     .eng_frame_done  (engine_frame_done[5-:2]),
     .req_valid       (req_valid[5-:2]),
     .req_reference   (req_reference[5-:2]),
+    .req_index       (req_index[2]),
     .req_take        (req_take[5-:2]),
     .fwd_valid       (fwd_valid),
     .fwd_engine      (fwd_engine),
@@ -513,12 +520,13 @@ module tnr_top (
     .beat_free       (beat_free[5-:2]),
     .tile_ready      (tile_ready[2]),
     .tile_owner      (tile_owner[2]),
+    .tile_index      (tile_index[2]),
     .wcmd_valid      (wcmd_valid),
     .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[2]),
     .frame_start     (frame_start),
-    .frame_done      (frame_done[5-:2])
+    .column_done     (column_done[2])
   );
 
   tnr_slice #(
@@ -542,6 +550,7 @@ module tnr_top (
     .eng_frame_done  (engine_frame_done[7-:2]),
     .req_valid       (req_valid[7-:2]),
     .req_reference   (req_reference[7-:2]),
+    .req_index       (req_index[3]),
     .req_take        (req_take[7-:2]),
     .fwd_valid       (fwd_valid),
     .fwd_engine      (fwd_engine),
@@ -550,12 +559,13 @@ module tnr_top (
     .beat_free       (beat_free[7-:2]),
     .tile_ready      (tile_ready[3]),
     .tile_owner      (tile_owner[3]),
+    .tile_index      (tile_index[3]),
     .wcmd_valid      (wcmd_valid),
     .wcmd_slice      (wcmd_slice),
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[3]),
     .frame_start     (frame_start),
-    .frame_done      (frame_done[7-:2])
+    .column_done     (column_done[3])
   );
 
   // ==========================================================================
@@ -576,9 +586,9 @@ module tnr_top (
   logic               rd_resp_err;
   logic               wr_resp_err;
   logic               writes_idle;
-  logic [39:0]        cfg_cur_base;
-  logic [39:0]        cfg_ref_base;
-  logic [39:0]        cfg_out_base;
+  logic [39:7]        cfg_cur_base;
+  logic [39:7]        cfg_ref_base;
+  logic [39:7]        cfg_out_base;
 
   tnr_axi_rd u_axi_rd (
     .clk            (clk_core),
@@ -653,22 +663,28 @@ module tnr_top (
   tnr_addr_gen u_addr_gen (
     .clk               (clk_core),
     .rst_n             (rst_core_n_local),
-    .frame_start       (frame_start),
     .cur_base          (cfg_cur_base),
     .ref_base          (cfg_ref_base),
     .out_base          (cfg_out_base),
     .rd_pick_valid     (rd_pick_valid),
     .rd_pick_engine    (rd_pick_engine),
     .rd_pick_reference (rd_pick_reference),
+    .req_index         (req_index),
     .rd_addr_valid     (rd_addr_valid),
     .rd_addr_engine    (rd_addr_engine),
     .rd_addr           (rd_addr),
     .wr_pick_valid     (wr_pick_valid),
     .wr_pick_engine    (wr_pick_engine),
+    .tile_index        (tile_index),
     .wr_addr_valid     (wr_addr_valid),
     .wr_addr_engine    (wr_addr_engine),
     .wr_addr           (wr_addr)
   );
+
+  // The address generator reads a write's tile index from its slice in
+  // the cycle after the choice, while the tile is still shown ready
+  a_write_index_held : assert property (@(posedge clk_core) disable iff (!rst_core_n_local)
+    !(wr_pick_valid && !tile_ready[wr_pick_engine[2:1]]));
 
   // ==========================================================================
   // Seam exchange
@@ -705,7 +721,7 @@ module tnr_top (
     .chain_in_valid   (ring_chain_valid[8]),
     .chain_in_data    (ring_chain_data[8]),
     .frame_start      (frame_start),
-    .engine_done      (frame_done),
+    .column_done      (column_done),
     .writes_idle      (writes_idle),
     .resp_err         (rd_resp_err | wr_resp_err),
     .cfg_cur_base     (cfg_cur_base),
