@@ -80,6 +80,8 @@ module tnr_axi_wr (
   // Tile choice and beat commands
   // ==========================================================================
 
+  logic [3:0]           tile_ready_q;
+  logic [3:0]           tile_owner_q;
   logic [3:0]           chosen_q;
   logic [3:0]           eligible;
   logic [3:0]           grant;
@@ -94,11 +96,28 @@ module tnr_axi_wr (
   logic                 aw_fire;
   logic                 w_fire;
   logic                 b_in;
+  logic                 b_in_q;
 
-  // A chosen tile stays masked until its slice has released it. The owner
-  // bit names the engine of the column and holds while the tile is ready.
-  // The column of the last tile is where the next round starts.
-  assign eligible = tile_ready & ~chosen_q;
+  // The flags come from slices up to half the spine away, so they are
+  // registered here and the choice is made from local flops alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_ready_q <= 4'd0;
+    end else begin
+      tile_ready_q <= tile_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_owner_q <= tile_owner;
+  end
+
+  // A chosen tile stays masked until its slice has released it, which the
+  // flags show for the eight cycles at least that the next tile takes to
+  // fill. The owner bit names the engine of the column and holds while the
+  // tile is ready. The column of the last tile is where the next round
+  // starts.
+  assign eligible = tile_ready_q & ~chosen_q;
   assign grant    = rr_grant(eligible, pick_engine[2:1]);
   assign choice   = encode(grant);
   assign select   = ~active_q & (|eligible) & (aw_used_q != AW_SLOTS) & ~(&open_q);
@@ -118,12 +137,12 @@ module tnr_axi_wr (
       w_used_q    <= 3'd0;
       open_q      <= '0;
     end else begin
-      chosen_q   <= tile_ready & (chosen_q | (grant & {4{select}}));
+      chosen_q   <= tile_ready_q & (chosen_q | (grant & {4{select}}));
       pick_valid <= select;
       wcmd_valid <= issue;
 
       if (select) begin
-        pick_engine <= {choice, |(grant & tile_owner)};
+        pick_engine <= {choice, |(grant & tile_owner_q)};
         active_q    <= 1'b1;
         beat_q      <= 2'd0;
       end else if (issue) begin
@@ -135,7 +154,7 @@ module tnr_axi_wr (
 
       aw_used_q <= aw_used_q + {1'b0, select} - {1'b0, aw_fire};
       w_used_q  <= w_used_q + {2'd0, issue} - {2'd0, w_fire};
-      open_q    <= open_q + OPEN_BITS'(select) - OPEN_BITS'(b_in);
+      open_q    <= open_q + OPEN_BITS'(select) - OPEN_BITS'(b_in_q);
     end
   end
 
@@ -150,42 +169,50 @@ module tnr_axi_wr (
   // Beats from the slices
   // ==========================================================================
 
-  // A slice loads its beat register in the cycle after a command
+  // A slice registers a command and loads its beat register in the cycle
+  // after, so a beat is here two cycles after its command. A slice's beat
+  // register holds zero outside the cycle of its beat, so the four are
+  // merged by an OR.
+  logic         beat_wait_q;
+  logic         wait_last_q;
   logic         beat_valid_q;
-  logic [1:0]   beat_slice_q;
   logic         beat_last_q;
   logic [255:0] beat_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_wait_q  <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= wcmd_valid;
+      beat_wait_q  <= wcmd_valid;
+      beat_valid_q <= beat_wait_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (wcmd_valid) begin
-      beat_slice_q <= wcmd_slice;
-      beat_last_q  <= (wcmd_beat == 2'd3);
+      wait_last_q <= (wcmd_beat == 2'd3);
+    end
+    if (beat_wait_q) begin
+      beat_last_q <= wait_last_q;
     end
   end
 
-  assign beat_data = wbeat_data[beat_slice_q];
+  assign beat_data = wbeat_data[0] | wbeat_data[1] | wbeat_data[2] | wbeat_data[3];
 
   // ==========================================================================
   // Beat queue
   // ==========================================================================
 
-  logic [1:0]   queue_wr_q;
-  logic [1:0]   queue_rd_q;
-  logic [1:0]   queue_count_q;
-  logic [255:0] queue_data [3];
-  logic [2:0]   queue_last;
-  logic [255:0] head_data;
-  logic         head_last;
-  logic         w_free;
-  logic         pop;
+  logic [1:0]      queue_wr_q;
+  logic [3:0][2:0] queue_head_q;
+  logic [1:0]      queue_count_q;
+  logic [255:0]    queue_data [3];
+  logic [2:0]      queue_last;
+  logic [255:0]    head_data;
+  logic            head_last;
+  logic            w_free;
+  logic            pop;
 
   for (genvar i = 0; i < 3; i++) begin : g_queue
     logic         entry_clk;
@@ -208,30 +235,52 @@ module tnr_axi_wr (
     assign queue_last[i] = last_q;
   end
 
+  // The head is kept one-hot in four copies, one for each 64 data bits,
+  // so that each select reaches its muxes through a small buffer tree
   always_comb begin
-    case (queue_rd_q)
-      2'd1:    begin head_data = queue_data[1]; head_last = queue_last[1]; end
-      2'd2:    begin head_data = queue_data[2]; head_last = queue_last[2]; end
-      default: begin head_data = queue_data[0]; head_last = queue_last[0]; end
-    endcase
+    head_data = '0;
+    head_last = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 0; g < 4; g++) begin
+        head_data[g*64 +: 64] = head_data[g*64 +: 64] | (queue_data[i][g*64 +: 64] & {64{queue_head_q[g][i]}});
+      end
+      head_last = head_last | (queue_last[i] & queue_head_q[0][i]);
+    end
   end
 
   // The port register loads whenever it is empty or being accepted
   assign w_free = ~axi_wvalid | axi_wready;
   assign pop    = w_free & (queue_count_q != 2'd0);
 
+  // The head copies move on a clock gated by the pop, so that WREADY
+  // reaches one gate and not the twelve flops
+  logic head_clk;
+
+  tnr_clock_gate u_cg_head (
+    .clk     (clk),
+    .en      (pop | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      queue_head_q <= {4{3'b001}};
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        queue_head_q[g] <= {queue_head_q[g][1:0], queue_head_q[g][2]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_wr_q    <= 2'd0;
-      queue_rd_q    <= 2'd0;
       queue_count_q <= 2'd0;
       axi_wvalid    <= 1'b0;
     end else begin
       if (beat_valid_q) begin
         queue_wr_q <= (queue_wr_q == 2'd2) ? 2'd0 : queue_wr_q + 2'd1;
-      end
-      if (pop) begin
-        queue_rd_q <= (queue_rd_q == 2'd2) ? 2'd0 : queue_rd_q + 2'd1;
       end
       queue_count_q <= queue_count_q + {1'b0, beat_valid_q} - {1'b0, pop};
       if (w_free) begin
@@ -240,11 +289,20 @@ module tnr_axi_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_free) begin
-      axi_wdata <= head_data;
-      axi_wlast <= head_last;
-    end
+  // The port register's clock is gated by WREADY's term alone, which keeps
+  // the port input off the 257 data enables
+  logic wdata_clk;
+
+  tnr_clock_gate u_cg_wdata (
+    .clk     (clk),
+    .en      (w_free | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    axi_wdata <= head_data;
+    axi_wlast <= head_last;
   end
 
   assign axi_wstrb = '1;
@@ -320,23 +378,27 @@ module tnr_axi_wr (
     bresp_q    <= axi_bresp;
   end
 
+  // A response is counted a cycle after its capture, by a register that
+  // can sit apart from the port
   assign b_in = bvalid_q & bready_was_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready   <= 1'b0;
       bready_was_q <= 1'b0;
+      b_in_q       <= 1'b0;
       resp_err     <= 1'b0;
       writes_idle  <= 1'b0;
     end else begin
       axi_bready   <= 1'b1;
       bready_was_q <= axi_bready;
+      b_in_q       <= b_in;
       resp_err     <= b_in & ((bresp_q != 2'b00) | bid_high_q);
       writes_idle  <= (open_q == '0);
     end
   end
 
   a_open_range : assert property (@(posedge clk) disable iff (!rst_n)
-    !(b_in && open_q == '0));
+    !(b_in_q && open_q == '0));
 
 endmodule

@@ -107,7 +107,8 @@ module tnr_slice #(
 
   logic         out_move;
   logic         out_last_move;
-  logic         wcmd_hit;
+  logic         wcmd_hit_q;
+  logic [1:0]   wcmd_beat_q;
   logic         release_tile;
   logic         tile_free;
   logic         start;
@@ -127,9 +128,21 @@ module tnr_slice #(
   assign out_last_move = out_move & eng_out_last[owner_q];
   assign out_word      = eng_out_data[owner_q];
 
+  // Beat commands come from the centre, so they are registered here first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wcmd_hit_q <= 1'b0;
+    end else begin
+      wcmd_hit_q <= wcmd_valid & (wcmd_slice == COLUMN_INDEX);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wcmd_beat_q <= wcmd_beat;
+  end
+
   // The last beat's command frees the buffer for the next tile at once
-  assign wcmd_hit     = wcmd_valid & (wcmd_slice == COLUMN_INDEX);
-  assign release_tile = wcmd_hit & (wcmd_beat == 2'd3);
+  assign release_tile = wcmd_hit_q & (wcmd_beat_q == 2'd3);
   assign tile_free    = ~filling_q & (~tile_ready_q | release_tile);
 
   // Engines take turns when both have a tile waiting
@@ -175,9 +188,25 @@ module tnr_slice #(
     assign word_data[i] = data_q;
   end
 
+  // Copies of the flags for the centre, apart from the engines' handshake
+  logic tile_shown_q;
+  logic owner_shown_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_shown_q <= 1'b0;
+    end else begin
+      tile_shown_q <= tile_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_shown_q <= owner_q;
+  end
+
   assign eng_out_ready = out_ready_q;
-  assign tile_ready    = tile_ready_q;
-  assign tile_owner    = owner_q;
+  assign tile_ready    = tile_shown_q;
+  assign tile_owner    = owner_shown_q;
 
   // Output tile order: two cycles after a tile starts, the buffer takes
   // its index and the owner's counter moves on. The tile is shown ready no
@@ -241,10 +270,11 @@ module tnr_slice #(
 
   // Beat b carries word 2b in its low half
   logic         wbeat_clk;
+  logic         wbeat_full_q;
   logic [255:0] beat_select;
 
   always_comb begin
-    case (wcmd_beat)
+    case (wcmd_beat_q)
       2'd1:    beat_select = {word_data[3], word_data[2]};
       2'd2:    beat_select = {word_data[5], word_data[4]};
       2'd3:    beat_select = {word_data[7], word_data[6]};
@@ -252,15 +282,29 @@ module tnr_slice #(
     endcase
   end
 
+  // The beat register is cleared in the cycle after its beat, so that the
+  // write master merges the four columns' registers with an OR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbeat_full_q <= 1'b0;
+    end else begin
+      wbeat_full_q <= wcmd_hit_q;
+    end
+  end
+
   tnr_clock_gate u_cg_wbeat (
     .clk     (clk),
-    .en      (wcmd_hit | ~rst_n),
+    .en      (wcmd_hit_q | wbeat_full_q | ~rst_n),
     .scan_en (scan_en),
     .gclk    (wbeat_clk)
   );
 
   always_ff @(posedge wbeat_clk) begin
-    wbeat_data <= beat_select;
+    if (!wcmd_hit_q) begin
+      wbeat_data <= '0;
+    end else begin
+      wbeat_data <= beat_select;
+    end
   end
 
   // ==========================================================================
