@@ -32,10 +32,11 @@ passes.
      - high
      - Shared words are read, merged and written in a cycle without a search
        read of that pair (5.2).
-     - Engine run ``+test=seam`` (case e_seam, five block rows, every slot
-       reused, vectors of 25 to 32 columns at the halo tiles), compared with
-       the model; gate-level runs of the same.
-     - open
+     - Engine run ``+test=seam`` (case e_seam, 28 block rows, every slot
+       reused, vectors of 26 to 28 columns and 1 to 2 lines at the halo
+       tiles, the largest that the predictors reach, R7), compared with the
+       model; gate-level runs of the same.
+     - closed: seam run and gate-level runs pass (engine sign-off, run 003)
    * - 2
      - A reference tile of row r+2 was allowed to overwrite row r-1 one block
        before the block that still needed it was blended, and row-end tiles
@@ -44,15 +45,15 @@ passes.
      - Tile t from block (r, t+6), tiles 114 to 123 from block (r+1, 1) (5.2).
      - Engine run ``+test=upleft`` (case e_upleft, zero-latency memory) and
        the workload runs with long latency, compared with the model.
-     - open
+     - closed: upleft run, engine and top workload runs pass (run 003, top bench of commit 0e91a69)
    * - 3
      - Blend reads placed between the predictive and the refinement reads gave
        a 23-cycle turnaround against the bound of 10.
      - medium
      - Order: predictive, turnaround, refinement, blend, slack (5.3).
      - RTL assertion in ``tnr_search``, live in every run; block_cycles of the
-       engine workload at 112.
-     - open
+       engine workload at the period (124 at the default of 4 lanes).
+     - closed: 123.62 cycles a block, assertion silent (run 003)
    * - 4
      - With a bank address register ahead of the macro the turnaround loop
        had no cycle in hand.
@@ -61,7 +62,7 @@ passes.
        write-address mux (5.3).
      - The RTL assertion of finding 3, and signed-off timing of the
        centre-to-macro address paths at SS.
-     - open
+     - open: the engine's slack check passes at SS (+49 ps, run 003), but the engine is not signed off
    * - 5
      - A 2-beat R buffer per engine stalled the whole R channel when two
        same-ID bursts came back to back.
@@ -70,14 +71,14 @@ passes.
        RREADY low (6).
      - Top run ``+test=workload`` with back-to-back same-ID bursts and long
        latency, block_cycles against the locked load goal.
-     - open
+     - closed: top workload 124.00 cycles a block, RREADY low 2 cycles at most (top bench of commit 0e91a69)
    * - 6
      - The last block of a frame was never blended, so the frame never ended.
      - high
      - A drain period at each frame end (5.3).
      - Engine and top frame runs, back-to-back frames of 1, 2 and more block
        rows, every tile written once and done raised.
-     - open
+     - closed: engine frames run and top heights run pass
    * - 7
      - A reset of one domain alone looked like a toggle transfer to the other
        domain.
@@ -87,21 +88,22 @@ passes.
      - Engine and top reset runs: each reset alone in mid-traffic and in each
        cycle of a crossing transfer, with an access in the first cycle after
        each reset.
-     - open
+     - closed: engine and top reset runs pass
    * - 8
      - The south strip could not hold the current-block buffer and the port
        registers.
      - medium
      - The buffer and output staging sit in the centre (8.1).
-     - Density map of the first placed engine and the floorplan check in CI.
-     - open
+     - Placement picture of the first placed engine, coloured by unit, and
+       the floorplan check in CI.
+     - open: picture by unit and floorplan check pass (run 002); no density map was made
    * - 9
      - Engine clock pins on M5 forced clock wiring below M6 at the top.
      - medium
      - Clock pins on M6 off the reserved tracks, the top clock port on M7
        (8.1, 8.2).
      - Rule report of the routed engine and top.
-     - open
+     - open: engine rule report 0 violations with the clock pins on M6 (run 003); top rule report pending
    * - 10
      - The kit's SRAM models OR a write into the old word, so reused line and
        state slots read garbage.
@@ -110,7 +112,7 @@ passes.
        (5.1).
      - Engine run ``+test=seam`` over five block rows on RTL and on both
        netlists.
-     - open
+     - closed: seam run over 28 block rows on RTL and both netlists (engine sign-off bench and gatesim, run 003)
 
 2 Second review
 ===============
@@ -137,16 +139,16 @@ table gives the cause found and what now covers it.
        (3.2, 7).
      - Top run with a core reset during open reads and a half-sent W burst,
        then a clean frame compared with the model.
-     - open
+     - closed: top core_reset run passes
    * - R2
      - A clock tree of 550 ps to the registers leaves no time for the AXI
        output budget at the top pin.
      - medium
      - The tree is budgeted from the AXI port registers, at 400 ps or less
        from the top pin (8.3).
-     - Clock latency of the AXI registers in the top's tree report (not built
-       yet).
-     - open
+     - Latency of the AXI port registers in the flat timing of the routed
+       top (own check ``flat-timing``).
+     - open: AXI registers at 389.8 ps, but flat skew 287 ps and insertion 624 ps miss (run 005)
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.
@@ -155,14 +157,14 @@ table gives the cause found and what now covers it.
        reset; commands written during core reset are discarded (3.2, 3.3).
      - Top run with a core reset after an odd number of frame starts, and a
        START written during core reset.
-     - open
+     - closed: top start_in_reset and ring_sweep runs pass
    * - R4
      - Evaluating the left neighbour's predictors last broke ties differently
        from the listed order, so seams differed from a full-frame run.
      - medium
      - One predictor order for every block and in the model (2.4).
      - Engine run ``+test=ties`` (case e_ties, predictor ties at the seams).
-     - open
+     - closed: engine ties run passes, with ties at the seam blocks
    * - R5
      - Two tiles in flight limited the read latency to about 257 ns at 8K120,
        and no latency was budgeted.
@@ -170,7 +172,7 @@ table gives the cause found and what now covers it.
      - Six current-block entries, and a loaded latency of at most 421 ns
        stated to the SoC (5.4, 7).
      - Top workload with a read latency of a few hundred cycles.
-     - open
+     - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block
    * - R6
      - Registers behind a closed clock gate never saw a synchronous reset.
      - high
@@ -178,7 +180,8 @@ table gives the cause found and what now covers it.
        asserted (3.2).
      - Engine and top reset runs in mid-traffic, output compared with the
        model after reset.
-     - open
+     - fixed in the RTL, runs pass; listed weakness: a gate left closed
+       in reset gives the same outputs in these runs, so no run tells it apart
    * - R7
      - Every predictor comes from earlier rows of the same frame and starts
        from (0, 0), so a vector grows by at most one step a block row: in row
