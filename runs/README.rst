@@ -10,8 +10,8 @@ Tawny-TNR runs
 ======
 
 Each run that decided something has a row below and a record beside this
-file. Timing is setup at the SS corner in ps, and hold is at the FF corner
-before hold repair. A synthesis slack is the estimate with ideal clocks,
+file. Timing is setup at the SS corner in ps, and hold is at the FF corner,
+before hold repair up to placement and after it from the clock tree on. A synthesis slack is the estimate with ideal clocks,
 before any repair. Area is that of the standard cells and macros in um2. A
 dash marks a figure that the stage reached does not give.
 
@@ -25,4 +25,7 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 003  2026-12-23  CI at dd69c59            47.9    0        -4.2  -         -    28,773   ``003-ci.rst``
 003  2026-12-24  engine global route      34.4    0        10.0  22        -    29,835   ``003-engine-first-pass.rst``
 003  2026-12-24  engine final, GDS        49.0    0        8.4   -         0    29,604   ``003-engine-first-pass.rst``
+004  2026-12-24  top placement            -399.7  -25,546  -6.4  -         -    427,796  ``004-top-first-pass.rst``
+004  2026-12-24  top global route         39.2    0        9.9   12        -    428,458  ``004-top-first-pass.rst``
+004  2026-12-24  top final, GDS           -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================

@@ -33,3 +33,11 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Scan chains are stitched by location after the first placement, so the
+# synthesized netlist has none; equivalence compares functional mode
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first placement"
