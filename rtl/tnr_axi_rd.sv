@@ -164,8 +164,13 @@ module tnr_axi_rd (
     end
   end
 
+  // Reset, and loaded only with a request, so that the port never shows
+  // an unknown ID or address
   always_ff @(posedge clk) begin
-    if (ar_free) begin
+    if (!rst_n) begin
+      arid_q     <= '0;
+      axi_araddr <= '0;
+    end else if (ar_free && (next_valid_q || addr_valid)) begin
       if (next_valid_q) begin
         arid_q     <= next_id_q;
         axi_araddr <= next_addr_q;

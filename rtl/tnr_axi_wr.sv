@@ -302,7 +302,14 @@ module tnr_axi_wr (
 
   always_ff @(posedge wdata_clk) begin
     axi_wdata <= head_data;
-    axi_wlast <= head_last;
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else begin
+      axi_wlast <= head_last & (queue_count_q != 2'd0);
+    end
   end
 
   assign axi_wstrb = '1;
@@ -343,8 +350,13 @@ module tnr_axi_wr (
     end
   end
 
+  // Reset, and loaded only with a request, so that the port never shows
+  // an unknown ID or address
   always_ff @(posedge clk) begin
-    if (aw_free) begin
+    if (!rst_n) begin
+      awid_q     <= '0;
+      axi_awaddr <= '0;
+    end else if (aw_free && (next_valid_q || addr_valid)) begin
       if (next_valid_q) begin
         awid_q     <= next_id_q;
         axi_awaddr <= next_addr_q;
