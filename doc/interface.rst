@@ -123,7 +123,7 @@ free, so ``win_ready`` falls only for a few cycles while a word waits for its
 macro (7 cycles at most in the engine bench).
 
 In each frame the engine requests its tiles of each kind in the fixed order
-below, and the top's address generation counts them to form the addresses.
+below, and the top counts them in its spine slice to form the addresses.
 
 ==========  ===================================================================
 kind        order in a frame

@@ -433,9 +433,11 @@ instance      module        function
 ============  ============  ====================================================
 u_axi_rd      tnr_axi_rd    256-bit AR and R, ARID = engine, in order per engine
 u_axi_wr      tnr_axi_wr    256-bit AW, W and B, one 4-beat burst per tile
-u_addr_gen    tnr_addr_gen  tile addresses from frame bases, stripe and kind
-u_slice_0..3  tnr_slice     R buffers (3 beats per engine), credits, window and
-                            output links of one engine column
+u_addr_gen    tnr_addr_gen  tile addresses from frame bases, stripe and the
+                            slices' tile counts, summed in two stages
+u_slice_0..3  tnr_slice     R buffers (3 beats per engine), tile counters of
+                            each engine and kind, window and output links of
+                            one engine column, column done
 u_seam        tnr_seam      seam message routing between neighbours
 u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
                             ring_irq
@@ -443,6 +445,12 @@ u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
 
 A new frame starts only after every write response of the previous frame has
 returned and every engine has reported done.
+
+The spine is about 1100 um long, so nothing crosses more than half of it in
+one cycle. Each slice registers its request flags and tile indices before they
+travel to the centre, the masters pick from registered inputs, each slice's
+write beat is zero outside its own turn so that the centre merges the four
+columns with an OR, and each slice reports one done pulse for its column.
 
 The R channel is shared by the eight engines in arrival order, so one engine
 that stops taking window words would hold RREADY low for all. Each engine
