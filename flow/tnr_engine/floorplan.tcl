@@ -225,7 +225,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set strap_pitch 5.376
+# A strap of each net every 2.688 um: at 5.376 the thin straps and the via
+# stacks between them left 1.9% of drop on the top rows beside the
+# motion-state macros and 1.04% in the line store channels.
+set strap_pitch 2.688
 set m5_groups [free_track_groups M5 [expr {$core_x0 + 2.0}] $core_x1 [expr {$strap_pitch / 2}]]
 
 define_pdn_grid -name core -voltage_domains CORE
