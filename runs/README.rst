@@ -28,4 +28,5 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 004  2026-12-24  top placement            -399.7  -25,546  -6.4  -         -    427,796  ``004-top-first-pass.rst``
 004  2026-12-24  top global route         39.2    0        9.9   12        -    428,458  ``004-top-first-pass.rst``
 004  2026-12-24  top final, GDS           -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
+006  2026-12-24  engine final, sign-off   42.8    0        4.2   -         0    29,628   ``006-engine-signoff.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
