@@ -11,7 +11,8 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 ![Routed engine](doc/images/tnr_engine_routed.png)
 
 **Status: not signed off.** Neither level has had a whole `signoff` run that
-ends in SIGNOFF PASS. Every known miss stands in `signoff/pending` with its
+ends in SIGNOFF PASS. The engine's last whole run (run 006) failed only on two
+open-item rows under which nothing failed any more, which were then removed. Every known miss stands in `signoff/pending` with its
 figure, and the table below gives the state of each target.
 
 ## Targets and results
@@ -29,16 +30,16 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | throughput, top bench | 124 cycles a block | 124.00 | top bench check of commit ea341e7 |
 | load at 8K120 | at most 91% | 90.5% engine, 90.75% top | same runs |
 | engine setup at placement, SS | at least -47 ps | -38.1 ps | `runs/002-placement.rst` |
-| engine setup and hold, routed, sign-off | 0 ps | +49.0 ps setup (SS), +8.4 ps hold (FF) | `runs/003-engine-first-pass.rst` |
+| engine setup and hold, routed, sign-off | 0 ps | +42.8 ps setup, +4.2 ps hold (FF) | `runs/006-engine-signoff.rst` |
 | top setup and hold, routed, own timer | 0 ps | -26.8 ps setup (SS), +2.6 ps hold (FF) | `runs/004-top-first-pass.rst` |
 | insertion delay from the top clock pin | at most 595 ps | 623.5 ps at SS (flat) | `runs/005-own-checks.rst` |
 | skew, flat over both levels | at most 100 ps | 286.9 ps at SS | `runs/005-own-checks.rst` |
-| engine insertion inside the engine | at most 250 ps | 248 ps | `runs/003-engine-first-pass.rst` |
+| engine insertion inside the engine | at most 250 ps | 239 ps mean arrival at SS | `runs/006-engine-signoff.rst` |
 | AXI port registers from the top pin | at most 400 ps | 416 to 447 ps routed | `runs/004-top-first-pass.rst` |
 | channels between engines | at most 8 um | 7.85 to 7.99 um | `runs/005-own-checks.rst` |
 | engine starting utilization | 56% | 56.0% | `runs/005-own-checks.rst` |
 | SLVT share | at most 25% a level | engine 4.8% placed, top 11.8% routed | `runs/002-placement.rst`, `runs/004-top-first-pass.rst` |
-| static IR drop, engine share | at most 1.0% | 1.94% (VSS) | `runs/003-engine-first-pass.rst` |
+| static IR drop, engine share | at most 1.0% | 0.52% (VDD), 0.47% (VSS) | `runs/006-engine-signoff.rst` |
 | manufacturability rules | 0 on every routed database | 0 engine, 0 top | `runs/003-engine-first-pass.rst`, `runs/004-top-first-pass.rst` |
 | engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `runs/003-engine-first-pass.rst` |
 | top mutants | 26 of 30, 14 of 20 control | 23 of 30, 19 of 20 (open) | `signoff/pending` |
