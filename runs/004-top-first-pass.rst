@@ -179,8 +179,8 @@ on equiv, rtl, structure, crossings and ir):
        --out build/signoff/tnr_top_full
 
 Its lines up to the timing checks are given below. The run went on past the
-time of this record with routing, DRC, power, drop, clocks, levels and the
-project's checks, so its verdict is not part of it.
+time of this record with routing, DRC, power, drop, levels and the project's
+checks, so its verdict is not part of it.
 
 .. code-block:: text
 
@@ -204,6 +204,10 @@ project's checks, so its verdict is not part of it.
    PASS  parasitics   3 of 3 items passed
    FAIL  slack        38 of 42 items passed
    PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       14 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
 
 The failed items are listed below with their figures.
 
@@ -231,6 +235,8 @@ slack:hold/func/FF              -18.7 ps, a slice's ``low_q[20]`` to
 slack:setup/shift/SS            -7.0 ps, ``rst_core_n`` to ``u_axi_rd.pick_engine[1]``,
                                 1 endpoint
 slack:hold/shift/FF             the same 410 hold endpoints as in functional mode
+clocks:slew/MODE/TT             73.1 ps against 60 at 22 of 18,655 clock pins (a slice's
+                                registers), in both modes: the tree aims at 70 ps at SS
 ==============================  =============================================================
 
 An earlier run of slack, electrical and clocks alone, on the routed top of
