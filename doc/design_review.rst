@@ -194,3 +194,14 @@ table gives the cause found and what now covers it.
      - Model self-check and the case generator, which counts the large
        vectors it reaches (e_seam and e_upleft are 28 block rows high).
      - open, accepted
+   * - R8
+     - The two engines of a column share one output tile buffer in their
+       slice, so one engine's output waits while the other's tile is held.
+       Over eight memory seeds the top workload measured above 124 cycles a
+       block in 2.
+     - low
+     - None yet: a buffer for each engine costs about 7,000 cells. The load
+       stays within the goal of 91% up to 124.34 cycles a block.
+     - Top workload run over several seeds (only the default seed is in the
+       bench).
+     - open
