@@ -178,9 +178,10 @@ on equiv, rtl, structure, crossings and ir):
    signoff run signoff/tnr_top.toml -j 8 -D build=build/top3 -D engine=<engine build> \
        --out build/signoff/tnr_top_full
 
-Its lines up to the timing checks are given below. The run went on past the
-time of this record with routing, DRC, power, drop, levels and the project's
-checks, so its verdict is not part of it.
+Its lines up to the timing checks are given below. The run was stopped at
+02:56, before routing, DRC, drop, levels and goals had reported, so that one
+whole sign-off ran at a time while the engine's confirming run went on. It
+has no verdict, and the checks that had not reported count as not run.
 
 .. code-block:: text
 
