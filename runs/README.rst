@@ -29,4 +29,5 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 004  2026-12-24  top global route         39.2    0        9.9   12        -    428,458  ``004-top-first-pass.rst``
 004  2026-12-24  top final, GDS           -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
 006  2026-12-24  engine final, sign-off   42.8    0        4.2   -         0    29,628   ``006-engine-signoff.rst``
+007  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``007-engine-signoff-pass.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================

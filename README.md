@@ -10,10 +10,10 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
 ![Routed engine](doc/images/tnr_engine_routed.png)
 
-**Status: not signed off.** Neither level has had a whole `signoff` run that
-ends in SIGNOFF PASS. The engine's last whole run (run 006) failed only on two
-open-item rows under which nothing failed any more, which were then removed. Every known miss stands in `signoff/pending` with its
-figure, and the table below gives the state of each target.
+**Status: the engine is signed off, the top is not.** The engine's whole
+`signoff` run ended in SIGNOFF PASS (run 007). The top has no passing run: its
+misses stand in `signoff/pending` with their figures, and the table below
+gives the state of each target.
 
 ## Targets and results
 
