@@ -4,19 +4,16 @@
 #
 # Stages follow the top's clock tree of flow.mk and keep its stamps of input
 # content. The engine's views and GDS come from the same build of the
-# engine: its placement abstract and final GDS by default, or the views and
-# GDS of another engine build (TOP_ENGINE_VIEWS, TOP_ENGINE_GDS).
+# engine: its final views and GDS by default, or the views and
+# GDS of another engine build (TOP_ENGINE_VIEWS, TOP_ENGINE_GDS, flow.mk).
 
 .PHONY: top-global-route top-route top-route-shift top-route-eco top-finish top-gds top-rules top-routed-picture
 
-TOP_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
-TOP_ENGINE_GDS   ?= $(ENGINE)/final.gds
 # Paths are made whole, since KLayout reads those of a DEF from its folder
 TOP_ROUTED_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_ENGINE_VIEWS)/tnr_engine.lef)
-export TOP_ENGINE_VIEWS
 
 TOP_FLOW     += flow/tnr_top/chains.tcl flow/tnr_top/reset.tcl flow/tnr_top/figures.tcl \
-                flow/tnr_top/trunk.tcl flow/tnr_top/corridor.tcl tools/layout.tcl
+                flow/tnr_top/trunk.tcl flow/tnr_top/corridor.tcl flow/tnr_top/skew.tcl tools/layout.tcl
 
 # ============================================================================
 # Routing

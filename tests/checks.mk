@@ -209,7 +209,7 @@ floorplan_run = $(PYTHON) flow/checks/floorplan_check.py --level $(1) --lef $(2)
 
 channel-check:
 	@for file in $(CHANNEL_TOP_DEF) $(CHANNEL_ENGINE_DEF) $(TOP)/floorplan.def $(ENGINE)/floorplan.def \
-	    $(ENGINE_VIEWS)/tnr_engine.lef; do \
+	    $(TOP_ENGINE_VIEWS)/tnr_engine.lef; do \
 	    test -f $$file || { echo "channel-check: $$file is missing"; exit 1; }; done
 	mkdir -p $(CHANNEL)
 	$(call floorplan_run,top,$(TOP_LEFS),$(CHANNEL_TOP_DEF),flow/tnr_top/setup.tcl,$(CHANNEL)/top.rpt) > /dev/null \
@@ -224,7 +224,7 @@ channel-check:
 
 channel-bad-input:
 	@for file in $(TOP)/place.def $(ENGINE)/place.def $(TOP)/floorplan.def $(ENGINE)/floorplan.def \
-	    $(ENGINE_VIEWS)/tnr_engine.lef; do \
+	    $(TOP_ENGINE_VIEWS)/tnr_engine.lef; do \
 	    test -f $$file || { echo "channel-bad-input: $$file is missing"; exit 1; }; done
 	mkdir -p $(CHANNEL)/bad
 	$(PYTHON) tests/channel/make_bad_floorplans.py top $(TOP)/place.def $(CHANNEL)/bad/top.def
