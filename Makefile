@@ -35,10 +35,10 @@ help:
 ci: bench-check engine-place engine-eqcheck early floorplan-check
 .NOTPARALLEL: ci
 
-# Mutants run from the first landing whose benches passed
+# Coverage and mutants run from the first landing whose benches passed
 bench-check:
-	signoff run signoff/tnr_engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_engine
-	signoff run signoff/tnr_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/tnr_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine
+	signoff run signoff/tnr_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
 # ============================================================================
 # Sign-off of both levels from a clean checkout
