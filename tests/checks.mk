@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan, unknown-state, flat timing and channel checks
+# checks.mk : scan, unknown-state, flat timing, channel and Vt checks
 # ----------------------------------------------------------------------------
 #
 # None of these rebuilds a layout. Each takes the files that the flow has
@@ -13,8 +13,8 @@ SRAM_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 .PHONY: own-checks own-checks-bad-input scan scan-engine scan-top scan-bad-input \
         xcheck xcheck-engine xcheck-top xcheck-top-netlist xcheck-bad-input
 
-own-checks: scan xcheck flat-timing channel-check
-own-checks-bad-input: scan-bad-input xcheck-bad-input flat-bad-input channel-bad-input
+own-checks: scan xcheck flat-timing channel-check vt-check
+own-checks-bad-input: scan-bad-input xcheck-bad-input flat-bad-input channel-bad-input vt-bad-input
 
 $(CELL_MODELS): tests/scan/cell_models.py
 	mkdir -p $(@D)
@@ -240,3 +240,28 @@ channel-bad-input:
 	grep -q 'FAIL  starting utilization set to 60.0%' $(CHANNEL)/bad/engine.rpt
 	grep -q 'FAIL  scan netlist cells' $(CHANNEL)/bad/engine.rpt
 	@echo "floorplan check fails on the wide channel and the wrong utilization as it must"
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+# The final DEF of each level against the share of 25%. The bad input is the
+# engine's final DEF with every cell turned to its SLVT twin.
+VT                 := $(CHECKS)/vt
+VT_ENGINE_DEF      ?= $(ENGINE)/final.def
+VT_TOP_DEF         ?= $(TOP)/final.def
+
+.PHONY: vt-check vt-bad-input
+
+vt-check:
+	mkdir -p $(VT)
+	$(PYTHON) flow/checks/vt_share.py $(VT_ENGINE_DEF) | tee $(VT)/engine.rpt
+	$(PYTHON) flow/checks/vt_share.py $(VT_TOP_DEF) | tee $(VT)/top.rpt
+
+vt-bad-input:
+	mkdir -p $(VT)/bad
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(VT_ENGINE_DEF) > $(VT)/bad/engine.def
+	if $(PYTHON) flow/checks/vt_share.py $(VT)/bad/engine.def > $(VT)/bad/engine.rpt; then \
+	    echo "SLVT check passed a DEF of SLVT cells only"; exit 1; fi
+	grep 'FAIL$$' $(VT)/bad/engine.rpt
+	@echo "SLVT check fails on the bad DEF as it must"
