@@ -13,7 +13,7 @@
 TOP_ROUTED_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_ENGINE_VIEWS)/tnr_engine.lef)
 
 TOP_FLOW     += flow/tnr_top/chains.tcl flow/tnr_top/reset.tcl flow/tnr_top/figures.tcl \
-                flow/tnr_top/trunk.tcl flow/tnr_top/corridor.tcl flow/tnr_top/skew.tcl tools/layout.tcl
+                flow/tnr_top/trunk.tcl flow/tnr_top/corridor.tcl tools/layout.tcl
 
 # ============================================================================
 # Routing

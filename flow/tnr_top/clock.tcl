@@ -27,6 +27,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -apply_ndr none
 
+set clock_x [expr {[[[$block findBTerm clk_core] getBBox] xMin] / double($dbu)}]
+set north_low [expr {$die_top - $north_strip}]
+set north_roots [trunk_north_subtrees clk_core $north_low [expr {$clock_x + 4.0}] [expr {$die_top - 8.0}] $trunk_tap_cell]
+
 # ============================================================================
 # Engine trunk
 # ============================================================================
@@ -34,7 +38,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # From the north port down the middle channel to the spine, then an H
 # along the spine to the middle of each engine's spine edge. The channel
 # holds no cells, so the way down is one wire of about 200 um on M7.
-set clock_x [expr {[[[$block findBTerm clk_core] getBBox] xMin] / double($dbu)}]
 set lead [list \
     [list $clock_x [expr {$die_top - 8.0}]] \
     [list $clock_x $spine_middle]]
@@ -47,15 +50,20 @@ foreach name $trunk_cells {
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lmap name $trunk_cells { string cat $name _out }]]
 
-# The trunk's wires are three times as wide as the layer's own, which cuts
-# their resistance to a third: the engine pins lie 650 um of wire from the
-# port.
-create_ndr -name trunk_wide -width {M2:M7 *3} -spacing {M2:M7 *2}
-foreach name $trunk_cells {
-    if {[string match *_tap_* $name]} continue
-    assign_ndr -ndr trunk_wide -net ${name}_out
-}
+# The trunk keeps plain wires. A rule of three widths is not in the
+# layers' width tables, so the router wrote it at the least width, and wires
+# drawn at a table width (0.288 um on M6) extracted at the same resistance a
+# micron with more capacitance, which put the engine pins 20 to 30 ps later.
+
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The spine's tree and the north strip's subtrees are balanced to the
+# engines' registers on estimated wires here, and again after routing.
+foreach root [concat clkbuf_0_clk_core $north_roots] {
+    trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit $root $root
+}
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers once the tree
 # is built, so the constraints are read again.

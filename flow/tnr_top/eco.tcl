@@ -46,20 +46,44 @@ if {$routed} {
         read_spef -corner $corner $build_dir/$from.spef
     }
     remove_fillers
-    layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
-    layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
-    global_route -start_incremental
 } else {
     estimate_parasitics -placement
 }
-report_worst_slack -max
-report_worst_slack -min
 
-# Cells as they stand before the repair
+# Cells as they stand before the clock balance and the repair
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+# With the extracted trunk, the engine columns are brought level, and the
+# spine's register tree and the north strip's subtrees are each balanced to
+# the engines' registers; the later round trims the chains. The new clock nets take the clock
+# layers. Port budgets count from the mean register arrival, which the
+# balance moves, so the constraints are read again after it.
+if {$routed} {
+    layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
+    layout_net_layers [reset_trunk_nets {rst_core_n rst_ring_n}] $reset_layers
+    global_route -start_incremental
+    if {$from eq "route"} {
+        trunk_equalize clk_core clk_core $trunk_tap_cell $balance_limit
+    }
+    set roots {clkbuf_0_clk_core}
+    foreach inst [$block getInsts] {
+        if {[string match clk_core_north_root_* [$inst getName]]} { lappend roots [$inst getName] }
+    }
+    foreach root $roots {
+        trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit $root $root
+    }
+    read_sdc $sdc_func
+    layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # ============================================================================
 # Repair

@@ -7,7 +7,7 @@
 set design    tnr_top
 set build_top [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set build_dir $build_top/tnr_top
-set views_dir [expr {[info exists ::env(TOP_ENGINE_VIEWS)] ? $::env(TOP_ENGINE_VIEWS) : "$build_top/tnr_engine/abstract"}]
+set views_dir [expr {[info exists ::env(TOP_ENGINE_VIEWS)] ? $::env(TOP_ENGINE_VIEWS) : "$build_top/tnr_engine/views"}]
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $kit_dir/lib/NLDM
 
@@ -76,17 +76,22 @@ set reset_offset     6.0
 set reset_layers     M6-M7
 
 # Clock tree and repair, in ps. SLVT buffers, a slew of 70 ps at the slow
-# corner and clusters of 64 keep the registers within 400 ps of the clock
-# pin, where LVT ones at the libraries' slew took 510 on average.
-set clock_root_buffer  BUFx16f_ASAP7_75t_SL
-set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_max_skew     40
-set clock_max_slew     70
-set clock_cluster_size 64
-set trunk_cell         BUFx16f_ASAP7_75t_SL
-set trunk_tap_cell     BUFx12f_ASAP7_75t_SL
-set port_buffer        BUFx4_ASAP7_75t_R
-set corridor_buffer    BUFx12f_ASAP7_75t_L
+# corner and clusters of 64 build the register tree, where LVT ones at the
+# libraries' slew took 110 ps more. The routed engine clocks its registers
+# 260 ps after its clock pin on average at the slow corner (run 007), and
+# the register tree is balanced to that after routing.
+set clock_root_buffer    BUFx16f_ASAP7_75t_SL
+set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew       40
+set clock_max_slew       70
+set clock_cluster_size   64
+set trunk_cell           BUFx16f_ASAP7_75t_SL
+set trunk_tap_cell       BUFx12f_ASAP7_75t_SL
+set engine_clock_latency 260
+set balance_buffer       BUFx2_ASAP7_75t_SL
+set balance_limit        50
+set port_buffer          BUFx4_ASAP7_75t_R
+set corridor_buffer      BUFx12f_ASAP7_75t_L
 set setup_margin      10
 set hold_margin       10
 

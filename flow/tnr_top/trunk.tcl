@@ -89,3 +89,192 @@ proc trunk_build {clock pin_name lead spine_y cell tap_cell} {
     puts "trunk: $clock to the engines' $pin_name pins through [llength $cells] placed buffers"
     return $cells
 }
+
+# Register clock pins under a clock buffer, through buffers and clock
+# gates
+proc trunk_sinks {inst} {
+    set pins {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
+            } elseif {![[$load getMaster] isBlock]} {
+                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Mean late arrival at the given clock pins, in ps
+proc trunk_mean {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} { error "trunk: no clock arrival at the registers of a group" }
+    return [expr {$sum / $count}]
+}
+
+# Mean late arrival at the engines' clock pins, in ps
+proc trunk_engine_mean {pin_name} {
+    set arrivals [lmap pin [get_pins u_engine_*/$pin_name] { get_property $pin arrival_max_rise }]
+    foreach arrival $arrivals {
+        if {![string is double -strict $arrival]} { error "trunk: no clock arrival at an engine's $pin_name pin" }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The routed trunk reaches the engine columns up to 60 ps apart, as its
+# wires wander on the way. The earliest column gets a delay buffer at its
+# tap's input while the columns are more than three quarters of a buffer
+# apart. Extracted buffers come out slower than estimated, so this runs once,
+# on the first round after routing.
+proc trunk_column_arrival {pin_name column} {
+    return [get_property [get_pins u_engine_[expr {2 * $column}]/$pin_name] arrival_max_rise]
+}
+
+proc trunk_equalize {clock pin_name buffer_cell limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step 25.0
+    set added 0
+    while {$added < $limit} {
+        set arrival {}
+        for {set column 0} {$column < 4} {incr column} {
+            lappend arrival [trunk_column_arrival $pin_name $column]
+        }
+        set late 0
+        set early 0
+        for {set column 1} {$column < 4} {incr column} {
+            if {[lindex $arrival $column] > [lindex $arrival $late]} { set late $column }
+            if {[lindex $arrival $column] < [lindex $arrival $early]} { set early $column }
+        }
+        set spread [expr {[lindex $arrival $late] - [lindex $arrival $early]}]
+        if {$spread <= 0.75 * $step} break
+        set tap ${clock}_trunk_tap_$early
+        set box [[$block findInst $tap] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        unset_dont_touch [get_nets [[[[$block findInst $tap] findITerm A] getNet] getName]]
+        unset_dont_touch [get_cells $tap]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $tap/A] -location $location \
+            -buffer_name ${clock}_trunk_even_$added -net_name ${clock}_trunk_even_${added}_out]
+        set_dont_touch [get_cells [list $tap [get_full_name $buffer]]]
+        incr added
+        set step [expr {max(10.0, [trunk_column_arrival $pin_name $early] - [lindex $arrival $early])}]
+    }
+    puts [format "trunk: %s engine columns within %.1f ps of each other behind %d buffers" $clock $spread $added]
+}
+
+# The engines clock their registers about engine_latency after their clock
+# pins, so each group of the top's registers, the tree under one root
+# buffer, is delayed by a chain of buffers ahead of that root until its mean
+# arrival is within half a buffer of the engines' mean register arrival. A later round takes buffers off
+# the chain again where the extracted chain came out slower than it was
+# estimated.
+proc trunk_balance {clock pin_name engine_latency buffer_cell limit group root} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set target [expr {[trunk_engine_mean $pin_name] + $engine_latency}]
+    set root_pin [get_pins $root/A]
+    set box [[$block findInst $root] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set prefix ${clock}_balance_${group}_
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}* [$inst getName]]} { lappend chain [$inst getName] }
+    }
+    set chain [lsort -dictionary $chain]
+    set sinks [trunk_sinks [$block findInst $root]]
+    set mean [trunk_mean $sinks]
+    set step 25.0
+    set added 0
+    set removed 0
+    while {$mean < $target - $step / 2 && [llength $chain] < $limit} {
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $root_pin -location $location \
+            -buffer_name ${prefix}[llength $chain] -net_name ${prefix}[llength $chain]_out]
+        lappend chain [get_full_name $buffer]
+        incr added
+        set before $mean
+        set mean [trunk_mean $sinks]
+        set step [expr {max(10.0, $mean - $before)}]
+    }
+    while {$mean > $target + $step / 2 && [llength $chain]} {
+        remove_buffers [get_cells [lindex $chain end]]
+        if {[$block findInst [lindex $chain end]] ne "NULL"} { error "trunk: [lindex $chain end] could not be removed" }
+        set joined [[[$block findInst $root] findITerm A] getNet]
+        if {[$joined getWire] ne "NULL"} { odb::dbWire_destroy [$joined getWire] }
+        set chain [lrange $chain 0 end-1]
+        incr removed
+        set before $mean
+        set mean [trunk_mean $sinks]
+        set step [expr {max(10.0, $before - $mean)}]
+    }
+    puts [format "trunk: %s %s registers at a mean of %.1f ps behind %d balance buffers (%d added, %d removed), engines' registers at %.1f ps" \
+        $clock $group $mean [llength $chain] $added $removed $target]
+    return $chain
+}
+
+# True where every sink under a clock net lies in the north strip
+proc trunk_north_only {net north_low} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return 0 }
+        if {[string match clkbuf_* [$inst getName]]} {
+            if {![trunk_north_only [[$inst findITerm Y] getNet] $north_low]} { return 0 }
+        } elseif {[[$inst getBBox] yMin] < $north_low * $dbu} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The tree builder centres the register tree on the spine, so the north
+# strip's registers beside the clock port are reached down the middle
+# channel and back up across the engines. Each subtree whose sinks all lie
+# in the north strip is cut from its parent and fed from a buffer of its own
+# at the port, so that it can be balanced alone. Returns those buffers.
+proc trunk_north_subtrees {clock north_low x y buffer_cell} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set roots {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {[trunk_north_only $output $north_low]} {
+                lappend roots $inst
+            } else {
+                lappend pending $output
+            }
+        }
+    }
+    set feeds {}
+    foreach inst $roots {
+        set name ${clock}_north_root_[llength $feeds]
+        set net [trunk_buffer $name $buffer_cell $port_net [expr {$x + 2.0 * [llength $feeds]}] $y]
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $net
+        lappend feeds $name
+    }
+    puts "trunk: [llength $feeds] subtrees of the north strip fed from the port"
+    return $feeds
+}
