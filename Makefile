@@ -45,9 +45,12 @@ bench-check:
 # ============================================================================
 
 # Each level is built to GDS with its views, then judged whole, the engine
-# first since the top's levels check reads the engine's run; the project's
-# own checks follow. A failing step stops the target.
+# first since the top's levels check reads the engine's run. The rule checker
+# on every routed database and the project's own checks follow. Every step
+# runs even where an earlier one fails, and the target fails if any did.
 signoff: engine-gds engine-views top-gds
-	signoff run signoff/tnr_engine.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_engine
-	signoff run signoff/tnr_top.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_top
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/tnr_engine.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_engine || status=1; \
+	signoff run signoff/tnr_top.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_top || status=1; \
+	$(MAKE) -k engine-rules top-rules own-checks || status=1; \
+	exit $$status
