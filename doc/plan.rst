@@ -26,6 +26,10 @@ Gpixel/s and an 8K frame at 120 frames per second loads it to 91%. The lane
 count was set at the first synthesis to bring the engine nearest its size
 estimate (section 10).
 
+The RTL is frozen at commit ea341e7, the last change to ``rtl/``. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, recorded in ``runs/``.
+
 2 Function
 ==========
 

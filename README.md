@@ -15,6 +15,10 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 misses stand in `signoff/pending` with their figures, and the table below
 gives the state of each target.
 
+**RTL freeze: commit ea341e7.** The RTL in `rtl/` is frozen as of that
+commit. An RTL change after it needs a reason from a report, a review or a
+failing test, recorded in `runs/`.
+
 ## Targets and results
 
 Each target of the specification is given against the figure last measured,
