@@ -6,7 +6,7 @@
 # content.
 
 .PHONY: engine-global-route engine-route engine-route-eco engine-finish engine-gds engine-views \
-        engine-rules engine-routed-picture
+        engine-rules engine-routed-picture engine-address-report
 
 KIT_GDS      := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 KIT_LYT      := $(KIT)/KLayout/asap7.lyt
@@ -102,6 +102,13 @@ engine-rules: $(foreach stage,$(ENGINE_ROUTED),$(ENGINE)/$(stage).odb)
 	    $(PYTHON) flow/rules/tnr_rules.py check --rules $(BUILD)/rules/tnr_engine.rules.json --lef $(ENGINE_LEFS) \
 	        --def $(ENGINE)/$$stage.def --report $(ENGINE)/$$stage.rules.rpt || exit 1; \
 	done
+
+# Setup at SS into the SRAM address pins of the routed engine, from the
+# centre's read address (ADDRESS_SPEF for a sign-off run's parasitics)
+engine-address-report: $(ENGINE)/final.odb
+	$(LAYOUT_RUN) flow/tnr_engine/address_paths.tcl > $(ENGINE)/address_paths.log 2>&1 \
+	    || { tail -20 $(ENGINE)/address_paths.log; exit 1; }
+	head -8 $(ENGINE)/final.address.rpt
 
 # The routed engine for the documents, half a micron a pixel. M5 and M6,
 # which cover the whole die, are left out so that the macros and the lower
