@@ -30,4 +30,7 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 004  2026-12-24  top final, GDS           -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
 006  2026-12-24  engine final, sign-off   42.8    0        4.2   -         0    29,628   ``006-engine-signoff.rst``
 007  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``007-engine-signoff-pass.rst``
+008  2026-12-24  top ECO, first build     -56.0   -850     0.7   -         -    -        ``008-top-clock.rst``
+008  2026-12-24  top ECO, balanced tree   30.7    0        10.1  -         -    -        ``008-top-clock.rst``
+009  2026-12-24  top mutants              -       -        -     -         -    -        ``009-top-mutants.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
