@@ -62,7 +62,8 @@ passes.
        write-address mux (5.3).
      - The RTL assertion of finding 3, and signed-off timing of the
        centre-to-macro address paths at SS.
-     - open: the engine's slack check passes at SS (+49 ps, run 003), but the engine is not signed off
+     - closed: the engine is signed off (run 007); its 112 SRAM address pins have +138.9 ps of setup at SS
+       with that run's parasitics, worst from ``u_search.rd_pair[5]`` (``make engine-address-report``)
    * - 5
      - A 2-beat R buffer per engine stalled the whole R channel when two
        same-ID bursts came back to back.
@@ -94,9 +95,10 @@ passes.
        registers.
      - medium
      - The buffer and output staging sit in the centre (8.1).
-     - Placement picture of the first placed engine, coloured by unit, and
-       the floorplan check in CI.
-     - open: picture by unit and floorplan check pass (run 002); no density map was made
+     - Placement picture of the first placed engine, coloured by unit, the
+       floorplan check in CI, and the placed engine's density map.
+     - closed: picture by unit and floorplan check (run 002); density map of the signed-off engine's
+       placement (run 006, ``make engine-density``), mean 30.8%, highest bin 85.2%, none over 90%
    * - 9
      - Engine clock pins on M5 forced clock wiring below M6 at the top.
      - medium
@@ -144,11 +146,15 @@ table gives the cause found and what now covers it.
      - A clock tree of 550 ps to the registers leaves no time for the AXI
        output budget at the top pin.
      - medium
-     - The tree is budgeted from the AXI port registers, at 400 ps or less
-       from the top pin (8.3).
-     - Latency of the AXI port registers in the flat timing of the routed
-       top (own check ``flat-timing``).
-     - open: AXI registers at 389.8 ps, but flat skew 287 ps and insertion 624 ps miss (run 005)
+     - First the tree was budgeted from the AXI port registers, at 400 ps or
+       less from the top pin. That left the engines' registers 250 ps after
+       the top's. The top's register trees are now balanced to the engines'
+       registers, and port budgets count from the mean register arrival, as
+       the sign-off judges them (8.3).
+     - Flat timing of the routed top and engine (own check ``flat-timing``),
+       and the sign-off's port budgets and port skew.
+     - open: flat skew 82.3 ps at SS and 94.7 ps at FF, but insertion 658.5 ps at SS against 595
+       (run 008); the trunk and the engine's tree each take 50 to 60 ps more than planned
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.
