@@ -75,15 +75,16 @@ set reset_tap_cell   BUFx8_ASAP7_75t_L
 set reset_offset     6.0
 set reset_layers     M6-M7
 
-# Clock tree and repair, in ps. SLVT buffers, a slew of 70 ps at the slow
+# Clock tree and repair, in ps. SLVT buffers, a slew of 60 ps at the slow
 # corner and clusters of 64 build the register tree, where LVT ones at the
-# libraries' slew took 110 ps more. The routed engine clocks its registers
+# libraries' slew took 110 ps more. With 70 ps, 7 clock pins came out at
+# 60.8 ps at TT after routing, over the sign-off's 60. The routed engine clocks its registers
 # 260 ps after its clock pin on average at the slow corner (run 007), and
 # the register tree is balanced to that after routing.
 set clock_root_buffer    BUFx16f_ASAP7_75t_SL
 set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew       40
-set clock_max_slew       70
+set clock_max_slew       60
 set clock_cluster_size   64
 set trunk_cell           BUFx16f_ASAP7_75t_SL
 set trunk_tap_cell       BUFx12f_ASAP7_75t_SL
