@@ -105,7 +105,9 @@ passes.
      - Clock pins on M6 off the reserved tracks, the top clock port on M7
        (8.1, 8.2).
      - Rule report of the routed engine and top.
-     - open: engine rule report 0 violations with the clock pins on M6 (run 003); top rule report pending
+     - closed: the engine's clock pins are on M6 in its LEF, and the rule checker reports 0 violations on
+       every routed database of both levels, 407 top clock nets that drive buffers or gates on M6 and M7
+       among them (run 010)
    * - 10
      - The kit's SRAM models OR a write into the old word, so reused line and
        state slots read garbage.
@@ -153,8 +155,9 @@ table gives the cause found and what now covers it.
        the sign-off judges them (8.3).
      - Flat timing of the routed top and engine (own check ``flat-timing``),
        and the sign-off's port budgets and port skew.
-     - open: flat skew 82.3 ps at SS and 94.7 ps at FF, but insertion 658.5 ps at SS against 595
-       (run 008); the trunk and the engine's tree each take 50 to 60 ps more than planned
+     - open: flat skew 71.8 ps at SS and 92.8 ps at FF, and the sign-off's port skew passes, but
+       insertion is 665.5 ps at SS against 595 (run 010); the trunk and the engine's tree each take
+       50 to 80 ps more than planned
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.

@@ -33,4 +33,6 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 008  2026-12-24  top ECO, first build     -56.0   -850     0.7   -         -    -        ``008-top-clock.rst``
 008  2026-12-24  top ECO, balanced tree   30.7    0        10.1  -         -    -        ``008-top-clock.rst``
 009  2026-12-24  top mutants              -       -        -     -         -    -        ``009-top-mutants.rst``
+010  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``010-make-signoff.rst``
+010  2026-12-24  top sign-off FAIL        -4.3    -4.3     -5.7  -         118  428,768  ``010-make-signoff.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
