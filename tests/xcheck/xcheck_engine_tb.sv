@@ -12,7 +12,11 @@ module xcheck_engine_tb;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
-  localparam int FRAME_CYCLES      = 16000;
+  localparam int START_DELAY       = 64;
+  localparam int FRAME_TIMEOUT     = 40000;
+
+  // Reference tiles of a searching frame in stripe 0, one block row
+  localparam int REFERENCE_TILES   = 124;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -137,6 +141,7 @@ module xcheck_engine_tb;
   int tiles_owed = 0;
   int word = 0;
   int requests = 0;
+  int reference_requests = 0;
   int outputs = 0;
   int frames_done = 0;
 
@@ -152,6 +157,8 @@ module xcheck_engine_tb;
       if (req_valid === 1'b1 && req_ready === 1'b1) begin
         tiles_owed++;
         requests++;
+        if (req_kind == 2'd1)
+          reference_requests++;
       end
       if (win_valid && win_ready === 1'b1) begin
         word++;
@@ -200,11 +207,28 @@ module xcheck_engine_tb;
     repeat (4) @(negedge clk_ring);
   endtask
 
-  task automatic start_frame();
+  // The start follows a START write by the top's delay, which covers the
+  // reach of a register write and the resend after a core reset. The next
+  // step waits for done, as the top holds a START until the frame ends.
+  int frame_references [4];
+  int frame_index = 0;
+
+  task automatic run_frame();
+    int references_before;
+    references_before = reference_requests;
+    repeat (START_DELAY) @(posedge clk_ring);
     @(negedge clk_core);
     ctl_frame_start = 1'b1;
     @(negedge clk_core);
     ctl_frame_start = 1'b0;
+    fork
+      @(posedge clk_core iff ctl_frame_done === 1'b1);
+      repeat (FRAME_TIMEOUT) @(posedge clk_core);
+    join_any
+    disable fork;
+    repeat (40) @(posedge clk_core);
+    frame_references[frame_index] = reference_requests - references_before;
+    frame_index++;
   endtask
 
   // Each reset alone, for its minimum length
@@ -252,28 +276,30 @@ module xcheck_engine_tb;
     // A first frame, which passes through, then one that searches and
     // blends against it
     repeat (40) @(posedge clk_core);
-    start_frame();
-    repeat (FRAME_CYCLES) @(posedge clk_core);
+    run_frame();
     ring_write(8'h03, 32'd0);
-    start_frame();
-    repeat (FRAME_CYCLES) @(posedge clk_core);
+    run_frame();
 
     // A core reset alone keeps the ring registers, so the third frame
     // searches too; a ring reset alone restores first_frame for the fourth
     core_reset_alone();
-    start_frame();
-    repeat (FRAME_CYCLES) @(posedge clk_core);
+    run_frame();
     ring_reset_alone();
-    start_frame();
-    repeat (FRAME_CYCLES) @(posedge clk_core);
+    run_frame();
 
     $display("xcheck: %0d core and %0d ring cycles checked, %0d requests, %0d output words, %0d frames done",
              core_cycles_checked, ring_cycles_checked, requests, outputs, frames_done);
+    $display("xcheck: reference tiles requested by frame: %0d %0d %0d %0d",
+             frame_references[0], frame_references[1], frame_references[2], frame_references[3]);
     if (unknown_cycles != 0) begin
       $error("xcheck: %0d unknown control outputs", unknown_cycles);
       $display("XCHECK FAIL");
     end else if (frames_done != 4) begin
       $error("xcheck: %0d of 4 frames done", frames_done);
+      $display("XCHECK FAIL");
+    end else if (frame_references[0] != 0 || frame_references[1] != REFERENCE_TILES
+                 || frame_references[2] != REFERENCE_TILES || frame_references[3] != 0) begin
+      $error("xcheck: reference tiles by frame are not 0, %0d, %0d, 0", REFERENCE_TILES, REFERENCE_TILES);
       $display("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
