@@ -162,7 +162,10 @@ The engine's unknown-state run was also made on the engine netlist of run
 build. The engine stops after the core reset alone and the ring reset alone
 that the bench applies after its second frame, while the top's run with the
 same resets finishes four frames on RTL and on both netlists. Its cause is
-not traced yet.
+not traced in this run. Run 011 traced it to the bench: its fixed window
+of 16,000 cycles a frame was sized for eight blend lanes, and a searching
+frame at four lanes takes 16,351. With the bench mended, the same netlist
+finishes four frames with no unknown output.
 
 5 Not run or unmet
 ==================

@@ -35,4 +35,5 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 009  2026-12-24  top mutants              -       -        -     -         -    -        ``009-top-mutants.rst``
 010  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``010-make-signoff.rst``
 010  2026-12-24  top sign-off FAIL        -4.3    -4.3     -5.7  -         118  428,768  ``010-make-signoff.rst``
+011  2026-12-24  engine unknown-state run  -       -        -     -         -    -        ``011-engine-xcheck.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================

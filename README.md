@@ -58,7 +58,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 010 |
 | top mutants | 26 of 30, 14 of 20 control | 23 of 30, 19 of 20 (open) | `runs/009-top-mutants.rst` |
 | DRC of the merged top GDS | no class beyond a stock block's | 118 V7 enclosure markers in a fifth of the windows (open) | run 010 |
-| no unknown control output after reset | engine and top | top RTL and netlists pass; engine netlist finishes 2 of 4 frames (open) | run 010 (own checks) |
+| no unknown control output after reset | engine and top | none unknown; top RTL and netlists four frames (run 010), engine netlist four frames after its bench's frame window was mended | run 010, `runs/011-engine-xcheck.rst` |
 | coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.8% and 99.3% | run 010 |
 | scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 010 (own checks) |
 
