@@ -51,8 +51,19 @@ $(TOP)/route_eco.odb: $(TOP)/route_eco.stamp
 	ECO_FROM=route_shift ECO_TO=route_eco $(LAYOUT_RUN) flow/tnr_top/eco.tcl > $(TOP)/route_eco.log 2>&1 \
 	    || { tail -30 $(TOP)/route_eco.log; exit 1; }
 
-$(TOP)/final.stamp: $(TOP)/route_eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/route_eco.odb $(TOP_FLOW) flow/tnr_top/final.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
+# A last functional round with the final margins, for the few picoseconds
+# of hold at the engine inputs and setup on the AXI ready inputs that the
+# sign-off reads below the flow's timer
+$(TOP)/route_hold.stamp: $(TOP)/route_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/route_eco.odb $(TOP)/route_eco.spef $(TOP_FLOW) flow/tnr_top/eco.tcl $(TOP_SDC) \
+	    $(RULES_TOP) $(TOOL_STAMP)
+
+$(TOP)/route_hold.odb: $(TOP)/route_hold.stamp
+	ECO_FROM=route_eco ECO_TO=route_hold ECO_MARGINS=final $(LAYOUT_RUN) flow/tnr_top/eco.tcl \
+	    > $(TOP)/route_hold.log 2>&1 || { tail -30 $(TOP)/route_hold.log; exit 1; }
+
+$(TOP)/final.stamp: $(TOP)/route_hold.odb FORCE
+	@$(STAMP) $@ $(TOP)/route_hold.odb $(TOP_FLOW) flow/tnr_top/final.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 
@@ -79,7 +90,7 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 # ============================================================================
 
 # Manufacturability rules on the routed databases; each must have none
-TOP_ROUTED ?= route route_shift route_eco final
+TOP_ROUTED ?= route route_shift route_eco route_hold final
 
 top-rules: $(foreach stage,$(TOP_ROUTED),$(TOP)/$(stage).odb)
 	for stage in $(TOP_ROUTED); do \

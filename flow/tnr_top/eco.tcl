@@ -91,6 +91,12 @@ report_worst_slack -min
 
 ports_repair_held $sdc_func
 repair_design
+# The last round repairs with the wider margins that the sign-off's
+# reading of the engine pins needs (ECO_MARGINS=final)
+if {[info exists ::env(ECO_MARGINS)] && $::env(ECO_MARGINS) eq "final"} {
+    set setup_margin $final_setup_margin
+    set hold_margin  $final_hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 

@@ -5,7 +5,7 @@
 source flow/tnr_top/setup.tcl
 
 set ::clock_tree_built 1
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_eco"}]
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_hold"}]
 stage_open $from
 set_propagated_clock [all_clocks]
 

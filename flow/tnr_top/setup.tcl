@@ -96,6 +96,12 @@ set corridor_buffer      BUFx12f_ASAP7_75t_L
 set setup_margin      10
 set hold_margin       10
 
+# The sign-off read hold at the engine inputs 5 to 16 ps below the flow's
+# timer and one AXI ready path 8.6 ps short (run 010), so the last ECO
+# round repairs with these
+set final_setup_margin 20
+set final_hold_margin  25
+
 # Routing: global capacity held back, as a share of each layer, and fill
 set route_adjustment_low  0.10
 set route_adjustment_high 0.00
