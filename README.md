@@ -45,7 +45,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | throughput, top bench | 124 cycles a block | 124.00 | run 010 (top sign-off bench) |
 | load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 010 |
 | engine setup and hold, routed, sign-off | 0 ps | +42.8 ps setup (SS), +4.2 ps hold (FF) | run 010, as run 007 |
-| top setup and hold, routed, sign-off | 0 ps | -4.3 ps setup (SS, 1 endpoint), -5.7 ps hold (FF, 102 endpoints) (open) | run 010 |
+| top setup and hold, routed, sign-off | 0 ps | -4.3 ps setup (SS, 1 endpoint), -5.7 ps hold (FF, 102 endpoints) in run 010; +12.7 ps and +4.1 ps after the last ECO round, slack check alone (open until a whole run) | run 010, `runs/012-top-hold-round.rst` |
 | insertion delay from the top clock pin | at most 595 ps | 665.5 ps at SS, 463.1 ps at FF (flat, open) | run 010 build, `runs/008-top-clock.rst` |
 | skew, flat over both levels | at most 100 ps | 71.8 ps at SS, 92.8 ps at FF | run 010 build |
 | AXI port registers | within 5% of the period of the mean arrival | 0 of 687 port registers over (sign-off clocks check passes) | run 010 (clocks check) |
