@@ -43,3 +43,10 @@ macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 1.5 }
 figure = "load_8k120_pct"
 value  = "bench_block_cycles * 100.0 / 136.638"
 max    = 91.0
+
+# Outline at RTL freeze: the specification's starting utilization of 56%,
+# over the scan netlist's standard cells and the 14 macros, gives a die of
+# 52,203 um2; the bound rounds that up to the next hundred.
+[[goal]]
+figure = "die_area_um2"
+max    = 52300.0
