@@ -37,10 +37,10 @@ name = "fakeram_256x64"
 # Scan chains are stitched by location after the first placement, so the
 # synthesized netlist has none; equivalence compares functional mode
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first placement"
+reason = "scan chains are stitched by location after the first placement; the RTL ties the engines' scan inputs low, which the chains feed in layout"
 
 # ============================================================================
 # Structure
