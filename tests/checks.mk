@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan, unknown-state, flat timing, channel and Vt checks
+# checks.mk : scan, unknown-state, flat timing, channel, Vt and load checks
 # ----------------------------------------------------------------------------
 #
 # None of these rebuilds a layout. Each takes the files that the flow has
@@ -13,8 +13,9 @@ SRAM_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 .PHONY: own-checks own-checks-bad-input scan scan-engine scan-top scan-bad-input \
         xcheck xcheck-engine xcheck-top xcheck-top-netlist xcheck-bad-input
 
-own-checks: scan xcheck flat-timing channel-check vt-check
-own-checks-bad-input: scan-bad-input xcheck-bad-input flat-bad-input channel-bad-input vt-bad-input
+own-checks: scan xcheck flat-timing channel-check vt-check throughput-check
+own-checks-bad-input: scan-bad-input xcheck-bad-input flat-bad-input channel-bad-input vt-bad-input \
+                      throughput-bad-input
 
 $(CELL_MODELS): tests/scan/cell_models.py
 	mkdir -p $(@D)
@@ -265,3 +266,9 @@ vt-bad-input:
 	    echo "SLVT check passed a DEF of SLVT cells only"; exit 1; fi
 	grep 'FAIL$$' $(VT)/bad/engine.rpt
 	@echo "SLVT check fails on the bad DEF as it must"
+
+# ============================================================================
+# Throughput over memory seeds
+# ============================================================================
+
+include tests/throughput/throughput.mk
