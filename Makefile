@@ -16,6 +16,7 @@ export BUILD THREADS
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include tests/checks.mk
 
 .PHONY: help ci bench-check early floorplan-check signoff
@@ -24,6 +25,7 @@ help:
 	@echo "make ci            checks that CI runs (about 20 minutes)"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff       hand-off views of both levels, after make signoff"
 
 # ============================================================================
 # Continuous integration
@@ -32,7 +34,7 @@ help:
 # The benches, the engine flow through placement, the placed engine's
 # equivalence with the RTL, the early sign-off of both levels and the
 # floorplan targets, in that order
-ci: bench-check engine-place engine-eqcheck early floorplan-check
+ci: bench-check engine-place engine-equivalence early floorplan-check
 .NOTPARALLEL: ci
 
 # Coverage and mutants run from the first landing whose benches passed

@@ -45,7 +45,7 @@ SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flav
 
 .PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
         top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input floorplan-bad-input \
-        engine-picture top-picture pictures engine-density tool-versions engine-eqcheck eqcheck-bad-input
+        engine-picture top-picture pictures engine-density tool-versions engine-equivalence equivalence-bad-input
 FORCE:
 
 .PRECIOUS: $(BUILD)/rules/%.stamp $(BUILD)/rules/%.tcl
@@ -237,8 +237,8 @@ ENGINE_EQUIV_WORDS = top=tnr_engine "files=$(RTL_FILES)" "libs=$(SLOW_LIBS) $(SR
                      "clocks=clk_core clk_ring" hold=scan_en=0 remove_ports=scan_out \
                      ignore=TAPCELL_ASAP7_75t_R hints=$(ENGINE)/synth_stages budget=900
 
-engine-eqcheck: $(ENGINE)/place.odb
-	$(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(ENGINE)/place.v work=$(ENGINE)/eqcheck
+engine-equivalence: $(ENGINE)/place.odb
+	$(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(ENGINE)/place.v work=$(ENGINE)/equivalence
 
 # ============================================================================
 # Pictures and versions
@@ -307,11 +307,11 @@ floorplan-bad-input: $(ENGINE)/place.odb $(RULES_ENGINE)
 
 # The equivalence check must find the placed engine netlist with one gate
 # changed to differ from the RTL (exit 1), not merely fail to run
-eqcheck-bad-input: $(ENGINE)/place.odb
-	mkdir -p $(BUILD)/tests/eqcheck
-	$(PYTHON) tests/cases/eqcheck/make_bad_netlist.py $(ENGINE)/place.v $(BUILD)/tests/eqcheck/place.v
-	status=0; $(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(BUILD)/tests/eqcheck/place.v \
-	    work=$(BUILD)/tests/eqcheck/work || status=$$?; \
+equivalence-bad-input: $(ENGINE)/place.odb
+	mkdir -p $(BUILD)/tests/equivalence
+	$(PYTHON) tests/cases/equivalence/make_bad_netlist.py $(ENGINE)/place.v $(BUILD)/tests/equivalence/place.v
+	status=0; $(EQUIV_RUN) $(ENGINE_EQUIV_WORDS) netlist=$(BUILD)/tests/equivalence/place.v \
+	    work=$(BUILD)/tests/equivalence/work || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence check gave exit $$status on the changed netlist, not 1"; exit 1; fi
 	@echo "equivalence check finds the changed gate as it must"
 

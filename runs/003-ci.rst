@@ -20,7 +20,7 @@ list was timed on its own in the same clone:
 .. code-block:: sh
 
    HOME=$(mktemp -d) .ci/run
-   make engine-place engine-eqcheck early floorplan-check THREADS=8
+   make engine-place engine-equivalence early floorplan-check THREADS=8
 
 2 Time
 ======
@@ -83,7 +83,7 @@ SRAM grid left out                                                       place  
 
 A turned macro and a cell in a macro's keep-out are caught by the floorplan
 check, which ``make floorplan-bad-input`` shows failing. ``make
-eqcheck-bad-input`` shows the equivalence check failing with exit 1 on the
+equivalence-bad-input`` shows the equivalence check failing with exit 1 on the
 placed netlist with one AND2 gate before a flop changed to an OR2; that run
 took 72 s.
 
