@@ -1,0 +1,321 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : placing, clocking, powering and timing tnr_top
+.. ----------------------------------------------------------------------------
+
+===========================
+Tawny-TNR integration notes
+===========================
+
+1 Block
+=======
+
+The SoC places ``tnr_top`` as one hardened block in ASAP7. It holds eight
+engines (``tnr_engine``), each hardened once, in four columns around a central
+spine, and a strip along the north edge with the AXI port registers and clock
+port buffers. The block runs clk_core at 1.0625 GHz (941 ps) and clk_ring at
+100 MHz, and the two clocks are asynchronous to each other.
+
+Layout figures come from run 010, the last whole sign-off of both levels,
+built from a clean checkout, and from run 012, the last ECO round of the top.
+The engine passed its sign-off in run 010 and the top failed it (section 10).
+The next whole run of the top will replace the figures of both runs.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outlines of both levels are given below (um and um2), as drawn in the
+final databases of run 010.
+
+==========  ========  ======  =======  ===========================================
+level       width     height  area     placement
+==========  ========  ======  =======  ===========================================
+tnr_top     1182.168  415.8   491,545  the SoC's block
+tnr_engine  288.576   180.9   52,203   eight instances inside tnr_top
+==========  ========  ======  =======  ===========================================
+
+Column k holds ``u_engine_2k`` in the north row (R0) and ``u_engine_2k+1`` in
+the south row (MX), with their pins facing the spine. The channels between
+columns are 7.92 um wide (run 010) and hold no cells. Each engine's abstract
+closes M1 to M6 over the whole engine, so the top crosses the engines on M7
+alone.
+
+2.2 Signal pins
+---------------
+
+The signal pins lie on two edges, as listed below. Positions are in um from
+the block's lower left corner, as placed in run 010.
+
+==================================  =====  ======  ==============================
+pins                                edge   layers  position
+==================================  =====  ======  ==============================
+clk_core                            north  M7      x 591.12
+AXI, 682 pins                       north  M3, M5  x 372.9 to 808.1, 0.64 um pitch
+clk_ring                            west   M6      y 202.96
+ring ports, 19 pins                 west   M4, M6  y 184.0 to 201.9
+rst_core_n, rst_ring_n, scan_en,    west   M4, M6  y 204.0 to 221.8
+test_mode, scan_in, scan_out
+==================================  =====  ======  ==============================
+
+The function of each port is given in section 1 of the Tawny-TNR interface
+datasheet.
+The supply pins are described in section 7.
+
+3 Clocks
+========
+
+clk_core enters at the middle of the north edge. A trunk of placed buffers
+carries it down the middle channel and along the spine to the eight engine
+clock pins, which it reaches 367.6 to 380.7 ps after the block's pin at SS
+(run 010). Each engine's own tree adds about 260 ps at SS. The top's register
+trees are balanced to the engines' mean register arrival by buffer chains at
+their roots. clk_ring enters at the west end of the spine.
+
+The SoC balances its side of each port against the mean register arrival,
+from which the sign-off counts the port budgets of section 4. The table gives
+it by corner, in ps from the top's clock pin, with the latest clock pin and
+the skew over the registers of both levels. The latest clock pin includes
+the SRAMs'.
+
+========  ======  ===============  ===============  ==========
+clock     corner  mean register    latest clock     skew, both
+                  arrival          pin (insertion)  levels
+========  ======  ===============  ===============  ==========
+clk_core  SS      599.8            665.5            71.8
+clk_core  TT      462.9            525.3            74.4
+clk_core  FF      388.8            463.1            92.8
+clk_ring  SS      489.3            549.9            70.0
+clk_ring  TT      403.2            458.3            68.8
+clk_ring  FF      358.2            411.5            69.7
+========  ======  ===============  ===============  ==========
+
+The mean arrivals are those of the top's sign-off in run 010 (clocks check),
+and the latest clock pin and skew come from the flat timing check of the same
+build. The specification limits the insertion delay to 595 ps and the skew to
+100 ps (section 8.3). The insertion delay at SS is 70.5 ps over its limit, a
+listed miss (Tawny-TNR design review, finding R2). Run 012 kept the lengths
+of the balance chains, and its clock arrivals were not measured.
+
+4 Port timing
+=============
+
+Each port path may use the time outside the block given below, counted from
+the clock edge at the mean register arrival of section 3. The sign-off drives
+each input through a BUFx2_ASAP7_75t_R and loads each output with 4 fF.
+
+=========================  ========  =====  ==================  ==================
+ports                      clock     mode   input delay,        output delay,
+                                            max and min         max and min
+=========================  ========  =====  ==================  ==================
+axi_*                      clk_core  func   376 ps, 0           376 ps, 0
+axi_*                      clk_core  shift  4.0 ns, 0           4.0 ns, 0
+ring ports                 clk_ring  both   5.0 ns, 0           5.0 ns, 0
+scan_in, scan_out [29:0]   clk_core  func   376.4 ps, 0         376.4 ps, 0
+scan_in, scan_out [29:0]   clk_core  shift  4.0 ns, 0           4.0 ns, 0
+scan_in, scan_out [31:30]  clk_ring  both   4.0 ns, 0           4.0 ns, 0
+=========================  ========  =====  ==================  ==================
+
+The minimum of 0 lets the SoC's outputs change at the clock edge, and allows
+its inputs no hold time beyond that edge. The AXI budgets leave the block 565
+ps of the 941 ps cycle on each AXI path, in and out.
+
+The port registers lie within 5% of the period of the mean arrival (47.05 ps
+for clk_core, 0.5 ns for clk_ring). In run 010 none of the 687 clk_core port
+registers was further off, the worst lying 18.0 ps from the mean at SS, 22.4
+ps at TT and 34.2 ps at FF, and none of the 115 clk_ring port registers.
+
+5 Resets and register ring
+==========================
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a reset synchronizer in the top and in each engine. The top passes
+the raw reset ports to the engines. The requirements of each reset are given
+below, in cycles of a running clock.
+
+==========  ===================  ===========================================
+reset       minimum assertion    path from the port
+==========  ===================  ===========================================
+rst_core_n  32 clk_core cycles   at most 941 ps to the synchronizers, from
+                                 the clk_core edge at the pin
+rst_ring_n  8 clk_ring cycles    at most 941 ps to the synchronizers, from
+                                 the clk_ring edge at the pin
+==========  ===================  ===========================================
+
+rst_core_n must also reset the NoC's side of both AXI ports (ARESETn), and its
+32 cycles include the 16 that the NoC port needs. While a domain is in reset,
+none of its ports accepts a transfer. The effect of each reset alone is given
+in section 3.2 of the specification, Tawny-TNR stripe temporal noise
+reduction.
+
+The register ring is byte-wide in clk_ring with no back-pressure, and a packet
+is seven bytes on consecutive valid cycles. Node 0 is the top's ring root and
+node e + 1 is engine e. A write of CTRL.START starts a frame 64 clk_ring
+cycles later, and ``ring_irq`` is a level in clk_ring, raised by STATUS.DONE
+while IRQ_EN is set. Packets and registers are given in section 4 of the
+interface datasheet.
+
+6 Scan
+======
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10
+ns. In functional mode both are 0. ``scan_en`` opens the functional clock
+gates, and ``test_mode`` bypasses the reset synchronizers, so the reset ports
+act on the registers directly. The chains are listed below (run 010).
+
+=========  ========  =========================  ===============  =============
+chains     clock     ports                      flops a chain    engine chains
+                                                                 in each
+=========  ========  =========================  ===============  =============
+0 to 29    clk_core  scan_in, scan_out [29:0]   5,523 to 5,525   4
+30, 31     clk_ring  scan_in, scan_out [31:30]  2,024 and 2,023  4
+=========  ========  =========================  ===============  =============
+
+The 32 chains hold 169,749 flops, the 128 engine chains included. Chains are
+stitched by location after placement, so their lengths and polarity change
+with each build. Some chains invert, because the SDFH flop has an inverting
+output only. The scan trace of each build (``make scan``) gives the length and
+polarity of each chain, and shift simulation through all chains passed in
+run 010.
+
+7 Power
+=======
+
+7.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps, which run the height of the block.
+They are listed below (um, final DEF of run 010).
+
+=====  =====  =====  =====  ======================  =====  ==================
+net    layer  width  pitch  first centre            count  span
+=====  =====  =====  =====  ======================  =====  ==================
+VDD    M9     1.6    25.0   x 6.08                  48     y 1.071 to 414.729
+VSS    M9     1.6    25.0   x 18.58                 47     y 1.071 to 414.729
+=====  =====  =====  =====  ======================  =====  ==================
+
+Below them the top has M8 straps of the same width and pitch, M7 straps of
+two minimum-width wires every 5.12 um, and M1 and M2 rails. The engines' supply
+pins are their M6 straps, which the top reaches through VIA67 cuts. The
+specification plans the M8 and M9 straps to be fed from bumps 50 um apart on
+each rail (section 8.4).
+
+7.2 Static drop
+---------------
+
+The sign-off computes the static drop with ideal supplies on the M9 pin
+shapes, so the specification's limit of 3% lies wholly below the M9 pins. The
+SoC's grid must leave the block that 3%, shared as given below.
+
+==========  =====  ===============================================  =======
+level       share  measured                                         run
+==========  =====  ===============================================  =======
+tnr_top     2.0%   8.00% VDD (56.0 mV at u_engine_3), 7.53% VSS     010
+                   (52.7 mV at u_engine_7), open
+tnr_engine  1.0%   0.52% VDD, 0.47% VSS                             010
+==========  =====  ===============================================  =======
+
+The top's worst points lie at the engines' centres. The likely cause is the
+top's way into the engines, its narrow M7 straps and single VIA67 cuts onto
+the engines' minimum-width M6 pins. In the workload run of its sign-off the
+top drew 710.6 mW at TT, 694.1 mW of it in the eight engines (run 010).
+
+8 Reserved tracks
+=================
+
+Every fourth track of the layers below is left to the SoC, counted from the
+layer's first track (index 3 of 4). Each reserved track is kept free of the
+shapes of its level by the layer's spacing and carries a routing blockage
+across the whole level. Positions are in um from the level's own lower left
+corner.
+
+======  =====  ==========  =====  =======================  ======
+level   layer  direction   pitch  reserved tracks          count
+======  =====  ==========  =====  =======================  ======
+top     M7     vertical    0.064  x 0.208, every 0.256     4,618
+engine  M5     vertical    0.048  x 0.156, every 0.192     1,503
+engine  M6     horizontal  0.064  y 0.208, every 0.256     706
+======  =====  ==========  =====  =======================  ======
+
+The rule checker found no shape on a reserved track of any routed database of
+run 010, nor on the two routed databases of run 012. The top's check judges
+M7 alone, so the top's own shapes on M5 and M6, its VIA67 landings on the
+engines' M6 straps among them, were not judged against the engines' reserved
+tracks. The positions of those tracks in the top's coordinates follow from
+each engine's placement and orientation and were not checked either. The rule
+script is described in Tawny-TNR manufacturability rules.
+
+9 NoC read latency
+==================
+
+The throughput rests on the NoC conditions below (specification, sections
+5.4, 6 and 7).
+
+==============================  ================================================
+condition                       value
+==============================  ================================================
+loaded read latency             at most 467 ns (496 cycles) from AR to the last
+                                R beat of a tile, at the 124-cycle block period
+latency that still holds 8K120  at most 514 ns (546 cycles)
+reads in flight                 up to 12 tiles an engine, ARID is the engine
+                                index (0 to 7)
+read data order                 in order for one ID, any order and beat
+                                interleaving between IDs
+RREADY                          low for at most 4 cycles in a row
+write responses                 counted per frame, in any order, and a frame
+                                starts only after the previous frame's have
+                                returned
+==============================  ================================================
+
+The current-block buffer holds four tiles ahead of the block being searched,
+so a tile requested at the end of one block period is needed four periods
+later. That gives 4 x 124 = 496 cycles at the default of four blend lanes,
+and 4 x 136.6 = 546 cycles at the period that an 8K frame at 120 frames a
+second allows.
+
+The block periods were measured with shorter latencies. The engine bench
+answered each request after 400 cycles and measured 123.62 cycles a block,
+and the top bench began each read burst 300 to 364 cycles after AR and
+measured 124.00 (both run 010). No bench measured the period with reads at the
+bound itself.
+
+10 Open items and checks not made
+=================================
+
+The top is not signed off. Its whole sign-off in run 010 failed slack, static
+drop and DRC, and left mutants, equivalence, RTL, electrical and record open.
+The items that bear on integration are listed below.
+
+===============================  ==============================================  =====
+item                             state                                           run
+===============================  ==============================================  =====
+setup and hold, sign-off         -4.3 ps setup at SS (1 endpoint) and -5.7 ps    010,
+                                 hold at FF (102 endpoints), then +12.7 ps and   012
+                                 +4.1 ps after the last ECO round with the
+                                 slack check alone, not yet in a whole run
+insertion delay                  665.5 ps at SS against 595                      010
+static drop, top                 8.00% against 2.0%                              010
+DRC of the merged GDS            118 V7 enclosure markers where the lowest M8    010
+                                 strap meets the ends of the M7 straps, in the
+                                 1,000 of 4,998 windows that the deck ran, and
+                                 the rest of the die not checked
+slew                             50 pins over 320 ps at SS on nets that cross    010,
+                                 the engines on M7, 52 after the last ECO round  012
+equivalence                      the 128 engine scan_in pins cannot be listed    010
+                                 as inserted, and the engines' own equivalence
+                                 and the shift simulation stand in
+===============================  ==============================================  =====
+
+The checks below were not made on the block.
+
+* No capture mode is timed. ``scan_en`` and ``test_mode`` are constant in both
+  modes, so neither their transitions nor at-speed capture were checked.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
+  cells' pins, extracted no device and did not trace inside the engines (run
+  010).
+* The kit has no antenna rules, so no antenna check was made.
+* The kit's SRAMs have no layout, so their cells are empty in the GDS, and
+  their timing model is typical only. Figures through the SRAMs are estimates.
+* The database of run 012 had only its slack, electrical and rule checks. The
+  GDS merge, drop, DRC and the project's own checks were not run on it.
