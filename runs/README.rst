@@ -37,4 +37,5 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 010  2026-12-24  top sign-off FAIL        -4.3    -4.3     -5.7  -         118  428,768  ``010-make-signoff.rst``
 011  2026-12-24  engine unknown-state run  -       -        -     -         -    -        ``011-engine-xcheck.rst``
 012  2026-12-24  top hold round, slack     12.7    0        4.1   -         -    -        ``012-top-hold-round.rst``
+013  2026-12-24  top mutants, new checks   -       -        -     -         -    -        ``013-top-mutants.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================

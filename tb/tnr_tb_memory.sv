@@ -48,6 +48,10 @@ module tnr_tb_memory #(
   localparam int MAX_TILES = MAX_ROWS * COLUMNS;
   localparam int IDS       = 16;
 
+  // The R channel is shared in arrival order, so the top keeps RREADY low for no more than four
+  // cycles in a row (Tawny-TNR specification, section 6)
+  localparam int RREADY_LOW_MAX = 4;
+
   // ==========================================================================
   // Behaviour settings, written by the bench before traffic
   // ==========================================================================
@@ -100,8 +104,11 @@ module tnr_tb_memory #(
   int unsigned interleaved     = 0;
   longint      longest_read    = 0;
   int unsigned r_stall_cycles  = 0;
+  int unsigned r_held_run      = 0;
+  int unsigned longest_r_held  = 0;
   int unsigned r_idle_cycles   = 0;
   int unsigned traffic_beats   = 0;
+  int unsigned valid_cycles    = 0;
   bit          r_partial       = 0;
   longint      first_read_cycle;
   longint      last_write_cycle;
@@ -156,12 +163,17 @@ module tnr_tb_memory #(
   logic [3:0]   ar_id_held;
   logic [39:0]  ar_addr_held;
   logic [7:0]   ar_len_held;
+  logic [2:0]   ar_size_held;
+  logic [1:0]   ar_burst_held;
   logic         aw_wait;
   logic [3:0]   aw_id_held;
   logic [39:0]  aw_addr_held;
   logic [7:0]   aw_len_held;
+  logic [2:0]   aw_size_held;
+  logic [1:0]   aw_burst_held;
   logic         w_wait;
   logic [255:0] w_data_held;
+  logic [31:0]  w_strb_held;
   logic         w_last_held;
 
   // ==========================================================================
@@ -222,6 +234,8 @@ module tnr_tb_memory #(
 
   function automatic void begin_frame(int unsigned number, logic [39:0] cur, logic [39:0] reference,
                                       logic [39:0] out, int unsigned frame_rows, bit first);
+    if (frame_rows < 1 || frame_rows > MAX_ROWS)
+      fail($sformatf("frame of %0d block rows, the memory holds 1 to %0d", frame_rows, MAX_ROWS));
     frame_number  = number;
     cur_base      = cur;
     ref_base      = reference;
@@ -392,23 +406,44 @@ module tnr_tb_memory #(
       // ------------------------------------------------------------------
       // Stability of held requests
       // ------------------------------------------------------------------
-      if (ar_wait && (!arvalid || arid != ar_id_held || araddr != ar_addr_held || arlen != ar_len_held))
+      if (ar_wait && (!arvalid || arid != ar_id_held || araddr != ar_addr_held || arlen != ar_len_held
+                      || arsize != ar_size_held || arburst != ar_burst_held))
         fail("AR request changed or dropped before ARREADY");
-      if (aw_wait && (!awvalid || awid != aw_id_held || awaddr != aw_addr_held || awlen != aw_len_held))
+      if (aw_wait && (!awvalid || awid != aw_id_held || awaddr != aw_addr_held || awlen != aw_len_held
+                      || awsize != aw_size_held || awburst != aw_burst_held))
         fail("AW request changed or dropped before AWREADY");
-      if (w_wait && (!wvalid || wdata != w_data_held || wlast != w_last_held))
+      if (w_wait && (!wvalid || wdata != w_data_held || wstrb != w_strb_held || wlast != w_last_held))
         fail("W beat changed or dropped before WREADY");
-      ar_wait      <= arvalid && !arready;
-      ar_id_held   <= arid;
-      ar_addr_held <= araddr;
-      ar_len_held  <= arlen;
-      aw_wait      <= awvalid && !awready;
-      aw_id_held   <= awid;
-      aw_addr_held <= awaddr;
-      aw_len_held  <= awlen;
-      w_wait       <= wvalid && !wready;
-      w_data_held  <= wdata;
-      w_last_held  <= wlast;
+      ar_wait       <= arvalid && !arready;
+      ar_id_held    <= arid;
+      ar_addr_held  <= araddr;
+      ar_len_held   <= arlen;
+      ar_size_held  <= arsize;
+      ar_burst_held <= arburst;
+      aw_wait       <= awvalid && !awready;
+      aw_id_held    <= awid;
+      aw_addr_held  <= awaddr;
+      aw_len_held   <= awlen;
+      aw_size_held  <= awsize;
+      aw_burst_held <= awburst;
+      w_wait        <= wvalid && !wready;
+      w_data_held   <= wdata;
+      w_strb_held   <= wstrb;
+      w_last_held   <= wlast;
+
+      // ------------------------------------------------------------------
+      // Fixed fields, valid or not
+      // ------------------------------------------------------------------
+      if (arlen !== 8'd3 || arsize !== 3'd5 || arburst !== 2'd1 || arid[3] !== 1'b0)
+        fail($sformatf("read address fields ARLEN %0d ARSIZE %0d ARBURST %0d ARID[3] %b outside their fixed values",
+                       arlen, arsize, arburst, arid[3]));
+      if (awlen !== 8'd3 || awsize !== 3'd5 || awburst !== 2'd1 || awid[3] !== 1'b0)
+        fail($sformatf("write address fields AWLEN %0d AWSIZE %0d AWBURST %0d AWID[3] %b outside their fixed values",
+                       awlen, awsize, awburst, awid[3]));
+      if (wstrb !== '1)
+        fail($sformatf("WSTRB %h while WVALID is %b", wstrb, wvalid));
+      if (arvalid || awvalid || wvalid)
+        valid_cycles++;
 
       // ------------------------------------------------------------------
       // Read address
@@ -488,11 +523,20 @@ module tnr_tb_memory #(
       // ------------------------------------------------------------------
       // Read data: in order per ID, IDs interleaved beat by beat
       // ------------------------------------------------------------------
-      if (rvalid && !rready)
+      if (rvalid && !rready) begin
         r_stall_cycles++;
+        r_held_run++;
+        if (r_held_run > longest_r_held)
+          longest_r_held = r_held_run;
+        if (r_held_run == RREADY_LOW_MAX + 1)
+          fail($sformatf("R beat of ID %0d held by RREADY low for more than %0d cycles", rid, RREADY_LOW_MAX));
+      end else
+        r_held_run = 0;
       if (!rvalid && open_reads != 0)
         r_idle_cycles++;
-      if (rvalid && rready) begin
+      if (rvalid && rready && read_queue[rid].size() == 0) begin
+        fail($sformatf("R beat of ID %0d with no read burst open", rid));
+      end else if (rvalid && rready) begin
         read_queue[rid][0].sent++;
         if (last_r_was_last && last_r_cycle == cycle - 1 && int'(rid) == last_r_id && read_queue[rid][0].sent == 1)
           back_to_back++;
@@ -545,7 +589,9 @@ module tnr_tb_memory #(
       // ------------------------------------------------------------------
       // Write responses
       // ------------------------------------------------------------------
-      if (bvalid && bready) begin
+      if (bvalid && bready && b_queue[bid].size() == 0) begin
+        fail($sformatf("B response of ID %0d with no write open", bid));
+      end else if (bvalid && bready) begin
         void'(b_queue[bid].pop_front());
         b_outstanding--;
       end

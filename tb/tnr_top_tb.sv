@@ -245,6 +245,9 @@ module tnr_top_tb;
   task automatic finish_run();
     int unsigned total;
     repeat (4) @(posedge clk_ring);
+    note($sformatf("longest R beat held by RREADY low: %0d clk_core cycles", u_memory.longest_r_held));
+    if (ring_delay == 0)
+      fail("no ring byte came out, so the ring timing was never judged");
     total = errors + u_memory.errors;
     if (total == 0)
       $display("BENCH PASS");
@@ -404,6 +407,7 @@ module tnr_top_tb;
   longint       start_cycle;
   longint       start_ring_cycle;
   longint       ring_cycle = 0;
+  longint       irq_clear_cycle = 0;
   int unsigned  start_count = 0;
 
   always @(posedge clk_ring)
@@ -437,6 +441,9 @@ module tnr_top_tb;
     if (ring_bytes[2] != sent.address || ring_bytes[1][1:0] != sent.command[1:0])
       fail($sformatf("%s: packet returned as command %h address %h", register_label(sent), ring_bytes[1],
                      ring_bytes[2]));
+    if (sent.hop == BROADCAST && ring_bytes[0] != BROADCAST
+        || sent.hop != BROADCAST && sent.hop > ENGINES && ring_bytes[0] != sent.hop - 8'(ENGINES + 1))
+      fail($sformatf("%s: hop %0d returned as %0d", register_label(sent), sent.hop, ring_bytes[0]));
     if (ring_bytes[1][7] != taken_by_a_node(sent))
       fail($sformatf("%s: done bit %0d, expected %0d", register_label(sent), ring_bytes[1][7], taken_by_a_node(sent)));
     if ((!sent.command[1] || !taken_by_a_node(sent)) && data != sent.data)
@@ -490,6 +497,9 @@ module tnr_top_tb;
       end
       ring_drive_valid = 1'b0;
       ring_drive_data  = 8'h00;
+      if (packet.hop == TOP && packet.command == WRITE
+          && (packet.address == STATUS && packet.data[1] || packet.address == CTRL && !packet.data[1]))
+        irq_clear_cycle = ring_cycle;
       if (packet.start) begin
         start_cycle      = u_memory.cycle;
         start_ring_cycle = ring_cycle;
@@ -610,6 +620,13 @@ module tnr_top_tb;
       for (int i = 0; i < engine_list_length; i++)
         if (all_engines || e == 0 || e == 3 || e == ENGINES - 1 || engine_list[i] == STRIPE)
           engine_expect(e, engine_list[i], engine_shadow[e][engine_list[i]], engine_read_mask(engine_list[i]));
+  endfunction
+
+  // Frame counters, which a ring reset clears and a core reset leaves alone
+  function automatic void expect_counters(logic [31:0] frame_cycles, logic [31:0] blocks);
+    top_expect(FRAME_CYCLES, frame_cycles);
+    for (int e = 0; e < engine_count; e++)
+      engine_expect(e, BLOCKS, blocks);
   endfunction
 
   // ==========================================================================
@@ -782,6 +799,11 @@ module tnr_top_tb;
     blocks = 120 * case_rows[c];
     for (int e = 0; e < engine_count; e++) begin
       ring_read(8'(e + 1), BLOCK_CYCLES, value);
+      if (u_memory.write_cycles[e].size() < blocks - 1) begin
+        fail($sformatf("engine %0d wrote %0d tiles, too few to judge BLOCK_CYCLES", e,
+                       u_memory.write_cycles[e].size()));
+        continue;
+      end
       span = u_memory.write_cycles[e][blocks - 2] - u_memory.write_cycles[e][0];
       mean = int'(span / longint'(blocks - 2));
       if (int'(value) + 2 < mean || int'(value) > mean + 3)
@@ -856,6 +878,7 @@ module tnr_top_tb;
 
   initial begin
     int unsigned traffic;
+    int unsigned valid_cycles;
     forever begin
       wait (step_code != 0);
       case (step_code)
@@ -883,9 +906,12 @@ module tnr_top_tb;
         end
         STEP_IDLE: begin
           traffic = u_memory.traffic_beats;
+          valid_cycles = u_memory.valid_cycles;
           repeat (step_count) @(posedge clk_core);
           if (u_memory.traffic_beats != traffic)
             fail($sformatf("AXI traffic after %s with no frame started", step_text));
+          if (u_memory.valid_cycles != valid_cycles)
+            fail($sformatf("AXI valid output raised after %s with no frame started", step_text));
           top_expect(STATUS, 32'h0, BUSY | DONE);
           ring_sync();
         end
@@ -900,14 +926,19 @@ module tnr_top_tb;
   // Monitors
   // ==========================================================================
 
-  // ring_irq rises only when a frame has ended and every write has its response
-  logic irq_before = 1'b0;
+  // ring_irq rises only when a frame has ended and every write has its response, and falls only
+  // once DONE or IRQ_EN has been written to 0, DONE being sticky
+  logic   irq_before = 1'b0;
+  longint irq_rise_cycle = 0;
   always @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       irq_before <= 1'b0;
     end else begin
       irq_before <= ring_irq;
+      if (!ring_irq && irq_before && irq_clear_cycle < irq_rise_cycle)
+        fail("ring_irq fell with no write that clears DONE or IRQ_EN since it rose");
       if (ring_irq && !irq_before) begin
+        irq_rise_cycle = ring_cycle;
         irq_count++;
         if (!irq_allowed)
           fail("ring_irq without an enabled frame under way");
@@ -926,7 +957,7 @@ module tnr_top_tb;
     if (!rst_core_n) begin
       core_reset_edges <= core_reset_edges + 1;
       core_run_edges   <= 0;
-      if (core_reset_edges >= 2 && (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
+      if (core_reset_edges >= 1 && (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
                                     || axi_rready !== 1'b0 || axi_bready !== 1'b0))
         fail("AXI valid or ready output not 0 during rst_core_n");
     end else begin
@@ -943,13 +974,58 @@ module tnr_top_tb;
     end
   end
 
+  // Every byte leaves ring_out a fixed number of ring cycles after it entered ring_in, each node
+  // forwarding it a cycle later with no back-pressure. The delay is taken from the first packet
+  // after power-up. Bytes in flight at a ring reset are not judged, nor those that the root may
+  // drop: bytes that arrive in the two cycles of its reset synchronizer after the release, and
+  // the rest of a packet that was arriving then, and the bytes of runs that break packets off.
+  localparam int RING_HISTORY = 64;
+
+  logic [RING_HISTORY-1:0] ring_in_history    = '0;
+  logic [RING_HISTORY-1:0] ring_skip_history  = '1;
+  int                      ring_delay         = 0;
+  longint                  ring_first_in      = -1;
+  int                      ring_release_edges = 0;
+  bit                      ring_dropping      = 1;
+
+  always @(posedge clk_ring) begin
+    bit in_local_reset;
+    bit skip;
+    in_local_reset     = !rst_ring_n || ring_release_edges < 2;
+    skip               = in_local_reset || ring_fragments_allowed || ring_dropping && ring_in_valid;
+    ring_dropping      = in_local_reset ? ring_in_valid : ring_dropping && ring_in_valid;
+    ring_release_edges = rst_ring_n ? ring_release_edges + 1 : 0;
+    if (ring_delay == 0) begin
+      if (!skip && ring_in_valid && ring_first_in < 0)
+        ring_first_in = ring_cycle;
+      if (rst_ring_n && ring_out_valid === 1'b1 && ring_first_in >= 0) begin
+        ring_delay = int'(ring_cycle - ring_first_in);
+        note($sformatf("ring delay from ring_in to ring_out: %0d ring cycles", ring_delay));
+        if (ring_delay < ENGINES + 1 || ring_delay >= RING_HISTORY) begin
+          fail($sformatf("first ring byte out %0d ring cycles after the first in, not %0d to %0d", ring_delay,
+                         ENGINES + 1, RING_HISTORY - 1));
+          ring_delay = -1;
+        end
+      end
+    end else if (ring_delay > 0 && rst_ring_n && !ring_fragments_allowed && !ring_skip_history[ring_delay - 1]
+                 && ring_out_valid !== ring_in_history[ring_delay - 1]) begin
+      fail($sformatf("ring_out_valid %b, but ring_in_valid was %b %0d ring cycles before", ring_out_valid,
+                     ring_in_history[ring_delay - 1], ring_delay));
+    end
+    ring_in_history <= {ring_in_history[RING_HISTORY-2:0], ring_in_valid};
+    if (!rst_ring_n)
+      ring_skip_history <= '1;
+    else
+      ring_skip_history <= {ring_skip_history[RING_HISTORY-2:0], skip};
+  end
+
   int ring_reset_edges = 0;
   int ring_run_edges   = 0;
   always @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       ring_reset_edges <= ring_reset_edges + 1;
       ring_run_edges   <= 0;
-      if (ring_reset_edges >= 2 && (ring_out_valid !== 1'b0 || ring_irq !== 1'b0))
+      if (ring_reset_edges >= 1 && (ring_out_valid !== 1'b0 || ring_irq !== 1'b0))
         fail("ring_out_valid or ring_irq not 0 during rst_ring_n");
     end else begin
       ring_reset_edges <= 0;
@@ -1275,6 +1351,7 @@ module tnr_top_tb;
     ring_sync();
     ring_fragments_allowed = 0;
     top_expect(STATUS, (u_memory.tiles_written < frame_tiles) ? BUSY : 32'h0, BUSY | DONE);
+    expect_counters(32'h0, 32'h0);
     check_registers(0);
     while (!frame_complete() && u_memory.cycle - start_cycle < 120 * PERIOD_MAX * 8)
       repeat (50) @(posedge clk_ring);
@@ -1330,6 +1407,8 @@ module tnr_top_tb;
     core_reset_assert();
     core_reset_release(32);
     expect_idle(1500, "rst_core_n after one frame start");
+    expect_counters(32'(last_frame_cycles), 32'(120 * case_rows[SMALL]));
+    ring_sync();
 
     // The whole packet lands while the core is held in reset
     configure_frame(SMALL, 1, 0);
@@ -1457,6 +1536,7 @@ module tnr_top_tb;
       ring_reset_assert();
       ring_reset_release(8);
       repeat (20) @(posedge clk_ring);
+      expect_counters(32'h0, 32'h0);
       started = u_memory.first_read_cycle >= 0;
       if (started) begin
         wait_complete();
