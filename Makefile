@@ -50,9 +50,14 @@ bench-check:
 # first since the top's levels check reads the engine's run. The rule checker
 # on every routed database and the project's own checks follow. Every step
 # runs even where an earlier one fails, and the target fails if any did.
+# RECORD names the levels whose figures the run writes to runs/signoff.csv.
+RECORD ?=
+
 signoff: engine-gds engine-views top-gds
 	status=0; \
-	signoff run signoff/tnr_engine.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_engine || status=1; \
-	signoff run signoff/tnr_top.toml -j $(THREADS) --out $(BUILD)/signoff/tnr_top || status=1; \
+	signoff run signoff/tnr_engine.toml -j $(THREADS) $(if $(filter engine,$(RECORD)),--record) \
+	    --out $(BUILD)/signoff/tnr_engine || status=1; \
+	signoff run signoff/tnr_top.toml -j $(THREADS) $(if $(filter top,$(RECORD)),--record) \
+	    --out $(BUILD)/signoff/tnr_top || status=1; \
 	$(MAKE) -k engine-rules top-rules own-checks || status=1; \
 	exit $$status
