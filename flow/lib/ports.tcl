@@ -5,10 +5,11 @@
 # Puts a buffer at each input port whose net reaches a gate other than a
 # buffer, an inverter or a register's data input (a reset pin counts as a
 # gate), and at each output port that such a gate drives, so that every
-# port that switches meets a buffer first. Clock ports and unread inputs
+# port that switches meets a buffer first. With outputs "every", each
+# output port gets one, whatever drives it. Clock ports and unread inputs
 # are left as they are. Repairs would remove a buffer put in by hand, so
 # each is kept by dont_touch.
-proc ports_buffer_bare {buffer_cell} {
+proc ports_buffer_bare {buffer_cell {outputs bare}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -29,7 +30,7 @@ proc ports_buffer_bare {buffer_cell} {
         if {[$bterm getIoType] eq "INPUT"} {
             set gates [lsearch -all -inline -regexp -not $loads {^(BUF|INV)|^(SDF|DFF)\w*/(D|SI)$}]
             if {![llength $gates]} continue
-        } elseif {$driver eq "" || [regexp {^(BUF|INV)} $driver]} {
+        } elseif {$driver eq "" || ($outputs ne "every" && [regexp {^(BUF|INV)} $driver])} {
             continue
         }
         set box [$bterm getBBox]

@@ -193,3 +193,172 @@ proc check_supply_pins {} {
     }
     puts "supply: every supply pin is on its net, and every macro supply pin has a via"
 }
+
+# Cuts in rows at every crossing of the net's straps on two adjacent layers,
+# as many as fit along the crossing at the given cut spacing. The lower
+# layer's shapes may be any of the net's wires, the upper its straps.
+proc strap_via_rows {net_name via_name spacing lower_shapes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set via [[ord::get_db_tech] findVia $via_name]
+    set upper [$via getTopLayer]
+    set cut_x 0
+    set cut_y 0
+    set margin 0
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+            set cut_x [$box getDX]
+            set cut_y [$box getDY]
+        }
+    }
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $upper} {
+            set margin [expr {max($margin, ([$box getDX] - $cut_x) / 2, ([$box getDY] - $cut_y) / 2)}]
+        }
+    }
+    set gap [expr {round($spacing * $dbu)}]
+    set net [$block findNet $net_name]
+
+    set uppers {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $upper} {
+                lappend uppers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set wire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    foreach low $lower_shapes {
+        lassign $low lx0 ly0 lx1 ly1
+        foreach high $uppers {
+            lassign $high hx0 hy0 hx1 hy1
+            set x0 [expr {max($lx0, $hx0)}]
+            set x1 [expr {min($lx1, $hx1)}]
+            set y0 [expr {max($ly0, $hy0)}]
+            set y1 [expr {min($ly1, $hy1)}]
+            if {$x0 >= $x1 || $y0 >= $y1} continue
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set step [expr {$cut_x + $gap}]
+                set room [expr {$x1 - $x0 - 2 * $margin - $cut_x}]
+                set along x
+            } else {
+                set step [expr {$cut_y + $gap}]
+                set room [expr {$y1 - $y0 - 2 * $margin - $cut_y}]
+                set along y
+            }
+            if {$room < 0} continue
+            set cuts [expr {$room / $step + 1}]
+            set first [expr {($room - ($cuts - 1) * $step) / 2 + $margin}]
+            for {set index 0} {$index < $cuts} {incr index} {
+                if {$along eq "x"} {
+                    set x [expr {$x0 + $first + $index * $step + $cut_x / 2}]
+                    set y [expr {($y0 + $y1) / 2}]
+                } else {
+                    set x [expr {($x0 + $x1) / 2}]
+                    set y [expr {$y0 + $first + $index * $step + $cut_y / 2}]
+                }
+                odb::dbSBox_create $wire $via $x $y STRIPE
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# A net's straps on one layer, lengthened at both ends, so that the last
+# cuts of a crossing at a strap's end keep their end enclosure.
+proc extend_strap_ends {net_name layer_name length} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set net [$block findNet $net_name]
+    set reach [expr {round($length * $dbu)}]
+    set ends {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend ends [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach end $ends {
+        lassign $end x0 y0 x1 y1
+        if {[$layer getDirection] eq "VERTICAL"} {
+            odb::dbSBox_create $wire $layer $x0 [expr {$y0 - $reach}] $x1 [expr {$y0 + $reach}] STRIPE
+            odb::dbSBox_create $wire $layer $x0 [expr {$y1 - $reach}] $x1 [expr {$y1 + $reach}] STRIPE
+        } else {
+            odb::dbSBox_create $wire $layer [expr {$x0 - $reach}] $y0 [expr {$x0 + $reach}] $y1 STRIPE
+            odb::dbSBox_create $wire $layer [expr {$x1 - $reach}] $y0 [expr {$x1 + $reach}] $y1 STRIPE
+        }
+    }
+    return [llength $ends]
+}
+
+# Every strap of the net on the lower layer must run past the edges of the
+# upper layer's straps that it meets, by the cut's end enclosure, so that
+# the cuts at its ends keep it. Fails the stage otherwise.
+proc check_strap_end_enclosure {net_name lower_name upper_name enclosure} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    set lower [$tech findLayer $lower_name]
+    set upper [$tech findLayer $upper_name]
+    set vertical [expr {[$lower getDirection] eq "VERTICAL"}]
+    set reach [expr {round($enclosure * $dbu)}]
+    set net [$block findNet $net_name]
+
+    set wires [dict create]
+    set crossings {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box getTechLayer] eq $lower} {
+                set key [expr {$vertical ? "[$box xMin] [$box xMax]" : "[$box yMin] [$box yMax]"}]
+                set low [expr {$vertical ? [$box yMin] : [$box xMin]}]
+                set high [expr {$vertical ? [$box yMax] : [$box xMax]}]
+                if {[dict exists $wires $key]} {
+                    lassign [dict get $wires $key] old_low old_high
+                    set low [expr {min($low, $old_low)}]
+                    set high [expr {max($high, $old_high)}]
+                }
+                dict set wires $key [list $low $high]
+            } elseif {[$box getTechLayer] eq $upper} {
+                lappend crossings $rect
+            }
+        }
+    }
+
+    set short {}
+    dict for {key span} $wires {
+        lassign $key across0 across1
+        lassign $span low high
+        set first ""
+        set last ""
+        foreach rect $crossings {
+            lassign $rect x0 y0 x1 y1
+            if {$vertical} {
+                if {$x1 <= $across0 || $x0 >= $across1 || $y1 <= $low || $y0 >= $high} continue
+                set edge0 $y0
+                set edge1 $y1
+            } else {
+                if {$y1 <= $across0 || $y0 >= $across1 || $x1 <= $low || $x0 >= $high} continue
+                set edge0 $x0
+                set edge1 $x1
+            }
+            if {$first eq "" || $edge0 < $first} { set first $edge0 }
+            if {$last eq "" || $edge1 > $last} { set last $edge1 }
+        }
+        if {$first eq ""} continue
+        if {$low > $first - $reach || $high < $last + $reach} {
+            lappend short [format "%.3f" [expr {($across0 + $across1) / 2.0 / $dbu}]]
+        }
+    }
+    if {[llength $short]} {
+        error "supply: [llength $short] $net_name straps on $lower_name end inside their last $upper_name crossing, such as at [join [lrange $short 0 4] {, }] um"
+    }
+    puts "supply: every $net_name strap on $lower_name runs $enclosure um past its $upper_name crossings ([dict size $wires] straps)"
+}

@@ -9,7 +9,10 @@ stage_open place
 # Port buffers
 # ============================================================================
 
-ports_buffer_bare $port_buffer
+# Every output leaves from a buffer at its pin: a repair buffer had put the
+# driver of seam_out_data[31] 136 um inside, and the top read 326 ps of
+# slew at that pin at the slow corner (run 010).
+ports_buffer_bare $port_buffer every
 
 # ============================================================================
 # Clock tree

@@ -36,6 +36,17 @@ proc corridor_nets {north_low spine_high} {
     return $found
 }
 
+# The net that a buffer just inserted drives. The names given to
+# insert_buffer get a number appended, so the net is found from the cell.
+proc buffer_output_net {buffer} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    if {$inst eq "NULL"} { error "buffer_output_net: no cell [get_full_name $buffer]" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "buffer_output_net: [get_full_name $buffer] drives no net"
+}
+
 # Puts a strong buffer at the driver of each net, which then drives the
 # long wire alone; returns the buffers' output nets.
 proc corridor_drive {nets buffer_cell} {
@@ -53,20 +64,9 @@ proc corridor_drive {nets buffer_cell} {
         }
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
-            -buffer_name corridor_buffer_$index -net_name corridor_net_$index
-        # The new buffer drives either the old net (a port's, which keeps
-        # its name) or the new one
-        set long ""
-        foreach candidate [list [$block findNet [$net getName]] [$block findNet corridor_net_$index]] {
-            if {$candidate eq "NULL"} continue
-            foreach iterm [$candidate getITerms] {
-                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $buffer_cell} {
-                    set long $candidate
-                }
-            }
-        }
-        if {$long eq ""} { error "corridor_drive: no buffer found on [$net getName]" }
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name corridor_buffer_$index -net_name corridor_net_$index]
+        set long [buffer_output_net $buffer]
         lappend driven $long
         incr index
     }

@@ -157,14 +157,16 @@ for {set column 0} {$column < 3} {incr column} {
 # ============================================================================
 
 # M7 straps keep off the reserved SoC tracks as in the engine: two wires of
-# minimum width between two reserved tracks. M8 and M9 carry the bump
-# array's current.
+# minimum width between two reserved tracks. M8 and M9 carry power alone,
+# and a dense M8 keeps the hops on the thin M7 straps short.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set strap_pitch 5.12
+set m8_pitch    6.4
+set m9_pitch    12.5
 set m7_groups [free_track_groups M7 [expr {$core_margin + 4.0}] [expr {$die_width - $core_margin}] [expr {$strap_pitch / 2}]]
 set m7_offset [expr {[lindex $m7_groups 0 0] - $core_margin}]
 
@@ -175,8 +177,8 @@ foreach wire {0 2} {
     add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $strap_pitch \
         -spacing [expr {$strap_pitch / 2 - 0.032}] -offset [expr {$m7_offset + $wire * 0.064}] -starts_with POWER
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - 1.6}] -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - 1.6}] -offset 5.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -184,9 +186,56 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# Feed band over each engine column. The sign-off's drop analysis draws an
+# engine's current at the middle of each of its M6 supply pins, and those
+# pins are minimum-width wires, so each group of free M7 tracks within 1.3
+# um of the column's centre line carries VDD or VSS on its outer tracks,
+# with cuts down to each M6 pin and rows of cuts up to every M8 strap. The
+# middle track stays free, as its cuts would stand too near the others.
+set straps {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                dict set straps [expr {([$box xMin] + [$box xMax]) / 2}] $net
+            }
+        }
+    }
+}
+set band_wires {VDD {} VSS {}}
+for {set column 0} {$column < 4} {incr column} {
+    set middle [expr {$edge + $column * ($engine_width + $channel) + $engine_width / 2}]
+    set net VSS
+    foreach group [free_track_groups M7 [expr {$middle - 1.3}] [expr {$middle + 1.3}] 0] {
+        set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+        set free {}
+        foreach track [list [lindex $group 0] [lindex $group end]] {
+            set at [expr {round($track * $dbu)}]
+            if {[dict exists $straps $at]} {
+                set net [dict get $straps $at]
+            } else {
+                lappend free $track
+            }
+        }
+        dict lappend band_wires $net {*}$free
+    }
+}
+foreach net {VDD VSS} {
+    set wires [lsort -real -unique [dict get $band_wires $net]]
+    narrow_straps $net M7 $wires
+    set shapes {}
+    foreach position $wires {
+        set at [expr {round($position * $dbu)}]
+        lappend shapes [list [expr {$at - 16}] [expr {round($core_margin * $dbu)}] [expr {$at + 16}] [expr {round(($die_height - $core_margin) * $dbu)}]]
+    }
+    puts "power: $net [llength $wires] feed band wires on M7, [strap_via_rows $net VIA78 0.046 $shapes] cuts to M8"
+}
+
 # Engine supply pins are minimum-width M6 straps
 foreach net {VDD VSS} {
     puts "power: $net [narrow_strap_vias $net VIA67 0.045] vias M6 to M7"
+    puts "power: $net [extend_strap_ends $net M7 0.048] M7 strap ends lengthened"
+    check_strap_end_enclosure $net M7 M8 0.011
 }
 
 block_soc_tracks $rules_reserved_tracks

@@ -122,6 +122,12 @@ foreach net $corridor {
 }
 puts "place: [llength $corridor] nets between the north strip and the spine held against repair"
 
+# The router ran their long legs up the empty middle channel on M3, at
+# three times M7's resistance, and their far loads then saw up to 445 ps of
+# slew at the slow corner (run 010). They keep to M5 and above: held to M6
+# and M7 alone, they left 352 shorts on M7 where they leave the spine.
+layout_net_layers $corridor $corridor_layers
+
 estimate_parasitics -placement
 repair_design
 

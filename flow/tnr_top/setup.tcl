@@ -93,6 +93,7 @@ set balance_buffer       BUFx2_ASAP7_75t_SL
 set balance_limit        50
 set port_buffer          BUFx4_ASAP7_75t_R
 set corridor_buffer      BUFx12f_ASAP7_75t_L
+set corridor_layers      M5-M7
 set setup_margin      10
 set hold_margin       10
 
