@@ -441,7 +441,7 @@ u_addr_gen    tnr_addr_gen  tile addresses from frame bases, stripe and the
                             slices' tile counts, summed in two stages
 u_slice_0..3  tnr_slice     R buffers (3 beats per engine), tile counters of
                             each engine and kind, window and output links of
-                            one engine column, column done
+                            one engine column, column done, start barrier
 u_seam        tnr_seam      seam message routing between neighbours
 u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
                             ring_irq
@@ -455,6 +455,24 @@ one cycle. Each slice registers its request flags and tile indices before they
 travel to the centre, the masters pick from registered inputs, each slice's
 write beat is zero outside its own turn so that the centre merges the four
 columns with an OR, and each slice reports one done pulse for its column.
+
+A start barrier brings the engines to block (0, 0) of a frame close together.
+Over the first load of rows 0 and 1, the engines get unequal shares of the
+read bandwidth and would finish it far apart. An engine that leads its left
+neighbour at a row start by more than the slack of the seam link stalls at
+block (r, 0) (5.5), and the stall moves one engine to the right at each
+following row. Each slice therefore holds an engine's request of reference
+tile (1, 4), the last tile that block (0, 0) needs in every stripe, until all
+eight engines have asked for theirs, and then shows the eight requests to the
+read master together. The request is held rather than the tile, because the
+beats of the tiles requested after a held tile would stop the shared R channel
+for every engine. The columns' flags and the release are registered at both
+ends, so the last engine's request reaches the read master five cycles later
+than it would without the barrier. An engine that never asks for the tile
+(first frame, one block row) counts as reached at its done. The barrier cannot
+cover the read itself, so the engines still start up to one read's latency
+spread and arbitration apart, and a lead above the seam slack still costs a
+few cycles at row 1.
 
 The R channel is shared by the eight engines in arrival order, so one engine
 that stops taking window words would hold RREADY low for all. Each engine

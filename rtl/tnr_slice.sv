@@ -48,7 +48,9 @@ module tnr_slice #(
 
   // frame control
   input  logic                  frame_start,
-  output logic                  column_done
+  output logic                  column_done,
+  output logic                  start_reached,
+  input  logic                  start_release
 );
 
   localparam logic [1:0] COLUMN_INDEX = 2'(COLUMN);
@@ -308,6 +310,25 @@ module tnr_slice #(
   end
 
   // ==========================================================================
+  // Start barrier
+  // ==========================================================================
+
+  // The column reports once both engines have reached the barrier, and the
+  // release from the centre is registered again beside the engines
+  logic [1:0] engine_reached;
+  logic       start_release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_reached   <= 1'b0;
+      start_release_q <= 1'b0;
+    end else begin
+      start_reached   <= &engine_reached;
+      start_release_q <= start_release;
+    end
+  end
+
+  // ==========================================================================
   // Per engine
   // ==========================================================================
 
@@ -444,6 +465,60 @@ module tnr_slice #(
     a_take_loaded : assert property (@(posedge clk) disable iff (!rst_n)
       !(req_take[j] && !(req_pending_q && !req_moved_q && !req_step_q)));
 
+    // ------------------------------------------------------------------------
+    // Start barrier
+    // ------------------------------------------------------------------------
+
+    localparam index_t BARRIER_TILE = index_t'(960 + 120 * ENGINE + 4);
+
+    logic barrier_next_q;
+    logic barrier_move;
+    logic barrier_hold_d;
+    logic barrier_hold_q;
+    logic reached_q;
+
+    // Reference tile (1, 4) completes the need of block (0, 0) in every
+    // stripe. Its request is kept from the centre until every engine has
+    // asked for its own, so that the engines start block (0, 0) within the
+    // spread of one read rather than that of the whole first load. The
+    // compare is registered: the count has settled by the cycle of the
+    // next move, as moves are four cycles apart at least.
+    always_ff @(posedge clk) begin
+      barrier_next_q <= (order_index[1] == BARRIER_TILE);
+    end
+
+    assign barrier_move   = req_moved_q & req_reference_q & barrier_next_q;
+    assign barrier_hold_d = barrier_move | (barrier_hold_q & ~start_release_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        barrier_hold_q <= 1'b0;
+      end else begin
+        barrier_hold_q <= barrier_hold_d;
+      end
+    end
+
+    // An engine that never asks for the tile (first frame, one block row)
+    // counts as reached at its done, so the others are released by then
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_start_q) begin
+        reached_q <= 1'b0;
+      end else begin
+        reached_q <= reached_q | barrier_move | engine_done_q[j];
+      end
+    end
+
+    assign engine_reached[j] = reached_q;
+
+    // The registered compare agrees with the count in the cycle after the move
+    a_barrier_tile : assert property (@(posedge clk) disable iff (!rst_n)
+      !(req_moved_q && req_reference_q && ((order_index[1] == BARRIER_TILE) != barrier_next_q)));
+
+    // The release follows this engine's own move. A copy left from the last
+    // frame clears within six cycles of the frame start, long before it.
+    a_barrier_release : assert property (@(posedge clk) disable iff (!rst_n)
+      !(barrier_move && start_release_q));
+
     assign out_index[j]   = order_index[2];
     assign taken_index[j] = taken_index_q;
 
@@ -452,7 +527,7 @@ module tnr_slice #(
       if (!rst_n) begin
         req_shown_q <= 1'b0;
       end else begin
-        req_shown_q <= req_pending_q;
+        req_shown_q <= req_pending_q & ~barrier_hold_d;
       end
     end
 

@@ -411,6 +411,8 @@ module tnr_top (
   logic [3:0][255:0]  wbeat_data;
   logic               frame_start;
   logic [3:0]         column_done;
+  logic [3:0]         start_reached;
+  logic               start_release;
 
   tnr_slice #(
     .COLUMN (0)
@@ -448,7 +450,9 @@ module tnr_top (
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[0]),
     .frame_start     (frame_start),
-    .column_done     (column_done[0])
+    .column_done     (column_done[0]),
+    .start_reached   (start_reached[0]),
+    .start_release   (start_release)
   );
 
   tnr_slice #(
@@ -487,7 +491,9 @@ module tnr_top (
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[1]),
     .frame_start     (frame_start),
-    .column_done     (column_done[1])
+    .column_done     (column_done[1]),
+    .start_reached   (start_reached[1]),
+    .start_release   (start_release)
   );
 
   tnr_slice #(
@@ -526,7 +532,9 @@ module tnr_top (
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[2]),
     .frame_start     (frame_start),
-    .column_done     (column_done[2])
+    .column_done     (column_done[2]),
+    .start_reached   (start_reached[2]),
+    .start_release   (start_release)
   );
 
   tnr_slice #(
@@ -565,8 +573,29 @@ module tnr_top (
     .wcmd_beat       (wcmd_beat),
     .wbeat_data      (wbeat_data[3]),
     .frame_start     (frame_start),
-    .column_done     (column_done[3])
+    .column_done     (column_done[3]),
+    .start_reached   (start_reached[3]),
+    .start_release   (start_release)
   );
+
+  // ==========================================================================
+  // Start barrier
+  // ==========================================================================
+
+  // Every engine holds the request that completes block (0, 0) until all
+  // eight have reached it. The columns' flags and the release are registered
+  // at both ends, as they cross up to half the spine.
+  logic [3:0] start_reached_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_local) begin
+      start_reached_q <= 4'd0;
+      start_release   <= 1'b0;
+    end else begin
+      start_reached_q <= start_reached;
+      start_release   <= &start_reached_q;
+    end
+  end
 
   // ==========================================================================
   // AXI masters and address generation
