@@ -38,4 +38,7 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 011  2026-12-24  engine unknown-state run  -       -        -     -         -    -        ``011-engine-xcheck.rst``
 012  2026-12-24  top hold round, slack     12.7    0        4.1   -         -    -        ``012-top-hold-round.rst``
 013  2026-12-24  top mutants, new checks   -       -        -     -         -    -        ``013-top-mutants.rst``
+014  2026-12-24  top grid, slack alone     -8.2    -8.2     -7.3  -         -    -        ``014-top-grid-and-corridor.rst``
+015  2026-12-24  top load over seeds       -       -        -     -         -    -        ``015-throughput-seeds.rst``
+016  2026-12-24  clock insertion attempts  6.0     -        10.1  -         -    -        ``016-insertion.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
