@@ -31,10 +31,12 @@ help:
 # Continuous integration
 # ============================================================================
 
-# The benches, the engine flow through placement, the placed engine's
-# equivalence with the RTL, the early sign-off of both levels and the
-# floorplan targets, in that order
-ci: bench-check engine-place engine-equivalence early floorplan-check
+# The benches, the top's load over eight memory seeds, the engine flow
+# through placement, the placed engine's equivalence with the RTL, the
+# engine's early sign-off and the floorplan targets, in that order. The
+# top's early check needs the routed engine's views, so it runs with make
+# signoff, whose whole top sign-off covers it.
+ci: bench-check throughput-check engine-place engine-equivalence early-engine floorplan-check
 .NOTPARALLEL: ci
 
 # Coverage and mutants run from the first landing whose benches passed

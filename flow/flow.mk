@@ -45,7 +45,8 @@ SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flav
 
 .PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
         top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input floorplan-bad-input \
-        engine-picture top-picture pictures engine-density tool-versions engine-equivalence equivalence-bad-input
+        engine-picture top-picture pictures engine-density tool-versions engine-equivalence equivalence-bad-input \
+        early-engine early-top
 FORCE:
 
 .PRECIOUS: $(BUILD)/rules/%.stamp $(BUILD)/rules/%.tcl
@@ -223,8 +224,12 @@ top-floorplan-check: $(TOP)/place.odb
 
 # Constraints and taps before routing: the engine on its placed DEF, the top
 # on its synthesized netlist
-early: $(ENGINE)/place.odb $(TOP)/synth.v
+early: early-engine early-top
+
+early-engine: $(ENGINE)/place.odb
 	signoff run signoff/tnr_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/early_engine
+
+early-top: $(TOP)/synth.v
 	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top
 
 # ============================================================================
