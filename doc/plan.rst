@@ -561,8 +561,14 @@ against 595, a listed miss (review R2).
 The static drop limit of 3% is shared as 1.0% in the engine and 2.0% at the
 top. SRAM power is 2.5 mW per fakeram_256x128 and 1.5 mW per fakeram_256x64.
 The engine grid has M1 and M2 rails and M5 and M6 straps, its power pins being
-the M6 straps. The top has M7 straps over everything and M8 and M9 straps fed
-from bumps 50 um apart on each rail.
+the M6 straps. The top has M7 straps over everything, M8 straps of 1.6 um
+every 6.4 um on each rail and M9 straps of 1.6 um every 12.5 um on each rail,
+the M9 straps being the block's supply pins. The sign-off's drop analysis
+draws an engine's current at the middle of each of its M6 supply pins, so
+every engine column also has a feed band of M7 straps within 1.3 um of its
+centre line, cut down to every engine supply pin and up to every M8 strap.
+Each M7 strap runs at least 11 nm past the last M8 strap that it crosses,
+for the end enclosure of its cuts.
 
 9 Manufacturability rules
 =========================
