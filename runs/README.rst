@@ -41,4 +41,6 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 014  2026-12-24  top grid, slack alone     -8.2    -8.2     -7.3  -         -    -        ``014-top-grid-and-corridor.rst``
 015  2026-12-24  top load over seeds       -       -        -     -         -    -        ``015-throughput-seeds.rst``
 016  2026-12-24  clock insertion attempts  6.0     -        10.1  -         -    -        ``016-insertion.rst``
+017  2026-12-24  engine sign-off, record   111.2   0        -     -         0    -        ``017-make-signoff.rst``
+017  2026-12-24  top sign-off FAIL         19.0    0        -3.7  -         0    -        ``017-make-signoff.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
