@@ -155,9 +155,9 @@ table gives the cause found and what now covers it.
        the sign-off judges them (8.3).
      - Flat timing of the routed top and engine (own check ``flat-timing``),
        and the sign-off's port budgets and port skew.
-     - open: flat skew 71.8 ps at SS and 92.8 ps at FF, and the sign-off's port skew passes, but
-       insertion is 665.5 ps at SS against 595 (run 010); the trunk and the engine's tree each take
-       50 to 80 ps more than planned
+     - open: flat skew 93.0 ps at SS and 90.4 ps at FF, but insertion is 692.8 ps at SS against
+       595, and the sign-off's port skew at FF is 0.5 ps over on 20 port registers (run 017); three
+       attempts reached 623.5 ps at best (run 016)
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.
@@ -204,13 +204,14 @@ table gives the cause found and what now covers it.
        vectors it reaches (e_seam and e_upleft are 28 block rows high).
      - open, accepted
    * - R8
-     - The two engines of a column share one output tile buffer in their
-       slice, so one engine's output waits while the other's tile is held.
-       Over eight memory seeds the top workload measured above 124 cycles a
-       block in 2.
+     - Over eight memory seeds the top workload measured above 124 cycles a
+       block in 2. The shared output tile buffer of each column was first
+       named as the cause, but it cost no block period: the engines started
+       block (0, 0) up to 785 cycles apart, and a lead over about 49 cycles
+       stalled the right neighbour at the next row start.
      - low
-     - None yet: a buffer for each engine costs about 7,000 cells. The load
-       stays within the goal of 91% up to 124.34 cycles a block.
-     - Top workload run over several seeds (only the default seed is in the
-       bench).
-     - open
+     - A start barrier in the slices holds each engine's request of its
+       last reference tile for block (0, 0) until all eight have asked (6).
+     - Own check ``throughput-check``: the top workload over memory seeds 1
+       to 8 against 124.34 cycles a block.
+     - closed: 124.00 on every seed (run 017; runs 015 before and after)
