@@ -211,14 +211,15 @@ SoC's grid must leave the block that 3%, shared as given below.
 ==========  =====  ===============================================  =======
 level       share  measured                                         run
 ==========  =====  ===============================================  =======
-tnr_top     2.0%   8.00% VDD (56.0 mV at u_engine_3), 7.53% VSS     010
-                   (52.7 mV at u_engine_7), open
-tnr_engine  1.0%   0.52% VDD, 0.47% VSS                             010
+tnr_top     2.0%   passes; 0.98% VDD in the estimate with the       017,
+                   engines alone                                    014
+tnr_engine  1.0%   passes (0.52% VDD, 0.47% VSS in run 010)         017
 ==========  =====  ===============================================  =======
 
-The top's worst points lie at the engines' centres. The likely cause is the
-top's way into the engines, its narrow M7 straps and single VIA67 cuts onto
-the engines' minimum-width M6 pins. In the workload run of its sign-off the
+The analysis draws each engine's current at the middle of its M6 supply
+pins, so the top feeds every engine column with a band of M7 straps at its
+centre line, M8 straps every 6.4 um and M9 straps every 12.5 um on each rail
+(run 014). In the workload run of its sign-off the
 top drew 710.6 mW at TT, 694.1 mW of it in the eight engines (run 010).
 
 8 Reserved tracks
@@ -283,28 +284,20 @@ bound itself.
 10 Open items and checks not made
 =================================
 
-The top is not signed off. Its whole sign-off in run 010 failed slack, static
-drop and DRC, and left mutants, equivalence, RTL, electrical and record open.
-The items that bear on integration are listed below.
+The top is not signed off. Its whole sign-off in run 017 failed hold, port
+skew at FF, levels and record, and left mutants and electrical open; static
+drop, DRC, setup and equivalence passed. The items that bear on integration
+are listed below.
 
 ===============================  ==============================================  =====
 item                             state                                           run
 ===============================  ==============================================  =====
-setup and hold, sign-off         -4.3 ps setup at SS (1 endpoint) and -5.7 ps    010,
-                                 hold at FF (102 endpoints), then +12.7 ps and   012
-                                 +4.1 ps after the last ECO round with the
-                                 slack check alone, not yet in a whole run
-insertion delay                  665.5 ps at SS against 595                      010
-static drop, top                 8.00% against 2.0%                              010
-DRC of the merged GDS            118 V7 enclosure markers where the lowest M8    010
-                                 strap meets the ends of the M7 straps, in the
-                                 1,000 of 4,998 windows that the deck ran, and
-                                 the rest of the die not checked
-slew                             50 pins over 320 ps at SS on nets that cross    010,
-                                 the engines on M7, 52 after the last ECO round  012
-equivalence                      the 128 engine scan_in pins cannot be listed    010
-                                 as inserted, and the engines' own equivalence
-                                 and the shift simulation stand in
+setup and hold, sign-off         +19.0 ps setup at SS; -3.7 ps hold at FF on 38   017
+                                 engine inputs
+insertion delay                  692.8 ps at SS against 595 (flat)               017
+AXI port skew at FF              47.5 ps against 47.05, 20 of 687 registers      017
+slew                             73 pins over 320 ps at SS on nets that cross    017
+                                 the engines on M7
 ===============================  ==============================================  =====
 
 The checks below were not made on the block.
@@ -317,5 +310,5 @@ The checks below were not made on the block.
 * The kit has no antenna rules, so no antenna check was made.
 * The kit's SRAMs have no layout, so their cells are empty in the GDS, and
   their timing model is typical only. Figures through the SRAMs are estimates.
-* The database of run 012 had only its slack, electrical and rule checks. The
-  GDS merge, drop, DRC and the project's own checks were not run on it.
+* The clock figures of section 4 come from run 010; run 017's flat check read
+  692.8 ps (SS) and 472.9 ps (FF) of insertion and 93.0 and 90.4 ps of skew.
