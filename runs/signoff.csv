@@ -5,12 +5,12 @@ tnr_engine,core_area_um2,51194
 tnr_engine,die_area_um2,52203.4
 tnr_engine,excepted_endpoints,2730
 tnr_engine,exceptions,20
-tnr_engine,hold_slack_ns,0.004206
+tnr_engine,hold_slack_ns,0.000495
 tnr_engine,load_8k120_pct,90.4726
 tnr_engine,max_delays_ns,0.941
 tnr_engine,period_ns,0.941
 tnr_engine,power_mw,86.7578
-tnr_engine,setup_slack_ns,0.042788
+tnr_engine,setup_slack_ns,0.111224
 tnr_engine,synth_cells,50271
 tnr_engine,timed_endpoints,79215
 tnr_engine,wire_length_um,730090
