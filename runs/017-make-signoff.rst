@@ -117,8 +117,10 @@ load over 8 memory seeds   124.00 on every seed (bound 124.34)              pass
 =========================  ===============================================  ======
 
 The engine floorplan check's chain trace disagrees with the scan shift
-simulation, which passed every chain of the final netlist; its cause was
-not traced in this run.
+simulation, which passed every chain of the final netlist. The same check
+passed on the engine of the working build, placed on 4 threads where this
+run placed on 8, so the placed netlist or its chain list depends on the
+thread count. Its cause was not traced in this run.
 
 5 Hand-off
 ==========
