@@ -229,7 +229,8 @@ channel-bad-input:
 	    test -f $$file || { echo "channel-bad-input: $$file is missing"; exit 1; }; done
 	mkdir -p $(CHANNEL)/bad
 	$(PYTHON) tests/channel/make_bad_floorplans.py top $(TOP)/place.def $(CHANNEL)/bad/top.def
-	$(PYTHON) tests/channel/make_bad_floorplans.py engine $(ENGINE)/place.def flow/tnr_engine/setup.tcl \
+	$(PYTHON) tests/channel/make_bad_floorplans.py engine $(ENGINE)/place.def $(ENGINE)/scan_chains.txt \
+	    flow/tnr_engine/setup.tcl \
 	    $(CHANNEL)/bad/engine.def $(CHANNEL)/bad/setup.tcl
 	if $(call floorplan_run,top,$(TOP_LEFS),$(CHANNEL)/bad/top.def,flow/tnr_top/setup.tcl,$(CHANNEL)/bad/top.rpt) \
 	    > /dev/null; then echo "floorplan check passed a channel 6 um wider than placed"; exit 1; fi
@@ -240,7 +241,10 @@ channel-bad-input:
 	grep -E 'utilization' $(CHANNEL)/bad/engine.rpt
 	grep -q 'FAIL  starting utilization set to 60.0%' $(CHANNEL)/bad/engine.rpt
 	grep -q 'FAIL  scan netlist cells' $(CHANNEL)/bad/engine.rpt
-	@echo "floorplan check fails on the wide channel and the wrong utilization as it must"
+	grep -E 'FAIL  chain [12]:' $(CHANNEL)/bad/engine.rpt
+	grep -q 'FAIL  chain 1: .*broken at' $(CHANNEL)/bad/engine.rpt
+	grep -q 'FAIL  chain 2: .*broken at' $(CHANNEL)/bad/engine.rpt
+	@echo "floorplan check fails on the wide channel, the wrong utilization and the broken chains as it must"
 
 # ============================================================================
 # SLVT share

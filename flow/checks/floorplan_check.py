@@ -92,7 +92,7 @@ class Netlist:
             master = self.layout.master(owner)
             inputs = [name for name, lef_pin in master.pins.items()
                       if lef_pin.direction == "INPUT" and lef_pin.use not in ("POWER", "GROUND")]
-            if not re.match(r"(BUF|INV|HB)", master.name) or len(inputs) != 1:
+            if not re.match(r"(CK)?(BUF|INV|HB)", master.name) or len(inputs) != 1:
                 return owner, pin
             net = self.pin_net.get((owner, inputs[0]))
         return None

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# make_bad_floorplans.py : wide channel and wrong utilization inputs
+# make_bad_floorplans.py : wide channel, wrong utilization and broken chain
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -40,9 +40,27 @@ def top(args):
     print(f"make_bad_floorplans: u_engine_4 and u_engine_5 {SHIFT_UM} um east in {args.out_def}")
 
 
+def swap_scan_inputs(text, chains_file):
+    """The scan inputs of the hundredth flops of chains 1 and 2 trade nets,
+    so that both chains break there."""
+    with open(chains_file) as handle:
+        chains = {int(words[1]): words[4:] for words in (line.split() for line in handle)
+                  if words and words[0] == "chain"}
+    if 1 not in chains or 2 not in chains or min(len(chains[1]), len(chains[2])) < 100:
+        sys.exit(f"make_bad_floorplans: chains 1 and 2 of 100 flops not found in {chains_file}")
+    first, second = chains[1][99], chains[2][99]
+    pins = [f"( {first} SI )", f"( {second} SI )"]
+    for pin in pins:
+        if text.count(pin) != 1:
+            sys.exit(f"make_bad_floorplans: {pin} found {text.count(pin)} times")
+    text = text.replace(pins[0], "\0").replace(pins[1], pins[0]).replace("\0", pins[1])
+    print(f"make_bad_floorplans: scan inputs of {first} and {second} swapped")
+    return text
+
+
 def engine(args):
-    """An engine die ten percent taller than placed, and a setup that asks
-    for 60% utilization."""
+    """An engine die ten percent taller than placed, two chains broken, and a
+    setup that asks for 60% utilization."""
     with open(args.def_file) as handle:
         text = handle.read()
     match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -51,6 +69,7 @@ def engine(args):
     x1, y1, x2, y2 = (int(value) for value in match.groups())
     taller = y2 + round((y2 - y1) * EXTRA_HEIGHT)
     text = text[:match.start()] + f"DIEAREA ( {x1} {y1} ) ( {x2} {taller} ) ;" + text[match.end():]
+    text = swap_scan_inputs(text, args.chains)
     with open(args.out_def, "w") as handle:
         handle.write(text)
 
@@ -73,6 +92,7 @@ def main():
     top_parser.add_argument("out_def")
     engine_parser = levels.add_parser("engine")
     engine_parser.add_argument("def_file")
+    engine_parser.add_argument("chains")
     engine_parser.add_argument("setup")
     engine_parser.add_argument("out_def")
     engine_parser.add_argument("out_setup")
