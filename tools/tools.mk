@@ -7,6 +7,7 @@ LAYOUT_TOOL  := laypnr
 SIM_TOOL     := poppy
 EQUIV_TOOL   := eqcheck
 PICTURE_TOOL := openroad
+EXTRACT_TOOL := openroad
 
 THREADS      ?= 8
 CPUS         ?= 0-7
@@ -36,6 +37,9 @@ PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -thr
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
                 $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Parasitics of a saved stage (tools/layout.tcl, layout_extract)
+export EXTRACT_TOOL
 
 # A stage reruns when the tools change too
 TOOL_STAMP   := tools/tools.mk tools/synth.tcl tools/layout.tcl
