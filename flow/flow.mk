@@ -137,7 +137,8 @@ engine-abstract: $(ENGINE_VIEWS)/tnr_engine.lef
 
 TOP          := $(BUILD)/tnr_top
 TOP_SDC      := constraints/tnr_top_func.sdc
-TOP_FLOW     := flow/tnr_top/setup.tcl $(FLOW_LIB)
+TOP_FLOW     := flow/tnr_top/setup.tcl $(addprefix flow/tnr_top/,chains.tcl reset.tcl figures.tcl trunk.tcl \
+                corridor.tcl) $(FLOW_LIB)
 
 # The top reads the engine's final views (LEF and one Liberty file a corner,
 # written from the routed engine) from synthesis on, so that its tree and

@@ -156,8 +156,7 @@ stage_save $to
 # ============================================================================
 
 if {$routed} {
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/$to.spef
+    layout_extract $build_dir/$to.def $top_lefs $kit_dir/rcx_patterns.rules $kit_dir/setRC.tcl $build_dir/$to.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/$to.spef
     }

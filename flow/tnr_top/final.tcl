@@ -26,8 +26,7 @@ stage_save final
 # Parasitics and timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+layout_extract $build_dir/final.def $top_lefs $kit_dir/rcx_patterns.rules $kit_dir/setRC.tcl $build_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
 }

@@ -43,8 +43,7 @@ stage_save route
 # ============================================================================
 
 # Extraction drops the router's patches, so it comes after the save
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+layout_extract $build_dir/route.def $top_lefs $kit_dir/rcx_patterns.rules $kit_dir/setRC.tcl $build_dir/route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route.spef
 }

@@ -43,6 +43,13 @@ foreach {corner tag} $corners {
     read_liberty -corner $corner $views_dir/tnr_engine_$corner.lib
 }
 
+# The layout's LEF files, for the extraction of a saved stage
+set top_lefs [list $kit_dir/lef/asap7_tech_1x_201209.lef]
+foreach flavour {L R SL} {
+    lappend top_lefs $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+lappend top_lefs $views_dir/tnr_engine.lef
+
 # ============================================================================
 # Settings
 # ============================================================================
