@@ -43,4 +43,5 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 016  2026-12-24  clock insertion attempts  6.0     -        10.1  -         -    -        ``016-insertion.rst``
 017  2026-12-24  engine sign-off, record   111.2   0        -     -         0    -        ``017-make-signoff.rst``
 017  2026-12-24  top sign-off FAIL         19.0    0        -3.7  -         0    -        ``017-make-signoff.rst``
+018  2026-12-24  top ECO rounds, slack     3.6     -        2.7   -         -    -        ``018-top-parasitics-and-slew.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
