@@ -44,4 +44,7 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 017  2026-12-24  engine sign-off, record   111.2   0        -     -         0    -        ``017-make-signoff.rst``
 017  2026-12-24  top sign-off FAIL         19.0    0        -3.7  -         0    -        ``017-make-signoff.rst``
 018  2026-12-24  top ECO rounds, slack     3.6     -        2.7   -         -    -        ``018-top-parasitics-and-slew.rst``
+019  2026-12-24  engine sign-off PASS      111.2   0        0.5   -         0    -        ``019-make-signoff.rst``
+019  2026-12-24  top sign-off FAIL         19.2    0        11.9  -         0    -        ``019-make-signoff.rst``
+020  2026-12-24  top slew trials, route    21.6    -        14.5  7         -    -        ``020-top-slew-trials.rst``
 ===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
