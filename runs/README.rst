@@ -15,27 +15,27 @@ before hold repair up to placement and after it from the clock tree on. A synthe
 before any repair. Area is that of the standard cells and macros in um2. A
 dash marks a figure that the stage reached does not give.
 
-===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
-run  date        stage reached            WNS     TNS      hold  overflow  DRC  area     record
-===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
-001  2026-12-23  engine synthesis         -73.8   -13,232  -     -         -    26,472   ``001-first-synthesis.rst``
-002  2026-12-23  engine placement         -38.1   -38.1    -4.3  -         -    28,772   ``002-placement.rst``
-002  2026-12-23  top placement            -528.5  -15,228  -6.2  -         -    420,177  ``002-placement.rst``
-003  2026-12-23  CI at 5711981            -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
-003  2026-12-23  CI at dd69c59            47.9    0        -4.2  -         -    28,773   ``003-ci.rst``
-003  2026-12-24  engine global route      34.4    0        10.0  22        -    29,835   ``003-engine-first-pass.rst``
-003  2026-12-24  engine final, GDS        49.0    0        8.4   -         0    29,604   ``003-engine-first-pass.rst``
-004  2026-12-24  top placement            -399.7  -25,546  -6.4  -         -    427,796  ``004-top-first-pass.rst``
-004  2026-12-24  top global route         39.2    0        9.9   12        -    428,458  ``004-top-first-pass.rst``
-004  2026-12-24  top final, GDS           -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
-006  2026-12-24  engine final, sign-off   42.8    0        4.2   -         0    29,628   ``006-engine-signoff.rst``
-007  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``007-engine-signoff-pass.rst``
-008  2026-12-24  top ECO, first build     -56.0   -850     0.7   -         -    -        ``008-top-clock.rst``
-008  2026-12-24  top ECO, balanced tree   30.7    0        10.1  -         -    -        ``008-top-clock.rst``
-009  2026-12-24  top mutants              -       -        -     -         -    -        ``009-top-mutants.rst``
-010  2026-12-24  engine sign-off PASS     42.8    0        4.2   -         0    29,628   ``010-make-signoff.rst``
-010  2026-12-24  top sign-off FAIL        -4.3    -4.3     -5.7  -         118  428,768  ``010-make-signoff.rst``
-011  2026-12-24  engine unknown-state run  -       -        -     -         -    -        ``011-engine-xcheck.rst``
+===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
+run  date        stage reached             WNS     TNS      hold  overflow  DRC  area     record
+===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
+001  2026-12-23  engine synthesis          -73.8   -13,232  -     -         -    26,472   ``001-first-synthesis.rst``
+002  2026-12-23  engine placement          -38.1   -38.1    -4.3  -         -    28,772   ``002-placement.rst``
+002  2026-12-23  top placement             -528.5  -15,228  -6.2  -         -    420,177  ``002-placement.rst``
+003  2026-12-23  CI at 5711981             -38.1   -38.1    -4.3  -         -    28,772   ``003-ci.rst``
+003  2026-12-23  CI at dd69c59             47.9    0        -4.2  -         -    28,773   ``003-ci.rst``
+003  2026-12-24  engine global route       34.4    0        10.0  22        -    29,835   ``003-engine-first-pass.rst``
+003  2026-12-24  engine final, GDS         49.0    0        8.4   -         0    29,604   ``003-engine-first-pass.rst``
+004  2026-12-24  top placement             -399.7  -25,546  -6.4  -         -    427,796  ``004-top-first-pass.rst``
+004  2026-12-24  top global route          39.2    0        9.9   12        -    428,458  ``004-top-first-pass.rst``
+004  2026-12-24  top final, GDS            -26.8   -337     2.6   -         0    428,704  ``004-top-first-pass.rst``
+006  2026-12-24  engine final, sign-off    42.8    0        4.2   -         0    29,628   ``006-engine-signoff.rst``
+007  2026-12-24  engine sign-off PASS      42.8    0        4.2   -         0    29,628   ``007-engine-signoff-pass.rst``
+008  2026-12-24  top ECO, first build      -56.0   -850     0.7   -         -    -        ``008-top-clock.rst``
+008  2026-12-24  top ECO, balanced tree    30.7    0        10.1  -         -    -        ``008-top-clock.rst``
+009  2026-12-24  top mutants               -       -        -     -         -    -        ``009-top-mutants.rst``
+010  2026-12-24  engine sign-off PASS      42.8    0        4.2   -         0    29,628   ``010-make-signoff.rst``
+010  2026-12-24  top sign-off FAIL         -4.3    -4.3     -5.7  -         118  428,768  ``010-make-signoff.rst``
+011  2026-12-24  engine unknown state      -       -        -     -         -    -        ``011-engine-xcheck.rst``
 012  2026-12-24  top hold round, slack     12.7    0        4.1   -         -    -        ``012-top-hold-round.rst``
 013  2026-12-24  top mutants, new checks   -       -        -     -         -    -        ``013-top-mutants.rst``
 014  2026-12-24  top grid, slack alone     -8.2    -8.2     -7.3  -         -    -        ``014-top-grid-and-corridor.rst``
@@ -47,4 +47,4 @@ run  date        stage reached            WNS     TNS      hold  overflow  DRC  
 019  2026-12-24  engine sign-off PASS      111.2   0        0.5   -         0    -        ``019-make-signoff.rst``
 019  2026-12-24  top sign-off FAIL         19.2    0        11.9  -         0    -        ``019-make-signoff.rst``
 020  2026-12-24  top slew trials, route    21.6    -        14.5  7         -    -        ``020-top-slew-trials.rst``
-===  ==========  =======================  ======  =======  ====  ========  ===  =======  ===========================
+===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
