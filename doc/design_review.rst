@@ -62,7 +62,7 @@ passes.
        write-address mux (5.3).
      - The RTL assertion of finding 3, and signed-off timing of the
        centre-to-macro address paths at SS.
-     - closed: the engine is signed off (run 007); its 112 SRAM address pins have +138.9 ps of setup at SS
+     - closed: the engine is signed off (runs 007 and 019); its 112 SRAM address pins have +138.9 ps of setup at SS
        with that run's parasitics, worst from ``u_search.rd_pair[5]`` (``make engine-address-report``)
    * - 5
      - A 2-beat R buffer per engine stalled the whole R channel when two
@@ -155,9 +155,9 @@ table gives the cause found and what now covers it.
        the sign-off judges them (8.3).
      - Flat timing of the routed top and engine (own check ``flat-timing``),
        and the sign-off's port budgets and port skew.
-     - open: flat skew 93.0 ps at SS and 90.4 ps at FF, but insertion is 692.8 ps at SS against
-       595, and the sign-off's port skew at FF is 0.5 ps over on 20 port registers (run 017); three
-       attempts reached 623.5 ps at best (run 016)
+     - open: the sign-off's port budgets and port skew pass at every corner (run 019), but the flat
+       check reads an insertion of 723.1 ps at SS against 595 and a skew of 108.1 ps at FF against 100
+       (83.9 ps at SS; run 019); three attempts at the insertion reached 623.5 ps at best (run 016)
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.
@@ -214,4 +214,4 @@ table gives the cause found and what now covers it.
        last reference tile for block (0, 0) until all eight have asked (6).
      - Own check ``throughput-check``: the top workload over memory seeds 1
        to 8 against 124.34 cycles a block.
-     - closed: 124.00 on every seed (run 017; runs 015 before and after)
+     - closed: 124.00 on every seed (runs 017 and 019; runs 015 before and after)

@@ -15,10 +15,10 @@ spine, and a strip along the north edge with the AXI port registers and clock
 port buffers. The block runs clk_core at 1.0625 GHz (941 ps) and clk_ring at
 100 MHz, and the two clocks are asynchronous to each other.
 
-Layout figures come from run 010, the last whole sign-off of both levels,
-built from a clean checkout, and from run 012, the last ECO round of the top.
-The engine passed its sign-off in run 010 and the top failed it (section 10).
-The next whole run of the top will replace the figures of both runs.
+Layout figures come from run 019, the last whole sign-off of both levels,
+built from a clean checkout of commit 9ad9747, unless a section names an
+earlier run. The engine passed its sign-off in run 019 and the top failed it
+(section 10).
 
 2 Outline and pins
 ==================
@@ -27,7 +27,7 @@ The next whole run of the top will replace the figures of both runs.
 -----------
 
 The outlines of both levels are given below (um and um2), as drawn in the
-final databases of run 010.
+final databases of run 019.
 
 ==========  ========  ======  =======  ===========================================
 level       width     height  area     placement
@@ -38,7 +38,7 @@ tnr_engine  288.576   180.9   52,203   eight instances inside tnr_top
 
 Column k holds ``u_engine_2k`` in the north row (R0) and ``u_engine_2k+1`` in
 the south row (MX), with their pins facing the spine. The channels between
-columns are 7.92 um wide (run 010) and hold no cells. Each engine's abstract
+columns are 7.92 um wide (run 019) and hold no cells. Each engine's abstract
 closes M1 to M6 over the whole engine, so the top crosses the engines on M7
 alone.
 
@@ -46,7 +46,7 @@ alone.
 ---------------
 
 The signal pins lie on two edges, as listed below. Positions are in um from
-the block's lower left corner, as placed in run 010.
+the block's lower left corner, as placed in run 019.
 
 ==================================  =====  ======  ==============================
 pins                                edge   layers  position
@@ -68,8 +68,9 @@ The supply pins are described in section 7.
 
 clk_core enters at the middle of the north edge. A trunk of placed buffers
 carries it down the middle channel and along the spine to the eight engine
-clock pins, which it reaches 367.6 to 380.7 ps after the block's pin at SS
-(run 010). Each engine's own tree adds about 260 ps at SS. The top's register
+clock pins, which it reaches 420.6 to 425.6 ps after the block's pin at SS
+in the layout tool's timing of the final database (run 019). Each engine's
+own tree adds about 260 ps at SS. The top's register
 trees are balanced to the engines' mean register arrival by buffer chains at
 their roots. clk_ring enters at the west end of the spine.
 
@@ -83,20 +84,20 @@ the SRAMs'.
 clock     corner  mean register    latest clock     skew, both
                   arrival          pin (insertion)  levels
 ========  ======  ===============  ===============  ==========
-clk_core  SS      599.8            665.5            71.8
-clk_core  TT      462.9            525.3            74.4
-clk_core  FF      388.8            463.1            92.8
-clk_ring  SS      489.3            549.9            70.0
-clk_ring  TT      403.2            458.3            68.8
-clk_ring  FF      358.2            411.5            69.7
+clk_core  SS      639.5            723.1            83.9
+clk_core  TT      494.9            568.0            71.9
+clk_core  FF      416.6            506.2            108.1
+clk_ring  SS      458.2            557.4            80.6
+clk_ring  TT      375.7            469.0            75.3
+clk_ring  FF      332.0            423.2            75.9
 ========  ======  ===============  ===============  ==========
 
-The mean arrivals are those of the top's sign-off in run 010 (clocks check),
-and the latest clock pin and skew come from the flat timing check of the same
-build. The specification limits the insertion delay to 595 ps and the skew to
-100 ps (section 8.3). The insertion delay at SS is 70.5 ps over its limit, a
-listed miss (Tawny-TNR design review, finding R2). Run 012 kept the lengths
-of the balance chains, and its clock arrivals were not measured.
+The mean arrivals are those of the top's sign-off in run 019 (its figures
+``clock_arrival_*``), and the latest clock pin and skew come from the flat
+timing check of the same build. The specification limits the insertion delay
+to 595 ps and the skew to 100 ps (section 8.3). The insertion delay at SS is
+128.1 ps over its limit and the skew at FF 8.1 ps over its limit, both
+listed misses (Tawny-TNR design review, finding R2).
 
 4 Port timing
 =============
@@ -122,9 +123,10 @@ its inputs no hold time beyond that edge. The AXI budgets leave the block 565
 ps of the 941 ps cycle on each AXI path, in and out.
 
 The port registers lie within 5% of the period of the mean arrival (47.05 ps
-for clk_core, 0.5 ns for clk_ring). In run 010 none of the 687 clk_core port
-registers was further off, the worst lying 18.0 ps from the mean at SS, 22.4
-ps at TT and 34.2 ps at FF, and none of the 115 clk_ring port registers.
+for clk_core, 0.5 ns for clk_ring). The sign-off's clocks check found none
+further off at any corner in run 019. Run 010 gave the worst clk_core port
+register 18.0 ps from the mean at SS, 22.4 ps at TT and 34.2 ps at FF; run
+019's offsets by corner were not read out.
 
 5 Resets and register ring
 ==========================
@@ -162,22 +164,22 @@ interface datasheet.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10
 ns. In functional mode both are 0. ``scan_en`` opens the functional clock
 gates, and ``test_mode`` bypasses the reset synchronizers, so the reset ports
-act on the registers directly. The chains are listed below (run 010).
+act on the registers directly. The chains are listed below (run 019).
 
 =========  ========  =========================  ===============  =============
 chains     clock     ports                      flops a chain    engine chains
                                                                  in each
 =========  ========  =========================  ===============  =============
-0 to 29    clk_core  scan_in, scan_out [29:0]   5,523 to 5,525   4
+0 to 29    clk_core  scan_in, scan_out [29:0]   5,524 to 5,526   4
 30, 31     clk_ring  scan_in, scan_out [31:30]  2,024 and 2,023  4
 =========  ========  =========================  ===============  =============
 
-The 32 chains hold 169,749 flops, the 128 engine chains included. Chains are
+The 32 chains hold 169,786 flops, the 128 engine chains included. Chains are
 stitched by location after placement, so their lengths and polarity change
 with each build. Some chains invert, because the SDFH flop has an inverting
 output only. The scan trace of each build (``make scan``) gives the length and
 polarity of each chain, and shift simulation through all chains passed in
-run 010.
+run 019.
 
 7 Power
 =======
@@ -186,17 +188,17 @@ run 010.
 ---------------
 
 The block's supply pins are its M9 straps, which run the height of the block.
-They are listed below (um, final DEF of run 010).
+They are listed below (um, final DEF of run 019).
 
 =====  =====  =====  =====  ======================  =====  ==================
 net    layer  width  pitch  first centre            count  span
 =====  =====  =====  =====  ======================  =====  ==================
-VDD    M9     1.6    25.0   x 6.08                  48     y 1.071 to 414.729
-VSS    M9     1.6    25.0   x 18.58                 47     y 1.071 to 414.729
+VDD    M9     1.6    12.5   x 6.08                  95     y 1.071 to 414.729
+VSS    M9     1.6    12.5   x 12.33                 94     y 1.071 to 414.729
 =====  =====  =====  =====  ======================  =====  ==================
 
-Below them the top has M8 straps of the same width and pitch, M7 straps of
-two minimum-width wires every 5.12 um, and M1 and M2 rails. The engines' supply
+Below them the top has M8 straps, M7 straps (section 7.2) and M1 and M2
+rails. The engines' supply
 pins are their M6 straps, which the top reaches through VIA67 cuts. The
 specification plans the M8 and M9 straps to be fed from bumps 50 um apart on
 each rail (section 8.4).
@@ -211,16 +213,15 @@ SoC's grid must leave the block that 3%, shared as given below.
 ==========  =====  ===============================================  =======
 level       share  measured                                         run
 ==========  =====  ===============================================  =======
-tnr_top     2.0%   passes; 0.98% VDD in the estimate with the       017,
-                   engines alone                                    014
-tnr_engine  1.0%   passes (0.52% VDD, 0.47% VSS in run 010)         017
+tnr_top     2.0%   passes; 0.99% in the sign-off's figures          019
+tnr_engine  1.0%   passes; 0.52% in the sign-off's figures          019
 ==========  =====  ===============================================  =======
 
 The analysis draws each engine's current at the middle of its M6 supply
 pins, so the top feeds every engine column with a band of M7 straps at its
 centre line, M8 straps every 6.4 um and M9 straps every 12.5 um on each rail
 (run 014). In the workload run of its sign-off the
-top drew 710.6 mW at TT, 694.1 mW of it in the eight engines (run 010).
+top drew 711.3 mW at TT, 694.9 mW of it in the eight engines (run 019).
 
 8 Reserved tracks
 =================
@@ -240,7 +241,7 @@ engine  M6     horizontal  0.064  y 0.208, every 0.256     706
 ======  =====  ==========  =====  =======================  ======
 
 The rule checker found no shape on a reserved track of any routed database of
-run 010, nor on the two routed databases of run 012. The top's check judges
+run 019 (nine, of both levels). The top's check judges
 M7 alone, so the top's own shapes on M5 and M6, its VIA67 landings on the
 engines' M6 straps among them, were not judged against the engines' reserved
 tracks. The positions of those tracks in the top's coordinates follow from
@@ -278,26 +279,25 @@ second allows.
 The block periods were measured with shorter latencies. The engine bench
 answered each request after 400 cycles and measured 123.62 cycles a block,
 and the top bench began each read burst 300 to 364 cycles after AR and
-measured 124.00 (both run 010). No bench measured the period with reads at the
+measured 124.00, and 124.00 on each of eight memory seeds (all run 019). No bench measured the period with reads at the
 bound itself.
 
 10 Open items and checks not made
 =================================
 
-The top is not signed off. Its whole sign-off in run 017 failed hold, port
-skew at FF, levels and record, and left mutants and electrical open; static
-drop, DRC, setup and equivalence passed. The items that bear on integration
-are listed below.
+The top is not signed off. Its whole sign-off in run 019 passed setup, hold,
+clocks and port skew, static drop, DRC, LVS, equivalence and levels; it left
+slew and mutants open and failed its record check on a stale pending row
+(runs/019). The items that bear on integration are listed below.
 
 ===============================  ==============================================  =====
 item                             state                                           run
 ===============================  ==============================================  =====
-setup and hold, sign-off         +19.0 ps setup at SS; -3.7 ps hold at FF on 38   017
-                                 engine inputs
-insertion delay                  692.8 ps at SS against 595 (flat)               017
-AXI port skew at FF              47.5 ps against 47.05, 20 of 687 registers      017
-slew                             73 pins over 320 ps at SS on nets that cross    017
-                                 the engines on M7
+setup and hold, sign-off         +19.2 ps setup at SS, +11.9 ps hold at FF        019
+insertion delay                  723.1 ps at SS against 595 (flat)               019
+skew over both levels            108.1 ps at FF against 100 (flat)               019
+slew                             77 pins over 320 ps at SS on nets between the   019
+                                 north strip and the spine
 ===============================  ==============================================  =====
 
 The checks below were not made on the block.
@@ -306,9 +306,8 @@ The checks below were not made on the block.
   modes, so neither their transitions nor at-speed capture were checked.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device and did not trace inside the engines (run
-  010).
+  019).
 * The kit has no antenna rules, so no antenna check was made.
 * The kit's SRAMs have no layout, so their cells are empty in the GDS, and
   their timing model is typical only. Figures through the SRAMs are estimates.
-* The clock figures of section 4 come from run 010; run 017's flat check read
-  692.8 ps (SS) and 472.9 ps (FF) of insertion and 93.0 and 90.4 ps of skew.
+* The port register offsets of section 4 by corner come from run 010.
