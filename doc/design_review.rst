@@ -63,7 +63,7 @@ passes.
      - The RTL assertion of finding 3, and signed-off timing of the
        centre-to-macro address paths at SS.
      - closed: the engine is signed off (runs 007 and 019); its 112 SRAM address pins have +138.9 ps of setup at SS
-       with that run's parasitics, worst from ``u_search.rd_pair[5]`` (``make engine-address-report``)
+       with run 007's parasitics, worst from ``u_search.rd_pair[5]`` (``make engine-address-report``)
    * - 5
      - A 2-beat R buffer per engine stalled the whole R channel when two
        same-ID bursts came back to back.
