@@ -8,24 +8,63 @@ stripe address generation, the seam exchange between stripes and the
 register ring root. It is implemented in ASAP7 at 1.0625 GHz (941 ps) as two
 hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
-![Routed top with its eight engines, run 017](doc/images/tnr_top_routed.png)
+![Routed top with its eight engines, run 019](doc/images/tnr_top_routed.png)
 
-**Status: neither level is signed off in the last whole run.** `make
-signoff` rebuilt both levels from a clean checkout of commit b222a3d and ran
-the whole sign-off of each (run 017). The engine passed every check but its
-record: its setup slack rose from +42.8 to +111.2 ps once every output left
-from a buffer at its pin, and its recorded figures were renewed from that
-build. The top passed static drop, DRC, setup, equivalence and 22 checks in
-all; hold (-3.7 ps on 38 engine inputs at FF), port skew at FF (0.5 ps over on
-20 AXI port registers), slew (73 pins) and mutants (23 of 30) stay open, and
-the flat insertion delay (692.8 ps against 595) misses. Every miss stands in
-`signoff/pending` with its figure and cause, and `runs/017-make-signoff.rst`
-gives the report lines. Only SIGNOFF PASS is signed off.
+**Status: the engine is signed off; the top is not.** `make signoff`
+rebuilt both levels from a clean checkout of commit 9ad9747 and ran the
+whole sign-off of each (run 019). The engine ended SIGNOFF PASS, and again
+in its release run. The top passed setup (+19.2 ps at SS), hold (+11.9 ps at
+FF), its clocks and port skew, static drop, DRC, LVS, equivalence, levels and
+27 checks in all; slew (77 pins over 320 ps at SS) and mutants (23 of 30)
+stay open, and its record check failed only on a pending row that the run
+itself made stale. The project's flat timing check misses the insertion
+delay (723.1 ps at SS against 595) and now the flat skew at FF (108.1 ps
+against 100). Every miss stands in `signoff/pending` with its figure and
+cause, and `runs/019-make-signoff.rst` gives the report lines. Only SIGNOFF
+PASS is signed off.
 
 **RTL freeze: commit ea341e7.** The RTL in `rtl/` is frozen as of that
 commit. An RTL change after it needs a reason from a report, a review or a
 failing test, recorded in `runs/`. The start barrier of the top
 (`runs/015-throughput-seeds.rst`) is the one change since.
+
+## Release 1.0
+
+Release 1.0 is the build of run 019: a clean checkout of commit 9ad9747,
+built with `make signoff` and `make handoff`, then judged on each level with
+`signoff run signoff/NAME.toml --release`, which admits no open item: the
+engine in that checkout, the top in one of commit def8e31, whose changes
+since 9ad9747 are records and documents alone. `runs/021-release.rst`
+gives the report lines.
+
+- **tnr_engine: signed off.** SIGNOFF PASS in the whole run and in its
+  release run: 29 checks pass, the record among them.
+- **tnr_top: not signed off.** SIGNOFF FAIL in its release run: 28 checks
+  pass, the record among them, and mutants and slew fail, as the release
+  bars admit no open item.
+
+Closed since the last release candidate (run 017): hold at FF on the top
+(+11.9 ps), the FF port skew of clk_core, the top's levels check, and the
+floorplan check's chain trace. Open: the top's slew (77 pins), its mutants
+(23 of 30 against 26), the flat insertion delay (723.1 ps at SS against
+595) and the flat skew at FF (108.1 ps against 100); each stands in
+`signoff/pending` with its figure and cause.
+
+The hand-off views are built, never committed: after `make signoff`, `make
+handoff` writes into `build/handoff`, and reads each back once,
+
+| folder | views |
+|---|---|
+| `gds/` | the engine, and the top merged with its eight engines |
+| `views/` | LEF of the engine and of the top; Liberty of both at SS, TT and FF, each corner written in a session of its own |
+| `netlist/` | final netlists of both levels with scan, the engine's placed netlist that its equivalence proof reads, and the top's synthesis netlist |
+| `spef/` | each level at SS, TT and FF, as the sign-off extracted them |
+| `sdc/` | each level in modes func and shift, as the sign-off read them |
+| `manifest.txt` | every file with its stage, commit range, sign-off verdict and SHA-256 |
+
+The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
+`doc/integration.rst` and the rule script with its reports in
+`doc/rules.rst` and `signoff/reports/019/`.
 
 ## Targets and results
 
@@ -35,29 +74,30 @@ the SRAMs rest on their typical-only timing model and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 017 |
-| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis (size check passes) | run 017 |
+| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 019 |
+| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis (size check passes) | run 019 |
 | blend lanes | 4 to 8 | 4 (nearest the size estimate) | `runs/001-first-synthesis.rst` |
-| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 017 (engine sign-off bench) |
-| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 017 (top bench, `make throughput-check`) |
-| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 017 |
-| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), hold passes (FF) | run 017 |
-| top setup and hold, routed, sign-off | 0 ps | +19.0 ps setup (SS); -3.7 ps hold (FF, 38 engine inputs, open) | run 017 |
-| insertion delay from the top clock pin | at most 595 ps | 692.8 ps at SS, 472.9 ps at FF (flat, open); 623.5 ps at best in three attempts | run 017 build, `runs/016-insertion.rst` |
-| skew, flat over both levels | at most 100 ps | 93.0 ps at SS, 90.4 ps at FF | run 017 build |
-| AXI port registers | within 5% of the period of the mean arrival | 20 of 687 over at FF, by 0.5 ps at most (open) | run 017 (clocks check) |
-| channels between engines | at most 8 um | 7.92 um | run 017 (own checks) |
-| engine starting utilization | 56% | 56.0% | run 017 (own checks) |
-| SLVT share | at most 25% a level | engine 5.7%, top 7.3% | run 017 (own checks) |
-| static IR drop, engine share | at most 1.0% | passes | run 017 |
-| static IR drop, top share | at most 2.0% | passes; 0.98% on VDD in the estimate with the engines alone | run 017, `runs/014-top-grid-and-corridor.rst` |
-| manufacturability rules | 0 on every routed database | 0 on the 9 routed databases of both levels | run 017 (`make engine-rules top-rules`) |
-| engine mutants | 26 of 30, 14 of 20 control | passes | run 017 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open) | run 017, `runs/013-top-mutants.rst` |
-| DRC of the merged top GDS | no class beyond a stock block's | passes | run 017 |
-| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 017 (own checks) |
-| coverage, lines and branches | 90% | coverage check passes at both levels | run 017 |
-| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 017 (own checks) |
+| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 019 (engine sign-off bench) |
+| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 019 (top bench, own checks) |
+| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 019 |
+| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 019 |
+| top setup and hold, routed, sign-off | 0 ps | +19.2 ps setup (SS), +11.9 ps hold (FF) | run 019 |
+| slew at the top, sign-off | at most 320 ps (Liberty) | 77 pins over at SS, 56 at TT, 45 at FF, worst 461.2 ps (open) | run 019, `runs/020-top-slew-trials.rst` |
+| insertion delay from the top clock pin | at most 595 ps | 723.1 ps at SS, 506.2 ps at FF (flat, open); 623.5 ps at best in three attempts | run 019 (own checks), `runs/016-insertion.rst` |
+| skew, flat over both levels | at most 100 ps | 83.9 ps at SS, 71.9 ps at TT, 108.1 ps at FF (open) | run 019 (own checks) |
+| AXI port registers | within 5% of the period of the mean arrival | passes at every corner | run 019 (clocks check) |
+| channels between engines | at most 8 um | 7.92 um | run 019 (own checks) |
+| engine starting utilization | 56% | 56.0% | run 019 (own checks) |
+| SLVT share | at most 25% a level | engine 5.7%, top 7.3% | run 019 (own checks) |
+| static IR drop, engine share | at most 1.0% | 0.52% | run 019 |
+| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 019 |
+| manufacturability rules | 0 on every routed database | 0 on the 9 routed databases of both levels | run 019 (`signoff/reports/019/`) |
+| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 019 |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20 | run 019, `runs/013-top-mutants.rst` |
+| DRC of the merged top GDS | no class beyond a stock block's | passes | run 019 |
+| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 019 (own checks) |
+| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 019 |
+| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 019 (own checks) |
 
 ## Using the repository
 
@@ -67,11 +107,10 @@ The test command is
 
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
-placement, equivalence of the placed engine netlist with the RTL, early
-sign-off of both levels (the top's synthesis reads the routed engine's
-views, so the engine is routed too) and the floorplan check; a clean clone
-of commit 91ac32b passed it in 33 minutes on 6 threads, before the top's
-early check left it and the load over eight memory seeds joined it. `make cases`
+placement, equivalence of the placed engine netlist with the RTL, the
+engine's early sign-off, the top's load over eight memory seeds and the floorplan check;
+a clean clone of commit 9ad9747 passed it in 21 minutes on 8 threads, with
+an empty home folder, beside run 019. `make cases`
 regenerates the test cases from the reference model (`model/`), `make
 own-checks` runs the project's own checks (scan shift, unknown outputs after
 reset, flat timing, channels and utilization, SLVT share, the top's load
