@@ -60,8 +60,9 @@ estimate_parasitics -placement
 
 # The spine's tree and the north strip's subtrees are balanced to the
 # engines' registers on estimated wires here, and again after routing.
-foreach root [concat clkbuf_0_clk_core $north_roots] {
-    trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit $root $root
+trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit clkbuf_0_clk_core clkbuf_0_clk_core
+foreach root $north_roots {
+    trunk_balance clk_core clk_core [expr {$engine_clock_latency + $north_clock_offset}] $balance_buffer $balance_limit $root $root
 }
 detailed_placement
 
@@ -85,6 +86,8 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+corridor_catch clock
 detailed_placement
 check_placement -verbose
 

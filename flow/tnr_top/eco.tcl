@@ -72,12 +72,11 @@ if {$routed} {
     if {$from eq "route"} {
         trunk_equalize clk_core clk_core $trunk_tap_cell $balance_limit
     }
-    set roots {clkbuf_0_clk_core}
+    trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit clkbuf_0_clk_core clkbuf_0_clk_core
     foreach inst [$block getInsts] {
-        if {[string match clk_core_north_root_* [$inst getName]]} { lappend roots [$inst getName] }
-    }
-    foreach root $roots {
-        trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit $root $root
+        if {![string match clk_core_north_root_* [$inst getName]]} continue
+        trunk_balance clk_core clk_core [expr {$engine_clock_latency + $north_clock_offset}] $balance_buffer $balance_limit \
+            [$inst getName] [$inst getName]
     }
     read_sdc $sdc_func
     layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
@@ -99,6 +98,7 @@ if {[info exists ::env(ECO_MARGINS)] && $::env(ECO_MARGINS) eq "final"} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+corridor_catch eco
 
 # Only new and resized cells move
 set locked {}

@@ -115,8 +115,19 @@ set axi  [port_names {axi_*}]
 set ring [port_names {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_irq}]
 set test [port_names {rst_core_n rst_ring_n scan_en test_mode scan_in[*] scan_out[*]}]
 
-set axi_half [expr {[llength $axi] * $axi_pin_pitch / 2}]
-set_io_pin_constraint -region top:[format %.3f [expr {$centre - $axi_half}]]-[format %.3f [expr {$centre + $axi_half}]] -pin_names $axi
+# AXI pins by channel and bit at an even pitch, centred on the north edge.
+# Within a region, the pin placer packed each bus tight (the 256 read data
+# pins in 52 um), and the nets that cross the engines below them then ran
+# side by side.
+set axi {}
+foreach bus {ar aw w r b} {
+    lappend axi {*}[lsort -dictionary [port_names axi_${bus}*]]
+}
+set axi_x [expr {$centre - ([llength $axi] - 1) * $axi_pin_pitch / 2}]
+foreach port $axi {
+    place_pin -pin_name $port -layer M3 -location [list $axi_x $die_height] -force_to_die_boundary
+    set axi_x [expr {$axi_x + $axi_pin_pitch}]
+}
 set_io_pin_constraint -region left:[format %.3f [expr {$spine_y0 + 1}]]-[format %.3f [expr {$ring_clock_y - 1}]] -pin_names $ring
 set_io_pin_constraint -region left:[format %.3f [expr {$ring_clock_y + 1}]]-[format %.3f [expr {$spine_y1 - 1}]] -pin_names $test
 

@@ -37,6 +37,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
+corridor_catch global_route
+detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/global_route.congestion.rpt
 

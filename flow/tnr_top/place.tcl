@@ -24,6 +24,22 @@ set spine_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
 # ============================================================================
+# AXI port stage
+# ============================================================================
+
+# The registers at the AXI pins stand under their pins, spread along the
+# north strip, and every other cell leaves the strip for the spine. Left to
+# the placer, both ends of about 600 nets between the strip and the spine
+# met within 40 um of the die's centre, where they crossed the engines side
+# by side, and the slowest broke the slew limit (runs/020). The strip is
+# closed to the placer until the cells are placed.
+set north_low  [expr {[[$block getDieArea] yMax] - round($north_strip * $dbu)}]
+set north_high [[$block getCoreArea] yMax]
+set anchored [port_stage_anchor [port_stage_cells axi_*] $north_low $north_high]
+set evicted [corridor_evict $anchored $spine_high]
+puts "place: [llength $anchored] cells of the AXI port stage under their pins, $evicted others moved to the spine"
+
+# ============================================================================
 # Reset trees
 # ============================================================================
 
@@ -37,6 +53,10 @@ detailed_placement
 foreach name $reset_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
+foreach inst $anchored {
+    $inst setPlacementStatus FIRM
+}
+set strip [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $north_low [[$block getCoreArea] xMax] $north_high]
 set_dont_touch [get_cells $reset_cells]
 set_dont_touch [get_nets [lmap name $reset_cells { string cat $name _out }]]
 
@@ -96,6 +116,21 @@ scan_write_chains $build_dir/scan_chains.txt $chains
 # ============================================================================
 
 global_placement -timing_driven -density $place_density -skip_initial_place
+odb::dbBlockage_destroy $strip
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
+
+# Timing-driven placement buffers each long net from the spine to the strip
+# near its far pin. Moved to the spine, such buffers left one crossing for
+# each pin of the strip (1,862 in all), so they are removed, and repair
+# buffers the nets again once the crossings have their legs.
+set rebuffers [get_cells -quiet rebuffer*]
+if {[llength $rebuffers]} {
+    remove_buffers {*}$rebuffers
+}
+puts "place: [llength $rebuffers] buffers of timing-driven placement removed"
+puts "place: [corridor_evict $anchored $spine_high] cells that timing-driven placement left above the spine moved to it"
 
 reset_reattach rst_core_n
 reset_reattach rst_ring_n
@@ -108,25 +143,11 @@ ports_buffer_bare $port_buffer
 repair_tie_fanout -separation 1.0
 
 # Wires between the north strip and the spine cross the engines on M7,
-# where no repeater can stand. Repair would pile their repeaters at the
-# mouths of the middle channel, so each of these nets gets one strong
-# buffer at its driver and is then held as it is.
-set corridor [corridor_nets [expr {[[$block getDieArea] yMax] - round($north_strip * $dbu)}] \
-    [expr {$spine_high + round($spine_reach * $dbu)}]]
-set corridor [corridor_drive $corridor $corridor_buffer]
-foreach net $corridor {
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
-    }
-}
-puts "place: [llength $corridor] nets between the north strip and the spine held against repair"
-
-# The router ran their long legs up the empty middle channel on M3, at
-# three times M7's resistance, and their far loads then saw up to 445 ps of
-# slew at the slow corner (run 010). They keep to M5 and above: held to M6
-# and M7 alone, they left 352 shorts on M7 where they leave the spine.
-layout_net_layers $corridor $corridor_layers
+# where no repeater can stand. Each gets a leg of its own under its pin,
+# found on the legal placement: on the global one, 400 of the 600 nets that
+# cross once the cells stand in rows were not yet across (run 019).
+detailed_placement
+corridor_catch place
 
 estimate_parasitics -placement
 repair_design

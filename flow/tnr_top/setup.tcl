@@ -87,7 +87,11 @@ set reset_layers     M6-M7
 # libraries' slew took 110 ps more. With 70 ps, 7 clock pins came out at
 # 60.8 ps at TT after routing, over the sign-off's 60. The routed engine clocks its registers
 # 260 ps after its clock pin on average at the slow corner (run 007), and
-# the register tree is balanced to that after routing.
+# the register tree is balanced to that after routing. The north strip's
+# subtrees are balanced later by an offset: their buffers speed up more at
+# the fast corner than the engines' long trunk does, and balanced level at
+# the slow corner they came 60 ps early at the fast one, where the flat skew
+# was then 108.1 ps (run 019).
 set clock_root_buffer    BUFx16f_ASAP7_75t_SL
 set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew       40
@@ -96,11 +100,15 @@ set clock_cluster_size   64
 set trunk_cell           BUFx16f_ASAP7_75t_SL
 set trunk_tap_cell       BUFx12f_ASAP7_75t_SL
 set engine_clock_latency 260
+set north_clock_offset   25
 set balance_buffer       BUFx2_ASAP7_75t_SL
 set balance_limit        50
 set port_buffer          BUFx4_ASAP7_75t_R
 set corridor_buffer      BUFx12f_ASAP7_75t_L
 set corridor_layers      M5-M7
+set corridor_fanout      64
+set landing_buffer       BUFx4_ASAP7_75t_L
+set landing_depth        2.0
 set setup_margin      10
 set hold_margin       10
 
