@@ -49,4 +49,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 020  2026-12-24  top slew trials, route    21.6    -        14.5  7         -    -        ``020-top-slew-trials.rst``
 021  2026-12-24  engine release PASS       111.2   0        0.5   -         0    -        ``021-release.rst``
 021  2026-12-24  top release FAIL          19.2    0        11.9  -         0    -        ``021-release.rst``
+022  2026-12-24  top mutants, survivors    -       -        -     -         -    -        ``022-top-mutants.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
