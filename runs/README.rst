@@ -50,4 +50,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 021  2026-12-24  engine release PASS       111.2   0        0.5   -         0    -        ``021-release.rst``
 021  2026-12-24  top release FAIL          19.2    0        11.9  -         0    -        ``021-release.rst``
 022  2026-12-24  top mutants, survivors    -       -        -     -         -    -        ``022-top-mutants.rst``
+023  2026-12-24  top crossings trial       5.6     0        16.8  2,578     0    -        ``023-top-crossings.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
