@@ -62,8 +62,15 @@ $(TOP)/route_hold.odb: $(TOP)/route_hold.stamp
 	ECO_FROM=route_eco ECO_TO=route_hold ECO_MARGINS=final $(LAYOUT_RUN) flow/tnr_top/eco.tcl \
 	    > $(TOP)/route_hold.log 2>&1 || { tail -30 $(TOP)/route_hold.log; exit 1; }
 
-$(TOP)/final.stamp: $(TOP)/route_hold.odb FORCE
-	@$(STAMP) $@ $(TOP)/route_hold.odb $(TOP_FLOW) flow/tnr_top/final.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
+# The round's few routing violations are routed again on their own nets
+$(TOP)/route_fix.stamp: $(TOP)/route_hold.odb FORCE
+	@$(STAMP) $@ $(TOP)/route_hold.odb $(TOP)/route_hold.drc.rpt $(TOP_FLOW) flow/tnr_top/route_fix.tcl $(TOP_SDC) \
+	    $(RULES_TOP) $(TOOL_STAMP)
+
+$(TOP)/route_fix.odb: $(TOP)/route_fix.stamp
+
+$(TOP)/final.stamp: $(TOP)/route_fix.odb FORCE
+	@$(STAMP) $@ $(TOP)/route_fix.odb $(TOP_FLOW) flow/tnr_top/final.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 
@@ -90,7 +97,7 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 # ============================================================================
 
 # Manufacturability rules on the routed databases; each must have none
-TOP_ROUTED ?= route route_shift route_eco route_hold final
+TOP_ROUTED ?= route route_shift route_eco route_hold route_fix final
 
 top-rules: $(foreach stage,$(TOP_ROUTED),$(TOP)/$(stage).odb)
 	for stage in $(TOP_ROUTED); do \

@@ -5,7 +5,7 @@
 source flow/tnr_top/setup.tcl
 
 set ::clock_tree_built 1
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_hold"}]
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_fix"}]
 stage_open $from
 set_propagated_clock [all_clocks]
 
