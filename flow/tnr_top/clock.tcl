@@ -18,6 +18,7 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 # ============================================================================
 
 set engine_pins [trunk_detach clk_core]
+set ring_engine_pins [trunk_detach clk_ring]
 
 # The tree runs on M6 and M7 above its last level, so it is estimated there
 # and not at the kit's mean clock wire.
@@ -50,20 +51,57 @@ foreach name $trunk_cells {
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lmap name $trunk_cells { string cat $name _out }]]
 
-# The trunk keeps plain wires. A rule of three widths is not in the
+# clk_ring enters at the west end of the spine, and the engines' clk_ring
+# pins lie 13 to 903 um east of it. The tree builder reached them through
+# seven levels that it sized from their load alone: BUFx12f in run 019, and
+# BUFx6f on two levels of the crossing build (run 024), which put the pins
+# 55 ps later and the flat insertion over its limit. The trunk runs east
+# along the spine to the middle of the four columns in three equal steps,
+# then as the same H as clk_core's, so every way from the port passes seven
+# buffers and about 900 um of wire.
+set ring_pin [[$block findBTerm clk_ring] getBBox]
+set ring_x [expr {[$ring_pin xMax] / double($dbu) + $ring_lead_gap}]
+set ring_y [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2.0 / $dbu}]
+set ring_middle [expr {([trunk_pin_x u_engine_0 clk_ring] + [trunk_pin_x u_engine_6 clk_ring]) / 2}]
+set ring_lead {}
+for {set step 0} {$step <= $ring_lead_steps} {incr step} {
+    lappend ring_lead [list [expr {$ring_x + ($ring_middle - $ring_x) * $step / $ring_lead_steps}] $ring_y]
+}
+set ring_cells [trunk_build clk_ring clk_ring $ring_lead $ring_y $trunk_cell $trunk_tap_cell]
+global_connect
+detailed_placement
+foreach name $ring_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $ring_cells]
+set_dont_touch [get_nets [lmap name $ring_cells { string cat $name _out }]]
+
+# The trunk keeps the least width. A rule of three widths is not in the
 # layers' width tables, so the router wrote it at the least width, and wires
 # drawn at a table width (0.288 um on M6) extracted at the same resistance a
 # micron with more capacitance, which put the engine pins 20 to 30 ps later.
+# Spacing is another matter: the trunk runs along the spine beside the
+# reset trunks and the spine's own M6 wires, and half of each extracted
+# trunk segment's capacitance was coupling to them (4.7 to 34 fF a segment
+# in the clk_ring trunk's trial), which made segments of equal length
+# 22 to 49 ps long. Each net of both trunks keeps its neighbours at three
+# spacings.
+create_ndr -name trunk_spacing -spacing [list $trunk_spacing_layers $trunk_spacing]
+foreach name [concat $trunk_cells $ring_cells] {
+    assign_ndr -ndr trunk_spacing -net ${name}_out
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The spine's tree and the north strip's subtrees are balanced to the
-# engines' registers on estimated wires here, and again after routing.
+# The spine's tree, the north strip's subtrees and the top's clk_ring tree
+# are balanced to the engines' registers on estimated wires here, and again
+# after routing.
 trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit clkbuf_0_clk_core clkbuf_0_clk_core
 foreach root $north_roots {
     trunk_balance clk_core clk_core [expr {$engine_clock_latency + $north_clock_offset}] $balance_buffer $balance_limit $root $root
 }
+trunk_balance clk_ring clk_ring $ring_engine_latency $balance_buffer $balance_limit clkbuf_0_clk_ring clkbuf_0_clk_ring
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers once the tree

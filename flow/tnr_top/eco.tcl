@@ -71,6 +71,7 @@ if {$routed} {
     global_route -start_incremental
     if {$from eq "route"} {
         trunk_equalize clk_core clk_core $trunk_tap_cell $balance_limit
+        trunk_equalize clk_ring clk_ring $trunk_tap_cell $balance_limit
     }
     trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit clkbuf_0_clk_core clkbuf_0_clk_core
     foreach inst [$block getInsts] {
@@ -78,6 +79,7 @@ if {$routed} {
         trunk_balance clk_core clk_core [expr {$engine_clock_latency + $north_clock_offset}] $balance_buffer $balance_limit \
             [$inst getName] [$inst getName]
     }
+    trunk_balance clk_ring clk_ring $ring_engine_latency $balance_buffer $balance_limit clkbuf_0_clk_ring clkbuf_0_clk_ring
     read_sdc $sdc_func
     layout_net_layers [clock_gate_nets {clk_core clk_ring}] $rules_clock_layers
 }

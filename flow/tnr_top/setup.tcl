@@ -99,8 +99,13 @@ set clock_max_slew       60
 set clock_cluster_size   64
 set trunk_cell           BUFx16f_ASAP7_75t_SL
 set trunk_tap_cell       BUFx12f_ASAP7_75t_SL
+set trunk_spacing_layers M2:M7
+set trunk_spacing        *3
 set engine_clock_latency 260
 set north_clock_offset   25
+set ring_engine_latency  135
+set ring_lead_gap        1.0
+set ring_lead_steps      3
 set balance_buffer       BUFx2_ASAP7_75t_SL
 set balance_limit        50
 set port_buffer          BUFx4_ASAP7_75t_R
