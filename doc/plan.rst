@@ -528,6 +528,22 @@ and ``u_engine_2k+1`` in the south row (MX, pins north). Channels between
 engines are 8 um or less. A spine about 40 um tall lies between the rows.
 A 12 um strip along the north edge holds the AXI and clock port buffers.
 
+The 682 AXI pins stand on M3 in channel order (AR, AW, W, R, B), and in bit
+order within each channel, at a pitch of 0.64 um centred on the north edge
+(x 373.1 to 809.0). The strip holds the AXI port stage under its pins: the
+register of each port, the buffers and inverters between it and its pin,
+the gate that feeds the register its own output back, and the clock gate
+of the write data registers. The strip also holds the clk_core port's
+buffers, the roots of the north clock subtrees with their balance chains
+beside the port (8.3), and the buffers that repair adds on the strip's own
+nets. Every other cell of the top stands in the spine. A net between the strip and the spine crosses the north row of
+engines on M7 as one straight leg at the x of its end in the strip, from a
+BUFx12f at its driver to a buffer at the spine's upper edge, so that no
+leg is much longer than the 180 um between the strip and the spine, and
+the legs stand about 0.6 um apart on average. The spine's end of each leg
+is buffered like any other net. Nets of more than 64 pins (the scan
+enable) are left to repair.
+
 8.3 Clock tree
 --------------
 
@@ -541,7 +557,22 @@ beside the port, are cut from that tree and fed from the port by subtrees of
 their own. After routing, the engine columns are brought level at their
 taps, the spine tree's leaves are brought level, and the spine tree and each
 north subtree are delayed by a chain of buffers at their roots until their
-mean arrival meets the engines' mean register arrival.
+mean arrival meets the engines' mean register arrival, the north subtrees'
+25 ps later at SS. Their buffers speed up more towards FF than the engines'
+long trunk does, and balanced level at SS they came about 60 ps early at
+FF.
+
+clk_ring enters at the west end of the spine, and the engines' clk_ring
+pins lie 13 to 903 um east of it. The engines' clk_ring pins are taken off
+the clock before the tree is built, and a trunk of placed buffers runs east
+along the spine in three equal steps to the middle of the four columns,
+then as an H like clk_core's, so that every engine pin is seven buffers and
+about 900 um of wire from the port. The tree builder makes the tree of the
+top's ring registers, which a chain of buffers at its root delays to the
+engines' mean ring register arrival (the pin's arrival plus the engine
+tree's 135 ps). Each net of both trunks is routed with three spacings to
+its neighbours, as half of a plain trunk wire's capacitance along the spine
+was coupling (run 025).
 
 AXI and ring port budgets count from the mean register arrival, as the
 sign-off judges them, and the port registers lie within 5% of the period of
@@ -549,11 +580,17 @@ that mean. The SoC clocks its side of the AXI port at that arrival. Clock
 nets that drive buffers or gates run on M5 and M6 in the engine and on M6
 and M7 at the top.
 
-The trunk was planned at 300 ps to the engine pins. After routing it takes
-about 380 ps at SS: the 650 um from the port to the outer columns extract at
-about 12 ohm a micron on M6 and M7, so each stage of 150 um costs 50 to 70
-ps. With the engine's 260 ps the insertion delay comes to about 650 ps
-against 595, a listed miss (review R2).
+The trunk was planned at 300 ps to the engine pins. After routing it
+reaches them 334.9 to 353.0 ps after the port at SS (run 026, the layout tool's
+final timing). The wires from the port to the outer columns extract at
+about 12 ohm a micron on M6 and M7, which sets that delay more than the
+buffers do. The engine's own tree adds up to 270 ps, and the top's
+register trees, balanced to the engines' mean register arrival, spread
+about it, so the latest register, one of the spine's, comes 647.1 ps after
+the port at SS in the flat timing check (run 026), against 595, a listed
+miss (review R2). The clk_ring trunk
+reaches the engines' clk_ring pins 437.4 to 446.7 ps after its port, and the
+latest clk_ring register comes at 587.1 ps, within the limit (run 026).
 
 8.4 Power
 ---------

@@ -68,6 +68,7 @@ nets across the engine row, held               201             751 legs
 legs by 50 um of x, fewest and most            -               4 and 111
 global routing congestion, total               27              2,578
 detailed routing violations, route             0               0
+detailed routing violations, route_hold        0               8
 setup after the clock tree                     -159.1 ps       -69.8 ps
 setup / hold, route                            -0.04 / -54.3   -49.0 / -26.3
 setup / hold, route_hold                       +18.5 / +13.8   +5.3 / +16.8
@@ -131,6 +132,13 @@ the clocks check, port skew among it, passes.
 5 Not covered
 =============
 
-The trial was not judged by the whole sign-off. Run 024 judges the same
-flow from a clean checkout. The flat figures of section 3 come from a
+The last round's router left 8 shorts in the spine's lower half (x 517 um),
+which this trial's flow reported and did not stop on. They were found by
+the LVS check of run 024, and the ``route_fix`` stage of commit 0d75d3e
+cleared them on this trial's database in one pass over their 16 nets, with
+setup +5.4 ps and hold +4.5 ps in the layout tool's reading.
+
+The trial was not judged by the whole sign-off. Run 024 built the same
+flow from a clean checkout, and its top sign-off was cut off; run 026
+judges this flow with the clk_ring trunk of run 025 added. The flat figures of section 3 come from a
 script outside the repository, not from the own check.

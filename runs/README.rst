@@ -51,4 +51,7 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 021  2026-12-24  top release FAIL          19.2    0        11.9  -         0    -        ``021-release.rst``
 022  2026-12-24  top mutants, survivors    -       -        -     -         -    -        ``022-top-mutants.rst``
 023  2026-12-24  top crossings trial       5.6     0        16.8  2,578     0    -        ``023-top-crossings.rst``
+024  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``024-make-signoff.rst``
+024  2026-12-25  top sign-off, cut off     -       -        -     -         -    -        ``024-make-signoff.rst``
+025  2026-12-25  top clk_ring trunk trial  12.8    0        20.7  1,928     0    -        ``025-ring-trunk.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
