@@ -2,9 +2,9 @@
 .. 024-make-signoff.rst : both levels from a clean checkout, crossing legs
 .. ----------------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Run 024: make signoff from a clean checkout, crossing legs
-=========================================================
+==========================================================
 
 1 Run
 =====

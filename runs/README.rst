@@ -54,4 +54,6 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 024  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``024-make-signoff.rst``
 024  2026-12-25  top sign-off, cut off     -       -        -     -         -    -        ``024-make-signoff.rst``
 025  2026-12-25  top clk_ring trunk trial  12.8    0        20.7  1,928     0    -        ``025-ring-trunk.rst``
+026  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``026-make-signoff.rst``
+026  2026-12-25  top sign-off OPEN         13.3    0        20.7  -         0    -        ``026-make-signoff.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
