@@ -155,9 +155,10 @@ table gives the cause found and what now covers it.
        the sign-off judges them (8.3).
      - Flat timing of the routed top and engine (own check ``flat-timing``),
        and the sign-off's port budgets and port skew.
-     - open: the sign-off's port budgets and port skew pass at every corner (run 019), but the flat
-       check reads an insertion of 723.1 ps at SS against 595 and a skew of 108.1 ps at FF against 100
-       (83.9 ps at SS; run 019); three attempts at the insertion reached 623.5 ps at best (run 016)
+     - open: the sign-off's port budgets and port skew pass at every corner, and the flat skew
+       passes (94.9 ps at SS, 81.9 ps at FF), but the flat check reads a clk_core insertion of
+       647.1 ps at SS against 595 (run 026); three attempts at the insertion reached 623.5 ps at
+       best (run 016)
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.
@@ -215,3 +216,85 @@ table gives the cause found and what now covers it.
      - Own check ``throughput-check``: the top workload over memory seeds 1
        to 8 against 124.34 cycles a block.
      - closed: 124.00 on every seed (runs 017 and 019; runs 015 before and after)
+
+3 Review of the crossing legs
+=============================
+
+The floorplan change of run 023 (plan 8.2, the AXI pins at an even pitch,
+the port stage under its pins and the legs across the engines, and the
+north subtrees' later balance in 8.3) was reviewed against the requirements
+and the plan alone, by working cases through it. The findings and what
+covers each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 24 24 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - C1
+     - A fixed offset of 25 ps at SS shrinks towards FF with the buffers'
+       delay, so the north strip's port registers could fall outside the 5%
+       window around the mean arrival at FF.
+     - medium
+     - None in the plan. The offset was set from the measured FF arrivals.
+     - The sign-off's clocks check (port registers within 5% of the period
+       of the mean arrival at every corner) and the flat skew at FF.
+     - closed: clocks passes at every corner (runs 023, 024 and 026); flat
+       skew 81.9 ps at FF against 100 (run 026)
+   * - C2
+     - The north strip balanced later could carry the latest clock, and
+       raise the insertion miss.
+     - low
+     - The miss is stated with the latest registers measured (8.3).
+     - Flat timing check, insertion at SS.
+     - open: the latest register is the spine's, 647.1 ps at SS against 595,
+       the north strip's AXI registers 646.1 ps at the latest (run 026)
+   * - C3
+     - The AXI hold budget is not stated in the plan, and with the port
+       registers now 0.6 um apart along the edge their hold paths differ.
+     - medium
+     - The port budgets give a minimum input and output delay of 0 (the
+       integration notes, section 4, and the constraints).
+     - The sign-off's hold check on every port path at FF.
+     - closed: hold passes at FF by 20.7 ps (run 026)
+   * - C4
+     - The port registers reset synchronously, so an AXI valid or ready
+       output that was 1 when rst_core_n falls stays 1 until the next
+       clk_core edge, while the plan says that such outputs are 0 while the
+       reset is asserted (3.2).
+     - medium
+     - None in the RTL, which is frozen. The NoC port takes rst_core_n as
+       its ARESETn (3.2, 7), so it is in reset in the same cycle and accepts
+       no transfer. The plan's sentence is stricter than the design.
+     - The top testbench checks these outputs from the second clk_core edge
+       of the reset (run 013).
+     - open, listed: the outputs fall at a clk_core edge in the reset, not
+       at its assertion
+   * - C5
+     - The clock port sits between two AXI pins, and the legs of about a
+       dozen write data nets run beside the trunk in the middle channel.
+     - low
+     - The AXI pins are on M3 and the clock port on M7, and since run 025
+       each trunk net keeps three spacings from its neighbours. The
+       trunk's crosstalk is still not judged.
+     - The sign-off's clocks check and the flat skew.
+     - open, listed: crosstalk on the trunk is not checked
+   * - C6
+     - The plan put every cell but the port stage in the spine, while the
+       north clock subtrees and their balance chains stand in the strip.
+     - low
+     - The strip's contents are listed whole (8.2).
+     - The plan as written.
+     - closed
+   * - C7
+     - The trunk's stage cost of 50 to 70 ps does not add up to the 380 ps
+       that the plan stated.
+     - low
+     - The trunk's delay is stated as measured (8.3).
+     - The layout tool's clock figures of the final database.
+     - closed: 334.9 to 353.0 ps at the engine pins at SS (run 026)

@@ -15,10 +15,10 @@ spine, and a strip along the north edge with the AXI port registers and clock
 port buffers. The block runs clk_core at 1.0625 GHz (941 ps) and clk_ring at
 100 MHz, and the two clocks are asynchronous to each other.
 
-Layout figures come from run 019, the last whole sign-off of both levels,
-built from a clean checkout of commit 9ad9747, unless a section names an
-earlier run. The engine passed its sign-off in run 019 and the top failed it
-(section 10).
+Layout figures come from run 026, the last whole sign-off of both levels,
+built from a clean checkout of commit 94b9908, unless a section names an
+earlier run. The engine passed its sign-off in run 026, and the top's was
+left open on its mutant check (section 10).
 
 2 Outline and pins
 ==================
@@ -27,7 +27,7 @@ earlier run. The engine passed its sign-off in run 019 and the top failed it
 -----------
 
 The outlines of both levels are given below (um and um2), as drawn in the
-final databases of run 019.
+final databases of run 026.
 
 ==========  ========  ======  =======  ===========================================
 level       width     height  area     placement
@@ -38,7 +38,7 @@ tnr_engine  288.576   180.9   52,203   eight instances inside tnr_top
 
 Column k holds ``u_engine_2k`` in the north row (R0) and ``u_engine_2k+1`` in
 the south row (MX), with their pins facing the spine. The channels between
-columns are 7.92 um wide (run 019) and hold no cells. Each engine's abstract
+columns are 7.92 um wide (run 026) and hold no cells. Each engine's abstract
 closes M1 to M6 over the whole engine, so the top crosses the engines on M7
 alone.
 
@@ -46,13 +46,13 @@ alone.
 ---------------
 
 The signal pins lie on two edges, as listed below. Positions are in um from
-the block's lower left corner, as placed in run 019.
+the block's lower left corner, as placed in run 026.
 
 ==================================  =====  ======  ==============================
 pins                                edge   layers  position
 ==================================  =====  ======  ==============================
 clk_core                            north  M7      x 591.12
-AXI, 682 pins                       north  M3, M5  x 372.9 to 808.1, 0.64 um pitch
+AXI, 682 pins                       north  M3      x 373.1 to 809.0, 0.64 um pitch
 clk_ring                            west   M6      y 202.96
 ring ports, 19 pins                 west   M4, M6  y 184.0 to 201.9
 rst_core_n, rst_ring_n, scan_en,    west   M4, M6  y 204.0 to 221.8
@@ -68,11 +68,15 @@ The supply pins are described in section 7.
 
 clk_core enters at the middle of the north edge. A trunk of placed buffers
 carries it down the middle channel and along the spine to the eight engine
-clock pins, which it reaches 420.6 to 425.6 ps after the block's pin at SS
-in the layout tool's timing of the final database (run 019). Each engine's
+clock pins, which it reaches 334.9 to 353.0 ps after the block's pin at SS
+in the layout tool's timing of the final database (run 026). Each engine's
 own tree adds about 260 ps at SS. The top's register
 trees are balanced to the engines' mean register arrival by buffer chains at
-their roots. clk_ring enters at the west end of the spine.
+their roots. clk_ring enters at the west end of the spine, and a trunk of
+placed buffers carries it east along the spine to the engines' clk_ring
+pins, which it reaches 437.4 to 446.7 ps after the block's pin at SS (run
+026); the top's clk_ring registers are balanced to the engines' in the
+same way.
 
 The SoC balances its side of each port against the mean register arrival,
 from which the sign-off counts the port budgets of section 4. The table gives
@@ -84,20 +88,20 @@ the SRAMs'.
 clock     corner  mean register    latest clock     skew, both
                   arrival          pin (insertion)  levels
 ========  ======  ===============  ===============  ==========
-clk_core  SS      639.5            723.1            83.9
-clk_core  TT      494.9            568.0            71.9
-clk_core  FF      416.6            506.2            108.1
-clk_ring  SS      458.2            557.4            80.6
-clk_ring  TT      375.7            469.0            75.3
-clk_ring  FF      332.0            423.2            75.9
+clk_core  SS      567.6            647.1            94.9
+clk_core  TT      453.2            520.9            86.0
+clk_core  FF      392.3            453.9            81.9
+clk_ring  SS      536.3            587.1            27.2
+clk_ring  TT      413.5            485.7            47.8
+clk_ring  FF      345.6            440.0            75.8
 ========  ======  ===============  ===============  ==========
 
-The mean arrivals are those of the top's sign-off in run 019 (its figures
+The mean arrivals are those of the top's sign-off in run 026 (its figures
 ``clock_arrival_*``), and the latest clock pin and skew come from the flat
 timing check of the same build. The specification limits the insertion delay
-to 595 ps and the skew to 100 ps (section 8.3). The insertion delay at SS is
-128.1 ps over its limit and the skew at FF 8.1 ps over its limit, both
-listed misses (Tawny-TNR design review, finding R2).
+to 595 ps and the skew to 100 ps (section 8.3). clk_core's insertion delay at
+SS is 52.1 ps over its limit, a listed miss (Tawny-TNR design review, finding
+R2); every other figure of the table is within its limit.
 
 4 Port timing
 =============
@@ -124,9 +128,9 @@ ps of the 941 ps cycle on each AXI path, in and out.
 
 The port registers lie within 5% of the period of the mean arrival (47.05 ps
 for clk_core, 0.5 ns for clk_ring). The sign-off's clocks check found none
-further off at any corner in run 019. Run 010 gave the worst clk_core port
-register 18.0 ps from the mean at SS, 22.4 ps at TT and 34.2 ps at FF; run
-019's offsets by corner were not read out.
+further off at any corner in run 026, which gave the worst clk_core port
+register 35.3 ps from the mean at SS, 21.9 ps at TT and 35.7 ps at FF, and
+the worst clk_ring port register 14.1, 16.5 and 17.1 ps from its mean.
 
 5 Resets and register ring
 ==========================
@@ -164,7 +168,7 @@ interface datasheet.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10
 ns. In functional mode both are 0. ``scan_en`` opens the functional clock
 gates, and ``test_mode`` bypasses the reset synchronizers, so the reset ports
-act on the registers directly. The chains are listed below (run 019).
+act on the registers directly. The chains are listed below (run 026).
 
 =========  ========  =========================  ===============  =============
 chains     clock     ports                      flops a chain    engine chains
@@ -179,7 +183,7 @@ stitched by location after placement, so their lengths and polarity change
 with each build. Some chains invert, because the SDFH flop has an inverting
 output only. The scan trace of each build (``make scan``) gives the length and
 polarity of each chain, and shift simulation through all chains passed in
-run 019.
+run 026.
 
 7 Power
 =======
@@ -213,15 +217,15 @@ SoC's grid must leave the block that 3%, shared as given below.
 ==========  =====  ===============================================  =======
 level       share  measured                                         run
 ==========  =====  ===============================================  =======
-tnr_top     2.0%   passes; 0.99% in the sign-off's figures          019
-tnr_engine  1.0%   passes; 0.52% in the sign-off's figures          019
+tnr_top     2.0%   passes; 0.99% in the sign-off's figures          026
+tnr_engine  1.0%   passes; 0.52% in the sign-off's figures          026
 ==========  =====  ===============================================  =======
 
 The analysis draws each engine's current at the middle of its M6 supply
 pins, so the top feeds every engine column with a band of M7 straps at its
 centre line, M8 straps every 6.4 um and M9 straps every 12.5 um on each rail
 (run 014). In the workload run of its sign-off the
-top drew 711.3 mW at TT, 694.9 mW of it in the eight engines (run 019).
+top drew 711.2 mW at TT, 694.9 mW of it in the eight engines (run 026).
 
 8 Reserved tracks
 =================
@@ -241,7 +245,7 @@ engine  M6     horizontal  0.064  y 0.208, every 0.256     706
 ======  =====  ==========  =====  =======================  ======
 
 The rule checker found no shape on a reserved track of any routed database of
-run 019 (nine, of both levels). The top's check judges
+run 026 (ten, of both levels). The top's check judges
 M7 alone, so the top's own shapes on M5 and M6, its VIA67 landings on the
 engines' M6 straps among them, were not judged against the engines' reserved
 tracks. The positions of those tracks in the top's coordinates follow from
@@ -279,25 +283,26 @@ second allows.
 The block periods were measured with shorter latencies. The engine bench
 answered each request after 400 cycles and measured 123.62 cycles a block,
 and the top bench began each read burst 300 to 364 cycles after AR and
-measured 124.00, and 124.00 on each of eight memory seeds (all run 019). No bench measured the period with reads at the
+measured 124.00, and 124.00 on each of eight memory seeds (runs 019 and
+026). No bench measured the period with reads at the
 bound itself.
 
 10 Open items and checks not made
 =================================
 
-The top is not signed off. Its whole sign-off in run 019 passed setup, hold,
-clocks and port skew, static drop, DRC, LVS, equivalence and levels; it left
-slew and mutants open and failed its record check on a stale pending row
-(runs/019). The items that bear on integration are listed below.
+The top is not signed off. Its whole sign-off in run 026 passed 28 checks,
+among them setup, hold, slew and capacitance, clocks and port skew, static
+drop, DRC, LVS, equivalence and levels, and left its mutant check open
+(runs/026). The items that bear on integration are listed below.
 
 ===============================  ==============================================  =====
 item                             state                                           run
 ===============================  ==============================================  =====
-setup and hold, sign-off         +19.2 ps setup at SS, +11.9 ps hold at FF        019
-insertion delay                  723.1 ps at SS against 595 (flat)               019
-skew over both levels            108.1 ps at FF against 100 (flat)               019
-slew                             77 pins over 320 ps at SS on nets between the   019
-                                 north strip and the spine
+setup and hold, sign-off         +13.3 ps setup at SS, +20.7 ps hold at FF        026
+clk_core insertion delay         647.1 ps at SS against 595 (flat)               026
+clk_ring insertion delay         587.1 ps at SS, passes (flat)                   026
+skew over both levels            94.9 ps at SS, 81.9 ps at FF, passes (flat)     026
+slew                             no pin over its limit at any corner             026
 ===============================  ==============================================  =====
 
 The checks below were not made on the block.
@@ -306,8 +311,9 @@ The checks below were not made on the block.
   modes, so neither their transitions nor at-speed capture were checked.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device and did not trace inside the engines (run
-  019).
+  026).
 * The kit has no antenna rules, so no antenna check was made.
+* Crosstalk is not judged, on the clock trunks or elsewhere (Tawny-TNR design
+  review, finding C5).
 * The kit's SRAMs have no layout, so their cells are empty in the GDS, and
   their timing model is typical only. Figures through the SRAMs are estimates.
-* The port register offsets of section 4 by corner come from run 010.

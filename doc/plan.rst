@@ -432,20 +432,20 @@ receiver needs four entries for each direction.
 
 The top's units are listed below.
 
-============  ============  ====================================================
-instance      module        function
-============  ============  ====================================================
-u_axi_rd      tnr_axi_rd    256-bit AR and R, ARID = engine, in order per engine
-u_axi_wr      tnr_axi_wr    256-bit AW, W and B, one 4-beat burst per tile
-u_addr_gen    tnr_addr_gen  tile addresses from frame bases, stripe and the
-                            slices' tile counts, summed in two stages
-u_slice_0..3  tnr_slice     R buffers (3 beats per engine), tile counters of
-                            each engine and kind, window and output links of
-                            one engine column, column done, start barrier
-u_seam        tnr_seam      seam message routing between neighbours
-u_ring_root   tnr_ring_root ring port, top registers, frame start and done,
-                            ring_irq
-============  ============  ====================================================
+============  =============  ====================================================
+instance      module         function
+============  =============  ====================================================
+u_axi_rd      tnr_axi_rd     256-bit AR and R, ARID = engine, in order per engine
+u_axi_wr      tnr_axi_wr     256-bit AW, W and B, one 4-beat burst per tile
+u_addr_gen    tnr_addr_gen   tile addresses from frame bases, stripe and the
+                             slices' tile counts, summed in two stages
+u_slice_0..3  tnr_slice      R buffers (3 beats per engine), tile counters of
+                             each engine and kind, window and output links of
+                             one engine column, column done, start barrier
+u_seam        tnr_seam       seam message routing between neighbours
+u_ring_root   tnr_ring_root  ring port, top registers, frame start and done,
+                             ring_irq
+============  =============  ====================================================
 
 A new frame starts only after every write response of the previous frame has
 returned and every engine has reported done.
@@ -508,16 +508,16 @@ pins lie on the south (spine) edge, grouped by interface, with clk_core at the
 middle. Signal pins are on M5 and M3, and clock pins on M6 off the reserved
 tracks.
 
-==========  ==============  ===================================================
-region      position        contents
-==========  ==============  ===================================================
-west bank   x 0 to 80       pairs 0 to 2, a pair to a column, pins facing east,
-                            10 um pin channel east of each column
-east bank   x 160 to 240    pairs 3 to 5, mirrored
-centre      x 80 to 160     aligner, SAD, search, blend, current-block buffer;
-                            motion-state macros at the north end
-south strip 10 um tall      port registers, request, seam and ring logic
-==========  ==============  ===================================================
+===========  ==============  ===================================================
+region       position        contents
+===========  ==============  ===================================================
+west bank    x 0 to 80       pairs 0 to 2, a pair to a column, pins facing east,
+                             10 um pin channel east of each column
+east bank    x 160 to 240    pairs 3 to 5, mirrored
+centre       x 80 to 160     aligner, SAD, search, blend, current-block buffer;
+                             motion-state macros at the north end
+south strip  10 um tall      port registers, request, seam and ring logic
+===========  ==============  ===================================================
 
 8.2 Top
 -------

@@ -8,19 +8,19 @@ stripe address generation, the seam exchange between stripes and the
 register ring root. It is implemented in ASAP7 at 1.0625 GHz (941 ps) as two
 hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
-![Routed top with its eight engines, run 019](doc/images/tnr_top_routed.png)
+![Routed top with its eight engines, run 026](doc/images/tnr_top_routed.png)
 
-**Status: the engine is signed off; the top is not.** `make signoff`
-rebuilt both levels from a clean checkout of commit 9ad9747 and ran the
-whole sign-off of each (run 019). The engine ended SIGNOFF PASS, and again
-in its release run. The top passed setup (+19.2 ps at SS), hold (+11.9 ps at
-FF), its clocks and port skew, static drop, DRC, LVS, equivalence, levels and
-27 checks in all; slew (77 pins over 320 ps at SS) and mutants (23 of 30)
-stay open, and its record check failed only on a pending row that the run
-itself made stale. The project's flat timing check misses the insertion
-delay (723.1 ps at SS against 595) and now the flat skew at FF (108.1 ps
-against 100). Every miss stands in `signoff/pending` with its figure and
-cause, and `runs/019-make-signoff.rst` gives the report lines. Only SIGNOFF
+**Status: the engine is signed off; the top is not.** Run 026 rebuilt both
+levels from a clean checkout of commit 94b9908 with the steps of `make
+signoff` and ran the whole sign-off of each. The engine ended SIGNOFF PASS
+(29 checks, setup +111.2 ps at SS, hold +0.5 ps at FF). The top ended
+SIGNOFF OPEN: 28 checks pass, setup (+13.3 ps at SS), hold (+20.7 ps at FF),
+slew, clocks and port skew, static drop, DRC and LVS among them, and its
+mutant check stays open at 23 of 30 against 26. The
+project's flat timing check passes every skew and the clk_ring insertion
+(587.1 ps at SS) and misses the clk_core insertion delay: 647.1 ps at SS
+against 595. Every miss stands in `signoff/pending` with its figure and
+cause, and `runs/026-make-signoff.rst` gives the report lines. Only SIGNOFF
 PASS is signed off.
 
 **RTL freeze: commit ea341e7.** The RTL in `rtl/` is frozen as of that
@@ -50,6 +50,18 @@ floorplan check's chain trace. Open: the top's slew (77 pins), its mutants
 595) and the flat skew at FF (108.1 ps against 100); each stands in
 `signoff/pending` with its figure and cause.
 
+### Since release 1.0
+
+The top's slew and the flat skew at FF are closed: in run 026 no pin is over
+its slew limit at any corner (77 pins over in run 019), since each net
+between the north strip and the spine has a leg of buffers of its own (run
+023), and the flat skew at FF is 81.9 ps (108.1 in run 019). The flat
+clk_ring insertion, which the crossing legs had pushed to 616.4 ps (run
+024), passes at 587.1 ps with a trunk of its own (run 025).
+Open: the top's mutants (23 of 30) and the flat clk_core insertion delay
+(647.1 ps at SS against 595). No release run has been made since release
+1.0.
+
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
 
@@ -64,7 +76,7 @@ handoff` writes into `build/handoff`, and reads each back once,
 
 The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
 `doc/integration.rst` and the rule script with its reports in
-`doc/rules.rst` and `signoff/reports/019/`.
+`doc/rules.rst` and `signoff/reports/026/`.
 
 ## Targets and results
 
@@ -74,30 +86,30 @@ the SRAMs rest on their typical-only timing model and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 019 |
-| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis (size check passes) | run 019 |
+| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 026 |
+| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis, 40,144 counted by the size check (passes) | run 026 |
 | blend lanes | 4 to 8 | 4 (nearest the size estimate) | `runs/001-first-synthesis.rst` |
-| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 019 (engine sign-off bench) |
-| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 019 (top bench, own checks) |
-| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 019 |
-| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 019 |
-| top setup and hold, routed, sign-off | 0 ps | +19.2 ps setup (SS), +11.9 ps hold (FF) | run 019 |
-| slew at the top, sign-off | at most 320 ps (Liberty) | 77 pins over at SS, 56 at TT, 45 at FF, worst 461.2 ps (open) | run 019, `runs/020-top-slew-trials.rst` |
-| insertion delay from the top clock pin | at most 595 ps | 723.1 ps at SS, 506.2 ps at FF (flat, open); 623.5 ps at best in three attempts | run 019 (own checks), `runs/016-insertion.rst` |
-| skew, flat over both levels | at most 100 ps | 83.9 ps at SS, 71.9 ps at TT, 108.1 ps at FF (open) | run 019 (own checks) |
-| AXI port registers | within 5% of the period of the mean arrival | passes at every corner | run 019 (clocks check) |
-| channels between engines | at most 8 um | 7.92 um | run 019 (own checks) |
-| engine starting utilization | 56% | 56.0% | run 019 (own checks) |
-| SLVT share | at most 25% a level | engine 5.7%, top 7.3% | run 019 (own checks) |
-| static IR drop, engine share | at most 1.0% | 0.52% | run 019 |
-| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 019 |
-| manufacturability rules | 0 on every routed database | 0 on the 9 routed databases of both levels | run 019 (`signoff/reports/019/`) |
-| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 019 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20 | run 019, `runs/013-top-mutants.rst` |
-| DRC of the merged top GDS | no class beyond a stock block's | passes | run 019 |
-| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 019 (own checks) |
-| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 019 |
-| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 019 (own checks) |
+| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 026 (engine sign-off bench) |
+| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 026 (top bench, own checks) |
+| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 026 |
+| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 026 |
+| top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 026 |
+| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 026 |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts | run 026 (own checks), `runs/016-insertion.rst` |
+| skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 026 (own checks) |
+| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 026 (clocks check) |
+| channels between engines | at most 8 um | 7.92 um | run 026 (own checks) |
+| engine starting utilization | 56% | 56.0% | run 026 (own checks) |
+| SLVT share | at most 25% a level | engine 5.7%, top 8.5% | run 026 (own checks) |
+| static IR drop, engine share | at most 1.0% | 0.52% | run 026 |
+| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 026 |
+| manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 026 (`signoff/reports/026/`) |
+| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 026 |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20 | run 026, `runs/022-top-mutants.rst` |
+| DRC of the merged top GDS | no class beyond a stock block's | passes | run 026 |
+| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 026 (own checks) |
+| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 026 |
+| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 026 (own checks) |
 
 ## Using the repository
 
@@ -109,8 +121,8 @@ which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds and the floorplan check;
-a clean clone of commit 9ad9747 passed it in 21 minutes on 8 threads, with
-an empty home folder, beside run 019. `make cases`
+a clean clone of commit 94b9908 passed it in 20 minutes on 8 threads, with
+an empty home folder, beside run 026. `make cases`
 regenerates the test cases from the reference model (`model/`), `make
 own-checks` runs the project's own checks (scan shift, unknown outputs after
 reset, flat timing, channels and utilization, SLVT share, the top's load
