@@ -89,6 +89,7 @@ $(ENGINE_FINAL_VIEWS)/tnr_engine.lef: $(ENGINE_FINAL_VIEWS)/views.stamp
 	        $(LAYOUT_RUN) flow/tnr_engine/abstract.tcl > $(ENGINE_FINAL_VIEWS)/abstract_$$corner.log 2>&1 \
 	        || { tail -30 $(ENGINE_FINAL_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
+	$(call view_corners,tnr_engine,$(ENGINE_FINAL_VIEWS)) || { rm -f $@; exit 1; }
 
 # ============================================================================
 # Checks and picture

@@ -16,6 +16,10 @@ RULES        := flow/rules/tnr_rules.py flow/rules/layout.py
 STAMP        := flow/lib/stamp.sh
 PYTHON       ?= python3
 
+# Corner order of a block's three timing views: $(1) block, $(2) folder
+view_corners  = $(PYTHON) flow/checks/view_corners.py --block $(1) --slow $(2)/$(1)_slow.lib \
+                --typical $(2)/$(1)_typical.lib --fast $(2)/$(1)_fast.lib
+
 # Words for size experiments (a top parameter, kept modules). The stamps
 # don't see them, so they run only in a build folder of their own.
 SYNTH_WORDS  ?=

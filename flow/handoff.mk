@@ -40,6 +40,8 @@ handoff:
 	        > $(HANDOFF_WORK)/top_views_$$corner.log 2>&1 \
 	        || { tail -30 $(HANDOFF_WORK)/top_views_$$corner.log; exit 1; }; \
 	done
+	$(call view_corners,tnr_engine,$(HANDOFF)/views)
+	$(call view_corners,tnr_top,$(HANDOFF)/views)
 
 	$(call handoff_readback,engine_func,engine,$(HANDOFF)/netlist/tnr_engine.v,yes,$(HANDOFF)/sdc/tnr_engine_func.sdc)
 	$(call handoff_readback,engine_shift,engine,$(HANDOFF)/netlist/tnr_engine.v,yes,$(HANDOFF)/sdc/tnr_engine_shift.sdc)
@@ -89,6 +91,14 @@ handoff-bad-input:
 
 	rm $(HANDOFF_BAD)/views_copy/views/tnr_engine_typical.lib
 	ln $(HANDOFF)/views/tnr_engine_typical.lib $(HANDOFF_BAD)/views_copy/views/tnr_engine_typical.lib
+
+	rm $(HANDOFF_BAD)/views_copy/views/tnr_top_fast.lib
+	sed 's/tnr_top_slow/tnr_top_fast/' $(HANDOFF)/views/tnr_top_slow.lib > $(HANDOFF_BAD)/views_copy/views/tnr_top_fast.lib
+	if $(call view_corners,tnr_top,$(HANDOFF_BAD)/views_copy/views) > $(HANDOFF_BAD)/corners.log 2>&1; then \
+	    echo "the corner check passed a fast view with the slow delays"; exit 1; fi
+	grep -q '^view corners: FAIL tnr_top: [0-9]* of [0-9]* arcs are not slower' $(HANDOFF_BAD)/corners.log
+	rm $(HANDOFF_BAD)/views_copy/views/tnr_top_fast.lib
+	ln $(HANDOFF)/views/tnr_top_fast.lib $(HANDOFF_BAD)/views_copy/views/tnr_top_fast.lib
 	if READBACK_LEVEL=top READBACK_NETLIST=$(HANDOFF)/netlist/tnr_top_synth.v READBACK_SPEF=no READBACK_SDC= \
 	    HANDOFF_DIR=$(HANDOFF_BAD)/views_copy $(LAYOUT_RUN) flow/handoff/readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1; then \
 	    echo "the read-back passed an engine LEF with a renamed pin"; exit 1; fi

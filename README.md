@@ -74,6 +74,16 @@ handoff` writes into `build/handoff`, and reads each back once,
 | `sdc/` | each level in modes func and shift, as the sign-off read them |
 | `manifest.txt` | every file with its stage, commit range, sign-off verdict and SHA-256 |
 
+Each level's three Liberty views are held to their corner order: every
+delay arc must be slower at SS than at TT, and at TT than at FF
+(`flow/checks/view_corners.py`, run after the engine's views and in `make
+handoff`). A view written with several corners loaded carries the slow
+delays in its fast model and hides hold misses at the level above. `make
+handoff-bad-input` shows the check fail on a fast view that holds the slow
+delays. On the views of run 026 the check passes, with FF delays at 0.49 to
+0.62 of the SS ones for the engine's 436 arcs and 0.54 to 0.69 for the
+top's 780.
+
 The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
 `doc/integration.rst` and the rule script with its reports in
 `doc/rules.rst` and `signoff/reports/026/`.
