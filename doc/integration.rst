@@ -70,9 +70,10 @@ clk_core enters at the middle of the north edge. A trunk of placed buffers
 carries it down the middle channel and along the spine to the eight engine
 clock pins, which it reaches 334.9 to 353.0 ps after the block's pin at SS
 in the layout tool's timing of the final database (run 026). Each engine's
-own tree adds about 260 ps at SS. The top's register
-trees are balanced to the engines' mean register arrival by buffer chains at
-their roots. clk_ring enters at the west end of the spine, and a trunk of
+own tree adds 218 to 260 ps at SS, 237 ps on average (run 028). The top's
+register trees are balanced by buffer chains at their roots to the engine
+pins' arrival plus 260 ps, which puts them about 25 ps after the engines'
+mean register arrival, and they set both ends of the flat range. clk_ring enters at the west end of the spine, and a trunk of
 placed buffers carries it east along the spine to the engines' clk_ring
 pins, which it reaches 437.4 to 446.7 ps after the block's pin at SS (run
 026); the top's clk_ring registers are balanced to the engines' in the

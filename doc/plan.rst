@@ -549,16 +549,21 @@ enable) are left to repair.
 
 Every register of both levels is clocked within 100 ps of the others, and
 no later than 595 ps after the edge at the top's clock pin. The engine's own
-tree reaches its registers about 260 ps after the engine's clock pin at SS.
+tree reaches its registers 218 to 260 ps after the engine's clock pin at SS,
+237 ps on average (run 028, flat timing of run 026's databases).
 At the top, a trunk of placed buffers runs from the north port down the
 middle channel and along the spine to the eight engine pins, and the tree
 builder makes the register tree of the spine. The north strip's registers,
 beside the port, are cut from that tree and fed from the port by subtrees of
 their own. After routing, the engine columns are brought level at their
-taps, the spine tree's leaves are brought level, and the spine tree and each
-north subtree are delayed by a chain of buffers at their roots until their
-mean arrival meets the engines' mean register arrival, the north subtrees'
-25 ps later at SS. Their buffers speed up more towards FF than the engines'
+taps, and the spine tree and each north subtree are delayed by a chain of
+buffers at their roots until their mean arrival lies within half a buffer
+of the engine pins' mean arrival plus 260 ps, the north subtrees' 25 ps
+later at SS. The 260 ps is the engine tree's mean of run 007, so the top's
+registers average about 25 ps after the engines' in run 026. The spine
+tree's leaves are not levelled, and the subtrees that the tree builder
+makes under the top's clock gates spread its leaves over 91 ps at SS (run
+028). Their buffers speed up more towards FF than the engines'
 long trunk does, and balanced level at SS they came about 60 ps early at
 FF.
 
@@ -569,8 +574,8 @@ along the spine in three equal steps to the middle of the four columns,
 then as an H like clk_core's, so that every engine pin is seven buffers and
 about 900 um of wire from the port. The tree builder makes the tree of the
 top's ring registers, which a chain of buffers at its root delays to the
-engines' mean ring register arrival (the pin's arrival plus the engine
-tree's 135 ps). Each net of both trunks is routed with three spacings to
+engines' mean ring register arrival (the pin's arrival plus 135 ps,
+where the engine of run 026 takes 124 ps on average). Each net of both trunks is routed with three spacings to
 its neighbours, as half of a plain trunk wire's capacitance along the spine
 was coupling (run 025).
 

@@ -59,8 +59,11 @@ between the north strip and the spine has a leg of buffers of its own (run
 clk_ring insertion, which the crossing legs had pushed to 616.4 ps (run
 024), passes at 587.1 ps with a trunk of its own (run 025).
 Open: the top's mutants (23 of 30) and the flat clk_core insertion delay
-(647.1 ps at SS against 595). No release run has been made since release
-1.0.
+(647.1 ps at SS against 595). Run 028 found both ends of the flat clk_core
+range in the top's own register tree, whose subtrees under clock gates
+spread over 91 ps, and its two trials on that tree's balance were not
+taken, as they made the skew fail. No release run has been made since
+release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -105,7 +108,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 026 |
 | top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 026 |
 | slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 026 |
-| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts | run 026 (own checks), `runs/016-insertion.rst` |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; two trials on the top's tree balance not taken | run 026 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
 | skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 026 (own checks) |
 | AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 026 (clocks check) |
 | channels between engines | at most 8 um | 7.92 um | run 026 (own checks) |
