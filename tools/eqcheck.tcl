@@ -4,13 +4,13 @@
 #
 # Words: top=NAME netlist=FILE work=DIR files=LIST libs=LIST clocks=LIST
 #        hold=LIST remove_ports=LIST hints=DIR ignore=LIST budget=SECONDS
-#        threads=N
+#        threads=N [summary=FILE]
 
 foreach word $argv {
     set key [lindex [split $word =] 0]
     set arg($key) [string range $word [expr {[string length $key] + 1}] end]
 }
-foreach key {hold remove_ports hints ignore} {
+foreach key {hold remove_ports hints ignore summary} {
     if {![info exists arg($key)]} { set arg($key) {} }
 }
 if {![info exists arg(budget)]} { set arg(budget) 600 }
@@ -31,6 +31,10 @@ foreach path [list $arg(netlist) {*}$arg(files) {*}$arg(libs)] {
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the inputs one folder below.
 set work [file normalize $arg(work)]
+if {$arg(summary) ne ""} {
+    set arg(summary) [file normalize $arg(summary)]
+    file delete $arg(summary)
+}
 file delete -force $work
 file mkdir $work/in
 set hints {}
@@ -135,6 +139,9 @@ if {$hints ne ""} {
 puts $job "budget_wall_s: $arg(budget)"
 puts $job "threads: $arg(threads)"
 puts $job "report_json: report.json"
+if {$arg(summary) ne ""} {
+    puts $job "trace_vcd: trace.vcd"
+}
 puts $job "log_file: eqcheck.log"
 close $job
 
@@ -145,7 +152,9 @@ close $job
 # Only exit 0 is a pass: 1 is a difference, 2 no answer (a budget that ran
 # out, or a fault that the search could not decide), 3 to 5 a refused input.
 cd $work
+set start [clock milliseconds]
 set status [catch {exec eqcheck --config job.yaml > run.log 2>@1} message options]
+set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
 set code 0
 if {$status} {
     set code 5
@@ -166,6 +175,34 @@ puts "eqcheck $arg(top): exit $code, report in $work/report.json"
 # A pass without its verdict is no pass
 if {$code == 0 && ![string match "EQUIVALENT (exit 0)*" $verdict]} {
     puts stderr "eqcheck.tcl: exit 0 without an EQUIVALENT verdict"
-    exit 5
+    set code 5
+}
+
+# ============================================================================
+# Summary in the flow's own words
+# ============================================================================
+
+# One line a fact, for checks that must not read the tool's report: the
+# result, the exit code, the wall time, the first difference with the frame
+# in which it shows, and the waves of the difference.
+if {$arg(summary) ne ""} {
+    set result refused
+    if {$code <= 2} {
+        set result [dict get {0 equal 1 differs 2 undecided} $code]
+    }
+    set lines [list "result $result" "exit $code" "seconds $seconds"]
+    if {$code == 1} {
+        package require json
+        set report [open report.json]
+        set difference [lindex [dict get [json::json2dict [read $report]] comparison differences] 0]
+        close $report
+        lappend lines "difference [dict get $difference golden] frame [dict get $difference frames]"
+        if {[file isfile trace.vcd]} {
+            lappend lines "trace [file normalize trace.vcd]"
+        }
+    }
+    set out [open $arg(summary) w]
+    puts $out [join $lines \n]
+    close $out
 }
 exit $code

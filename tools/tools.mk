@@ -26,6 +26,10 @@ LAYOUT_RUN   = taskset -c $(CPUS) $(LAYOUT_TOOL) -threads $(THREADS) -exit
 # are key=value
 EQUIV_RUN    = taskset -c $(CPUS) tclsh tools/eqcheck.tcl threads=$(THREADS)
 
+# Miter of two RTL copies from a start of zeros, by tools/miter.tcl, where
+# the equivalence tool gives no answer: words are key=value
+MITER_RUN    = taskset -c $(CPUS) tclsh tools/miter.tcl
+
 # Simulation in four states from an unknown start: the testbench's top
 # module follows, then its files and plusargs. The gate-level form runs the
 # cell models without their timing.
@@ -36,7 +40,8 @@ GATE_SIM_RUN = taskset -c $(CPUS) $(SIM_TOOL) sim -nospecify --threads $(THREADS
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PICTURE_TOOL) -threads $(THREADS) -exit
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
-                $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+                $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; \
+                yosys -V; yosys-abc -q version
 
 # Parasitics of a saved stage (tools/layout.tcl, layout_extract)
 export EXTRACT_TOOL
