@@ -167,4 +167,7 @@ if {![file isfile cex.aiw] || [file size cex.aiw] == 0 || [file exists reduced.a
         || [catch {exec timeout [left] yosys -q -p $replay > replay.log 2>@1}] || ![file isfile trace.vcd]} {
     finish 1 differs [list "difference miter frame $frame"]
 }
-finish 1 differs [list "difference miter frame $frame" "trace [file normalize trace.vcd]"]
+# The waves name each side's outputs and the unit's inputs by the miter's
+# prefixes, which the summary passes on
+finish 1 differs [list "difference miter frame $frame" "trace [file normalize trace.vcd]" \
+    "waves gold_ gate_ in_"]
