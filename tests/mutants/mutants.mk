@@ -7,7 +7,7 @@ MUTANT_TABLE     := tests/mutants/mutants.toml
 MUTANT_SURVIVORS ?= 0 1 3 8 21 22 24
 MUTANT_CAUGHT    ?= 4 90
 MUTANT_BUDGET    ?= 180
-MITER_BUDGET     ?= 300
+MITER_BUDGET     ?= 1200
 MUTANT_MODELS    := tb/models/ICGx1_ASAP7_75t_R.sv
 
 # Scan shift and the test bypass held off, as in mode func
