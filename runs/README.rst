@@ -56,4 +56,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 025  2026-12-25  top clk_ring trunk trial  12.8    0        20.7  1,928     0    -        ``025-ring-trunk.rst``
 026  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``026-make-signoff.rst``
 026  2026-12-25  top sign-off OPEN         13.3    0        20.7  -         0    -        ``026-make-signoff.rst``
+027  2026-12-25  engine mutant proofs      -       -        -     -         -    -        ``027-mutant-proofs.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
