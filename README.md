@@ -59,7 +59,12 @@ between the north strip and the spine has a leg of buffers of its own (run
 clk_ring insertion, which the crossing legs had pushed to 616.4 ps (run
 024), passes at 587.1 ps with a trunk of its own (run 025).
 Open: the top's mutants (23 of 30) and the flat clk_core insertion delay
-(647.1 ps at SS against 595). Run 028 found both ends of the flat clk_core
+(647.1 ps at SS against 595). The mutant check's own analysis, which would
+replace survivors proved equal and set aside two classes, does not run at
+the top's size. Run 027 proved three of the seven survivors equal (0 and 3
+at their units from zeros, 21 on the engine with scan_en held at 0) and
+found a fourth (24) in a class that the check sets aside; mutant 1 stays
+undecided, and 8 and 22 differ. Run 028 found both ends of the flat clk_core
 range in the top's own register tree, whose subtrees under clock gates
 spread over 91 ps, and its two trials on that tree's balance were not
 taken, as they made the skew fail. No release run has been made since
@@ -118,7 +123,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | static IR drop, top share | at most 2.0% | 0.99% (passes) | run 026 |
 | manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 026 (`signoff/reports/026/`) |
 | engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 026 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20 | run 026, `runs/022-top-mutants.rst` |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs | run 026, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst` |
 | DRC of the merged top GDS | no class beyond a stock block's | passes | run 026 |
 | no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 026 (own checks) |
 | coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 026 |
@@ -143,7 +148,14 @@ over eight memory seeds), `make signoff` rebuilds both levels to GDS, runs
 the whole sign-off of each, the rule checker on every routed database and
 the own checks, and `make handoff` then writes the hand-off views (GDS, LEF,
 Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff` and reads
-each back. Integration notes are in `doc/integration.rst`, the engine pin
+each back. `make mutant-proofs` applies each of the top's surviving
+mutants to a copy of the RTL and tries to prove the mutated engine equal to
+the clean one, or else the unit that holds the change, from zeros. It fails
+while any verdict differs from the one listed for it in
+`tests/mutants/mutants.toml`, and it fails today, as mutant 1 stays
+undecided (run 027). Its first run took 19 minutes on four cores with a
+miter budget of 300 s, where mutant 1 alone now takes about 23 minutes at
+the present 1200 s. It is not part of `make ci` or `make signoff`. Integration notes are in `doc/integration.rst`, the engine pin
 order in `doc/engine_pins.rst` and the rule script in `doc/rules.rst`. The tools of each
 step are named in `tools/README.rst`.
 
