@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 028-insertion-trials.rst : top register tree balance, two trials
+.. 028-insertion-trials.rst : top register tree balance, three trials
 .. ----------------------------------------------------------------------------
 
-=====================================================
-Run 028: the top's register tree balance, two trials
-=====================================================
+=======================================================
+Run 028: the top's register tree balance, three trials
+=======================================================
 
 1 Where the latest registers lie
 ================================
@@ -55,11 +55,11 @@ tree sets both the skew and the insertion delay. Two causes were found.
 Each trial rebuilt the top from its floorplan to GDS on a copy of run 026's
 build folder, with ``make engine-gds engine-views top-gds`` on cores 0 to 7.
 The engine's stages were reused from their stamps and only its views were
-written again. The three changes stand on the branch ``insertion-trials``
-of this repository (commit e56e6eb). None is taken, and the committed flow
-is run 026's.
+written again. The changes stand on the branch ``insertion-trials`` of
+this repository (commits e56e6eb and 3b96ade). None is taken, and the
+committed flow is run 026's.
 
-- **Engine latency from the engine's views.** The engine's slow-corner
+- **Engine latency from the engine's views (every trial).** The engine's slow-corner
   view session wrote each clock's mean register latency (clk_core
   232.5 ps, clk_ring 119.7 ps), and the top's balance read it in place of
   the fixed 260 and 135 ps.
@@ -67,9 +67,9 @@ is run 026's.
   half a buffer of its target, and a group whose chain was not changed in
   a round kept a fixed 25 ps for that buffer, so that the first trial left
   the top's clk_ring registers 10.5 ps after the engines'. The step was
-  taken from the delay of the chain's last buffer. This trial was stopped
-  in its route_fix stage, as the third trial holds the same change.
-- **Spine leaves levelled.** In the first routed round, every leaf buffer
+  taken from the delay of the chain's last buffer. A build with this change
+  alone was stopped in its route_fix stage, as the later trials hold it.
+- **Spine leaves levelled (second trial).** In the first routed round, every leaf buffer
   of the spine tree and of the north subtrees that came more than half a
   buffer before its group's latest leaf got a chain of BUFx2 at its input,
   sized by the delay that one such buffer added (15.6 ps), before the
@@ -77,44 +77,69 @@ is run 026's.
   leaves, and the leaves' means went from 536.3-621.2 ps to 609.8-628.2 ps.
   The walk stopped at the clock gates, so their own gated subtrees were not
   levelled.
+- **Every register net levelled (third trial).** The walk went on through
+  the clock gates, and took every net that clocks registers: ahead of its
+  driver, a buffer or a clock gate, where registers are all that the net
+  drives, and ahead of the registers themselves where the net drives 16 or
+  fewer of them beside other clock cells. It took 1,493 buffers on 668 of
+  the spine tree's 670 register nets, which went from 532.5-635.8 ps to
+  613.6-644.3 ps (18.2 ps a buffer), and the balance then took three
+  buffers off the spine's root chain.
 
 The results are given below (ps, flat timing of the final databases on the
-flow's parasitics; the third trial from its route_hold database, timed by
+flow's parasitics; the second trial from its route_hold database, timed by
 the same script, as its route_fix stage was stopped).
 
-===================================  ==========  ==========  ==========  =====
-figure                               run 026     first       third       limit
-===================================  ==========  ==========  ==========  =====
-engine clk_core pins, SS             335-353     350-361     349-360     -
-top registers, SS                    552-647     532-646     519-645     -
-engines' registers, SS               553-613     567-621     566-619     -
-clk_core insertion, SS               647.1       645.6       645.4       595
-clk_core skew, SS                    94.9        114.0       126.4       100
-clk_core skew, FF                    81.9        106.5       111.6       100
-clk_ring insertion, SS               587.1       605.9       606.5       595
-setup between registers, SS          +19.8       +36.5       -           0
-===================================  ==========  ==========  ==========  =====
+===================================  ==========  ==========  ==========  ==========  =====
+figure                               run 026     first       second      third       limit
+===================================  ==========  ==========  ==========  ==========  =====
+engine clk_core pins, SS             335-353     350-361     349-360     351-361     -
+top registers, SS                    552-647     532-646     519-645     569-635     -
+engines' registers, SS               553-613     567-621     566-619     568-620     -
+clk_core insertion, SS               647.1       645.6       645.4       634.7       595
+clk_core skew, SS                    94.9        114.0       126.4       67.0        100
+clk_core skew, TT                    86.0        103.5       -           69.4        100
+clk_core skew, FF                    81.9        106.5       111.6       90.0        100
+clk_ring insertion, SS               587.1       605.9       606.5       606.5       595
+setup between registers, SS          +19.8       +36.5       -           +25.4       0
+hold between registers, FF           +10.1       +10.1       -           +10.1       0
+router markers after route_fix       0           51          65          0           0
+===================================  ==========  ==========  ==========  ==========  =====
 
-Both trials are worse than run 026. With the top's registers balanced
-earlier, the early branches of the spine tree came before the engines'
-earliest registers, and the skew failed at every corner. The levelled
-leaves did not reach the earliest registers, which sit on the leaf nets of
-the clock gates' own subtrees (the earliest, ``u_slice_3``'s
-``data_q`` registers on ``clkbuf_leaf_3__21347_``, at 519.0 ps). In both
-trials the trunk's routing differed from run 026's, trunk_equalize added
-two buffers on each trunk, and the engine pins came 8 to 15 ps later.
+The first two trials are worse than run 026. With the top's registers
+balanced earlier, the early branches of the spine tree came before the
+engines' earliest registers, and the skew failed at every corner. The
+second trial's levelled leaves did not reach the earliest registers, which
+sit on the leaf nets of the clock gates' own subtrees (the earliest,
+``u_slice_3``'s ``data_q`` registers on ``clkbuf_leaf_3__21347_``, at
+519.0 ps).
+
+The third trial brings the top's registers inside 569 to 635 ps, the
+slices inside 570 to 611 ps, and the SS skew from 94.9 to 67.0 ps. Its
+clk_core insertion falls by 12.4 ps to 634.7 ps, at a port register of
+``u_axi_rd`` in the north strip, and the engines' latest register is at
+620.4 ps. It is not taken: its clk_ring insertion fails at 606.5 ps, as
+the top's ring registers stayed 8 ps after their target and their own tree
+spreads over 22 ps, the FF skew rises from 81.9 to 90.0 ps, and it adds
+1,493 clock buffers, whose effect on the sign-off's clock slew, port skew
+and hold was not read. In every trial the trunk's routing differed from
+run 026's, trunk_equalize added two buffers on each trunk, and the engine
+pins came 8 to 15 ps later, so the engines' latest register alone lies
+25 ps over the limit.
 
 3 Not taken, not run
 ====================
 
 No trial is in the flow, so the insertion row of signoff/pending stands at
-run 026's 647.1 ps. The levelling must reach the gated subtrees' leaves, and
-the balance needs the engines' true mean, before the top's registers can
-come inside the engines' range.
+run 026's 647.1 ps. The third trial's levelling, with the top's clk_ring
+tree levelled and balanced the same way, is the next step, but even then
+the engines' own registers (up to 620.4 ps) stay over the limit until the
+trunk or the engine tree is faster.
 
-Both trials' route_fix stages went the wrong way. In the first, 7 router
-markers grew to 51 and the build went on to its GDS. In the third, 8 grew
-to 65 after two passes, and the stage was stopped in its third. Run 026's
+The route_fix stages of the first two trials went the wrong way. In the
+first, 7 router markers grew to 51 and the build went on to its GDS. In the
+second, 8 grew to 65 after two passes, and the stage was stopped in its
+third. The third trial's cleared 2 to 0. Run 026's
 route_fix had cleared 5 to 0. The stage routes again the nets within a
 growing reach of each marker, and the flow does not fail when markers are
 left, which sign-off's DRC and LVS would find. This is listed as a weakness
