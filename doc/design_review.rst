@@ -158,8 +158,8 @@ table gives the cause found and what now covers it.
      - open: the sign-off's port budgets and port skew pass at every corner, and the flat skew
        passes (94.9 ps at SS, 81.9 ps at FF), but the flat check reads a clk_core insertion of
        647.1 ps at SS against 595 (run 026); three attempts at the insertion reached 623.5 ps at
-       best (run 016), and the best of three trials on the top's register tree balance (run 028)
-       reached 634.7 ps but was not taken, as its clk_ring insertion failed
+       best (run 016), and the last of four trials on the top's register tree balance (run 028)
+       reached 634.3 ps, not yet taken into the flow
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 028-insertion-trials.rst : top register tree balance, three trials
+.. 028-insertion-trials.rst : top register tree balance, four trials
 .. ----------------------------------------------------------------------------
 
-=======================================================
-Run 028: the top's register tree balance, three trials
-=======================================================
+======================================================
+Run 028: the top's register tree balance, four trials
+======================================================
 
 1 Where the latest registers lie
 ================================
@@ -56,8 +56,8 @@ Each trial rebuilt the top from its floorplan to GDS on a copy of run 026's
 build folder, with ``make engine-gds engine-views top-gds`` on cores 0 to 7.
 The engine's stages were reused from their stamps and only its views were
 written again. The changes stand on the branch ``insertion-trials`` of
-this repository (commits e56e6eb and 3b96ade). None is taken, and the
-committed flow is run 026's.
+this repository (commits e56e6eb, 3b96ade and 1d25472). None is taken
+here, and the committed flow is run 026's.
 
 - **Engine latency from the engine's views (every trial).** The engine's slow-corner
   view session wrote each clock's mean register latency (clk_core
@@ -85,26 +85,32 @@ committed flow is run 026's.
   the spine tree's 670 register nets, which went from 532.5-635.8 ps to
   613.6-644.3 ps (18.2 ps a buffer), and the balance then took three
   buffers off the spine's root chain.
+- **The clk_ring tree levelled too (fourth trial).** The top's clk_ring
+  tree was levelled in the same way (23 buffers on 23 of its 25 register
+  nets) before its balance.
 
 The results are given below (ps, flat timing of the final databases on the
 flow's parasitics; the second trial from its route_hold database, timed by
 the same script, as its route_fix stage was stopped).
 
-===================================  ==========  ==========  ==========  ==========  =====
-figure                               run 026     first       second      third       limit
-===================================  ==========  ==========  ==========  ==========  =====
-engine clk_core pins, SS             335-353     350-361     349-360     351-361     -
-top registers, SS                    552-647     532-646     519-645     569-635     -
-engines' registers, SS               553-613     567-621     566-619     568-620     -
-clk_core insertion, SS               647.1       645.6       645.4       634.7       595
-clk_core skew, SS                    94.9        114.0       126.4       67.0        100
-clk_core skew, TT                    86.0        103.5       -           69.4        100
-clk_core skew, FF                    81.9        106.5       111.6       90.0        100
-clk_ring insertion, SS               587.1       605.9       606.5       606.5       595
-setup between registers, SS          +19.8       +36.5       -           +25.4       0
-hold between registers, FF           +10.1       +10.1       -           +10.1       0
-router markers after route_fix       0           51          65          0           0
-===================================  ==========  ==========  ==========  ==========  =====
+===================================  =======  =======  =======  =======  =======  =====
+figure                               run 026  first    second   third    fourth   limit
+===================================  =======  =======  =======  =======  =======  =====
+engine clk_core pins, SS             335-353  350-361  349-360  351-361  350-360  -
+top registers, SS                    552-647  532-646  519-645  569-635  567-634  -
+engines' registers, SS               553-613  567-621  566-619  568-620  568-620  -
+clk_core insertion, SS               647.1    645.6    645.4    634.7    634.3    595
+clk_core skew, SS                    94.9     114.0    126.4    67.0     67.3     100
+clk_core skew, TT                    86.0     103.5    -        69.4     68.6     100
+clk_core skew, FF                    81.9     106.5    111.6    90.0     89.5     100
+clk_ring insertion, SS               587.1    605.9    606.5    606.5    587.7    595
+clk_ring skew, SS / TT / FF          27.2 /   34.9 /   -        28.2 /   21.0 /   100
+                                     47.8 /   53.8 /            52.0 /   60.0 /
+                                     75.8     81.8              80.1     84.7
+setup between registers, SS          +19.8    +36.5    -        +25.4    +45.6    0
+hold between registers, FF           +10.1    +10.1    -        +10.1    +10.1    0
+router markers after route_fix       0        51       65       0        0        0
+===================================  =======  =======  =======  =======  =======  =====
 
 The first two trials are worse than run 026. With the top's registers
 balanced earlier, the early branches of the spine tree came before the
@@ -118,11 +124,14 @@ The third trial brings the top's registers inside 569 to 635 ps, the
 slices inside 570 to 611 ps, and the SS skew from 94.9 to 67.0 ps. Its
 clk_core insertion falls by 12.4 ps to 634.7 ps, at a port register of
 ``u_axi_rd`` in the north strip, and the engines' latest register is at
-620.4 ps. It is not taken: its clk_ring insertion fails at 606.5 ps, as
-the top's ring registers stayed 8 ps after their target and their own tree
-spreads over 22 ps, the FF skew rises from 81.9 to 90.0 ps, and it adds
-1,493 clock buffers, whose effect on the sign-off's clock slew, port skew
-and hold was not read. In every trial the trunk's routing differed from
+620.4 ps. Its clk_ring insertion fails at 606.5 ps, as the top's ring registers
+stayed 8 ps after their target and their own tree spreads over 22 ps. The
+fourth trial levels the ring tree too, and its flat check fails on the
+clk_core insertion alone, as run 026's does, at 634.3 ps against 647.1,
+with the SS skew at 67.3 ps against 94.9. It gives up margin at FF, where
+the clk_core skew rises from 81.9 to 89.5 ps and the clk_ring skew from
+75.8 to 84.7 ps, and it adds 1,519 clock buffers, whose effect on the
+sign-off's clock slew, port skew and hold was not read in this run. In every trial the trunk's routing differed from
 run 026's, trunk_equalize added two buffers on each trunk, and the engine
 pins came 8 to 15 ps later, so the engines' latest register alone lies
 25 ps over the limit.
@@ -130,11 +139,11 @@ pins came 8 to 15 ps later, so the engines' latest register alone lies
 3 Not taken, not run
 ====================
 
-No trial is in the flow, so the insertion row of signoff/pending stands at
-run 026's 647.1 ps. The third trial's levelling, with the top's clk_ring
-tree levelled and balanced the same way, is the next step, but even then
-the engines' own registers (up to 620.4 ps) stay over the limit until the
-trunk or the engine tree is faster.
+No trial is in the committed flow, so the insertion row of signoff/pending
+stands at run 026's 647.1 ps. The fourth trial goes to a whole sign-off
+from a clean checkout before it can be taken. Even with it, the engines'
+own registers (up to 620.4 ps) stay over the limit until the trunk or the
+engine tree is faster.
 
 The route_fix stages of the first two trials went the wrong way. In the
 first, 7 router markers grew to 51 and the build went on to its GDS. In the

@@ -66,10 +66,11 @@ at their units from zeros, 21 on the engine with scan_en held at 0) and
 found a fourth (24) in a class that the check sets aside; mutant 1 stays
 undecided, and 8 and 22 differ. Run 028 found both ends of the flat clk_core
 range in the top's own register tree, whose subtrees under clock gates
-spread over 91 ps. Of its three trials on that tree's balance, the last,
-which levels every register net of the tree, brought the SS skew to 67.0
-ps and the insertion to 634.7 ps, but was not taken, as its clk_ring
-insertion failed at 606.5 ps. No release run has been made since
+spread over 91 ps. The last of its four trials on that tree's balance,
+which levels every register net of the top's trees, brought the SS skew to
+67.3 ps and the insertion to 634.3 ps with every other flat figure within
+its limit. It is not in the committed flow, as it has had no whole
+sign-off. No release run has been made since
 release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
@@ -115,7 +116,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 026 |
 | top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 026 |
 | slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 026 |
-| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.7 ps in a trial on the top's tree balance, not taken | run 026 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance, not taken | run 026 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
 | skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 026 (own checks) |
 | AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 026 (clocks check) |
 | channels between engines | at most 8 um | 7.92 um | run 026 (own checks) |
