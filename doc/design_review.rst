@@ -159,7 +159,7 @@ table gives the cause found and what now covers it.
        passes (94.9 ps at SS, 81.9 ps at FF), but the flat check reads a clk_core insertion of
        647.1 ps at SS against 595 (run 026); three attempts at the insertion reached 623.5 ps at
        best (run 016), and the last of four trials on the top's register tree balance (run 028)
-       reached 634.3 ps, not yet taken into the flow
+       reached 634.3 ps but failed the top's setup at its clock gates (run 029)
    * - R3
      - A core reset alone could replay the last ring command, such as a frame
        start, depending on the parity of earlier commands.

@@ -140,10 +140,14 @@ pins came 8 to 15 ps later, so the engines' latest register alone lies
 ====================
 
 No trial is in the committed flow, so the insertion row of signoff/pending
-stands at run 026's 647.1 ps. The fourth trial goes to a whole sign-off
-from a clean checkout before it can be taken. Even with it, the engines'
-own registers (up to 620.4 ps) stay over the limit until the trunk or the
-engine tree is faster.
+stands at run 026's 647.1 ps. The fourth trial went to a whole sign-off
+from a clean checkout in run 029 and failed its slack check at the slices'
+clock gates (-63.0 ps at SS). The trials were judged here on the figures
+that the flat check holds to a limit, and its notes, which give -62.8 ps of
+setup at SS and -24.4 ps of hold at FF on paths with ports and clock gates
+for the fourth trial, were not read. Even with the gates mended, the
+engines' own registers (up to 620.4 ps) stay over the limit until the
+trunk or the engine tree is faster.
 
 The route_fix stages of the first two trials went the wrong way. In the
 first, 7 router markers grew to 51 and the build went on to its GDS. In the
