@@ -57,16 +57,31 @@ against +13.3 and +4.8 ps in run 026. Run 028 judged its trials on the
 figures that the flat check holds to a limit, and did not read these
 notes.
 
+The clocks check failed as well, on the clock slew at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 3324 s
+           fail slew/func/TT: 63.401 ps (at most 60), u_slice_1.g_engine[0].g_entry[0].data_q[169]$_DFF_P_/CLK;
+           6 of 19534 pins over
+
+The registers over the limit hang on level buffers, BUFx2 cells that the
+levelling put ahead of a group of registers on a net that also drives other
+clock cells. Electrical, LVS, crossings, grid, corners, parasitics,
+placement and the constraint checks passed, and mutants stayed open as in
+run 026. The run was stopped after about an hour, once both failures were
+known, before its DRC, static drop, power, routing, levels, goals and
+record checks had ended, so it has no verdict.
+
 The own checks passed as in run 026, apart from the flat insertion delay
 (634.3 ps at SS), with the SLVT share of the top at 10.7% (8.5% in run
-026), from the added clock buffers. The top's sign-off was left to run to
-its end for the clock and electrical figures of the added buffers, which
-are not recorded here.
+026), from the added clock buffers.
 
 3 Next
 ======
 
 A gate whose gated subtree is levelled must be delayed with it: the chain
-belongs ahead of the gate's clock pin, not below it. The checks of run 028
+belongs ahead of the gate's clock pin, not below it. A chain ahead of
+registers needs a driver sized to them, or the slew limit breaks. The checks of run 028
 must be read on every path the flow times, the gating checks included,
 before a trial goes to a whole sign-off.

@@ -70,8 +70,9 @@ spread over 91 ps. The last of its four trials on that tree's balance,
 which levels every register net of the top's trees, brought the SS skew to
 67.3 ps and the insertion to 634.3 ps with every other flat figure within
 its limit. Its whole sign-off from a clean checkout (run 029) failed
-the top's slack check at the slices' clock gates (-63.0 ps at SS), so it
-is not in the committed flow. No release run has been made since
+the top's slack check at the slices' clock gates (-63.0 ps at SS) and its
+clock slew check (63.4 ps at TT against 60), so it is not in the committed
+flow. No release run has been made since
 release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
