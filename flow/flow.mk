@@ -48,7 +48,7 @@ SLOW_LIBS    := $(call kit_libs,SS)
 SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 
 .PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
-        top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input floorplan-bad-input \
+        top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input markers-bad-input floorplan-bad-input \
         engine-picture top-picture pictures engine-density tool-versions engine-equivalence equivalence-bad-input \
         early-engine early-top
 FORCE:
@@ -299,6 +299,12 @@ rules-bad-input: $(RULES_ENGINE)
 	for rule in a b c; do grep -q "^violations $$rule: [1-9]" $(BUILD)/rules/bad_engine.rpt \
 	    || { echo "rule $$rule not caught"; exit 1; }; done
 	@echo "rule checker fails on the bad DEF as it must"
+
+# The final stage must stop on a router marker, on an antenna violation,
+# on a line of the router's report that it cannot read and on no report
+markers-bad-input:
+	mkdir -p $(BUILD)/tests/markers
+	WORK=$(BUILD)/tests/markers tclsh tests/markers/check.tcl
 
 # The floorplan check must fail on a placed engine with a turned macro, a
 # pin off the south edge, a cell in a halo and a chain that mixes clocks

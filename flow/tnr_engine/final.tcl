@@ -14,7 +14,7 @@ stage_open route_eco
 check_placement -verbose
 detailed_route -check_only -output_drc $build_dir/final.drc.rpt
 set antennas [check_antennas -report_file $build_dir/final.antenna.rpt]
-puts "final: $antennas antenna violations"
+stage_require_clean $build_dir/final.drc.rpt $antennas
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -12,6 +12,7 @@ set lib_dir   $kit_dir/lib/NLDM
 source flow/lib/tracks.tcl
 source flow/lib/scan.tcl
 source flow/lib/stage.tcl
+source flow/lib/markers.tcl
 source flow/lib/power.tcl
 source flow/lib/clock.tcl
 source flow/lib/ports.tcl

@@ -14,25 +14,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Violations
 # ============================================================================
 
-# Each marker of the router's report, as its nets and box in um
-proc route_markers {report} {
-    set markers {}
-    set nets {}
-    set source [open $report]
-    foreach line [split [read $source] \n] {
-        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-            set nets {}
-            foreach item $sources {
-                if {[string match net:* $item]} { lappend nets [string range $item 4 end] }
-            }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list $nets $x0 $y0 $x1 $y1]
-        }
-    }
-    close $source
-    return $markers
-}
-
 # Signal nets with a wire shape within reach of a box, in database units
 proc route_nets_near {box reach} {
     lassign $box x0 y0 x1 y1

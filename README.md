@@ -143,7 +143,12 @@ The test command is
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
-engine's early sign-off, the top's load over eight memory seeds and the floorplan check;
+engine's early sign-off, the top's load over eight memory seeds, the floorplan check
+and the final stage's violation check on bad reports. The final stage of
+each level saves no database where the router's check leaves a marker or
+an antenna violation, or where its report holds a line that the flow
+cannot read (`flow/lib/markers.tcl`); `make markers-bad-input` shows it stop
+on each of these;
 a clean clone of commit 94b9908 passed it in 20 minutes on 8 threads, with
 an empty home folder, beside run 026. `make cases`
 regenerates the test cases from the reference model (`model/`), `make
