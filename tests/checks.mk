@@ -142,7 +142,7 @@ FLAT_MODES          ?= func shift
 FLAT_CORNERS        ?= SS FF TT
 FLAT                ?= $(CHECKS)/flat
 
-.PHONY: flat-timing flat-bad-input
+.PHONY: flat-timing flat-bad-input flat-coupling
 
 # One session a mode and corner: $(1) folder, $(2) engine parasitics,
 # $(3) modes, $(4) corners
@@ -188,6 +188,20 @@ flat-bad-input:
 	if [ $$status -ne 1 ] || ! grep -q 'FAIL  func $(FLAT_BAD_CORNER): clk_core insertion' $(FLAT)/bad/flat_timing.rpt; then \
 	    echo "flat timing check did not fail on insertion with the resistive clock tree (exit $$status)"; exit 1; fi
 	@echo "flat timing check fails on the resistive clock tree as it must"
+
+# Crosstalk bound on the clock trees at SS: the top's couplings counted not
+# at all early and twice late, beside the flat check's own SS figures. A
+# measurement, judged against no limit.
+FLAT_COUPLING ?= 0 2
+
+flat-coupling: export FLAT_TOP_COUPLING = $(FLAT_COUPLING)
+flat-coupling:
+	@for file in $(FLAT)/func_SS.figures $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) \
+	    $(subst CORNER,SS,$(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_ENGINE_SPEF)); do \
+	    test -f $$file || { echo "flat-coupling: $$file is missing; run make flat-timing first"; exit 1; }; done
+	$(call flat_sessions,$(FLAT)/coupling,$(FLAT_ENGINE_SPEF),func,SS)
+	$(PYTHON) tests/flat/coupling_summary.py --nominal $(FLAT)/func_SS.figures \
+	    --coupled $(FLAT)/coupling/func_SS.figures --report $(FLAT)/coupling/coupling.rpt
 
 # ============================================================================
 # Channels and starting utilization

@@ -42,8 +42,17 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Every engine instance takes the engine's parasitics under its own path
+# FLAT_TOP_COUPLING (early and late factors) bounds crosstalk on the top's
+# nets: 0 and 2 take every neighbour as switching with the net early and
+# against it late
 if {$::env(FLAT_TOP_SPEF) ne "none"} {
-    read_spef $::env(FLAT_TOP_SPEF)
+    if {[info exists ::env(FLAT_TOP_COUPLING)]} {
+        lassign $::env(FLAT_TOP_COUPLING) early_factor late_factor
+        read_spef -min -coupling_reduction_factor $early_factor $::env(FLAT_TOP_SPEF)
+        read_spef -max -coupling_reduction_factor $late_factor $::env(FLAT_TOP_SPEF)
+    } else {
+        read_spef $::env(FLAT_TOP_SPEF)
+    }
 }
 foreach engine $engines {
     read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
@@ -72,6 +81,7 @@ set figures [open $figures_out w]
 puts $figures "mode $mode"
 puts $figures "corner $corner"
 puts $figures "top_parasitics [expr {$::env(FLAT_TOP_SPEF) ne "none"}]"
+puts $figures "top_coupling [expr {[info exists ::env(FLAT_TOP_COUPLING)] ? $::env(FLAT_TOP_COUPLING) : "1 1"}]"
 puts $figures "engines [llength $engines]"
 
 # Port delays count from the register nearest the mean clock arrival, which
@@ -152,6 +162,12 @@ foreach clock {clk_core clk_ring} {
         [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
     puts $figures [format "%s_skew_early_ps %.1f" $clock \
         [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+
+    foreach engine $engines {
+        set pin [get_pins $engine/$clock]
+        puts $figures [format "%s_%s_pin_late_ps %.1f" $clock $engine [expr {[get_property $pin arrival_max_rise] - $source}]]
+        puts $figures [format "%s_%s_pin_early_ps %.1f" $clock $engine [expr {[get_property $pin arrival_min_rise] - $source}]]
+    }
 
     # the latest and earliest register, for the report
     set order [lsort -real -indices $late]
