@@ -269,22 +269,32 @@ covers each are given below.
        clk_core edge, while the plan says that such outputs are 0 while the
        reset is asserted (3.2).
      - medium
-     - None in the RTL, which is frozen. The NoC port takes rst_core_n as
-       its ARESETn (3.2, 7), so it is in reset in the same cycle and accepts
-       no transfer. The plan's sentence is stricter than the design.
+     - None in the RTL, which is frozen and whose resets the architecture
+       makes synchronous. The NoC port takes rst_core_n as its ARESETn (3.2,
+       7), so it is in reset at that edge and accepts no transfer. The plan
+       now states the outputs as 0 from the first clk_core edge of the
+       reset (3.2).
      - The top testbench checks these outputs from the second clk_core edge
        of the reset (run 013).
      - open, listed: the outputs fall at a clk_core edge in the reset, not
-       at its assertion
+       at its assertion, so AXI's rule that VALID is low during reset is
+       met from that edge on
    * - C5
      - The clock port sits between two AXI pins, and the legs of about a
        dozen write data nets run beside the trunk in the middle channel.
      - low
      - The AXI pins are on M3 and the clock port on M7, and since run 025
-       each trunk net keeps three spacings from its neighbours. The
-       trunk's crosstalk is still not judged.
-     - The sign-off's clocks check and the flat skew.
-     - open, listed: crosstalk on the trunk is not checked
+       each trunk net keeps three spacings from its neighbours. Run 030
+       bounds the crosstalk: with the top's couplings counted twice late
+       and not at all early, the clk_core engine pins move by +52.5 to
+       +59.8 ps and -47.9 to -54.9 ps at SS. Couplings are 22 to 37% of
+       the capacitance of each of the six long trunk stages, and the first
+       stage has 9.2 of its 26.2 fF to three corridor nets in the north
+       strip.
+     - The flat check's clock figures and ``make flat-coupling``, a bound
+       judged against no limit.
+     - open, listed: bounded only; no analysis of when the neighbours
+       switch was made, and no limit is set
    * - C6
      - The plan put every cell but the port stage in the spine, while the
        north clock subtrees and their balance chains stand in the strip.

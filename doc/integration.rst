@@ -314,7 +314,13 @@ The checks below were not made on the block.
   cells' pins, extracted no device and did not trace inside the engines (run
   026).
 * The kit has no antenna rules, so no antenna check was made.
-* Crosstalk is not judged, on the clock trunks or elsewhere (Tawny-TNR design
-  review, finding C5).
+* Crosstalk is not judged. On the clock trunks it is only bounded: with
+  every coupling of the top counted twice late and not at all early, the
+  clk_core engine pins move by up to +59.8 and -54.9 ps at SS (run 030,
+  Tawny-TNR design review, finding C5). No analysis of when the
+  neighbours switch was made.
+* The AXI valid and ready outputs reset synchronously. They fall at the
+  first clk_core edge after rst_core_n is asserted, not at the assertion
+  (Tawny-TNR design review, finding C4).
 * The kit's SRAMs have no layout, so their cells are empty in the GDS, and
   their timing model is typical only. Figures through the SRAMs are estimates.

@@ -240,7 +240,12 @@ both                        Everything returns to reset.
 ==========================  ==================================================
 
 While either domain's reset is asserted, no port of that domain accepts a
-transfer: ready outputs and valid outputs are 0.
+transfer. Its ready and valid outputs come from registers with a synchronous
+reset, so they are 0 from the first clock edge after the assertion until the
+release, and keep their last value before that edge. The NoC port is reset by
+the same rst_core_n and is in reset at that edge, so no AXI transfer can
+complete. Note that the AXI rule that VALID is low during reset is met from
+that edge on, not from the assertion itself.
 
 3.3 Crossings
 -------------

@@ -1,0 +1,118 @@
+.. ----------------------------------------------------------------------------
+.. 030-coupling-and-mutant-limits.rst : trunk coupling bound, mutant proof limit
+.. ----------------------------------------------------------------------------
+
+================================================================
+Run 030: trunk coupling bound and the mutant check's proof limit
+================================================================
+
+1 Run
+=====
+
+This run measures on the databases of run 026 (a clean checkout of commit
+94b9908) and changes no layout. It bounds crosstalk on the clock trunks
+(design review, finding C5), repeats the top's mutant check with a longer
+time-out, traces the timer's warnings on the engine parasitics in the flat
+check, and shows the final stage's new violation check fail on bad reports.
+The measurements ran from commits 1dfcd06 and b4a3f75 on cores 0 to 7.
+
+2 Crosstalk bound on the clock trunks
+=====================================
+
+``make flat-coupling`` times the flat design at SS in mode func with the
+top's coupling capacitances counted not at all for early arrivals and twice
+for late ones, which takes every neighbour as switching with the clock
+early and against it late. The engines' own parasitics stay as extracted.
+The flat check's own SS session, repeated for the nominal figures, gave run
+026's figures again (skew 94.9 ps, insertion 647.1 ps).
+
+.. code-block:: sh
+
+   make flat-timing BUILD=<run 026 build> FLAT=<scratch>/flat FLAT_MODES=func FLAT_CORNERS=SS THREADS=8 CPUS=0-7
+   make flat-coupling BUILD=<run 026 build> FLAT=<scratch>/flat THREADS=8 CPUS=0-7
+
+The clock arrivals at the engine pins move as follows (SS, ps from the top's
+clock pin).
+
+============  =================  ===============  ===============
+clock         nominal late       change, late     change, early
+============  =================  ===============  ===============
+clk_core      335.1 to 353.2     +52.5 to +59.8   -47.9 to -54.9
+clk_ring      437.6 to 446.9     +56.4 to +64.8   -51.9 to -59.7
+============  =================  ===============  ===============
+
+Over all registers the latest clk_core arrival moves from 647.1 to 787.7 ps
+and the earliest early one from 476.8 to 387.6 ps, as the top's whole
+register tree is bounded the same way. The coupling of each clk_core trunk
+stage in the top's extracted parasitics is given below (fF).
+
+==================  ==========  ==========  ========================================
+stage               total       coupled     largest neighbours
+==================  ==========  ==========  ========================================
+``lead_0``          26.2        9.6         three corridor nets, 9.2 together
+``lead_1``          51.6        15.6        itself 2.8, then crossings of 0.6 or less
+``west_repeat``     24.1        6.3         crossings
+``west_branch``     48.2        11.9        itself 1.5, then crossings of 0.6 or less
+``east_repeat``     24.7        5.6         crossings
+``east_branch``     44.0        9.6         crossings of 1.0 or less
+``tap_0`` to 3      4.1 to 5.8  0.0 to 0.8  crossings
+==================  ==========  ==========  ========================================
+
+The bound is far from a likely case. Apart from ``lead_0``, each stage's
+coupling is spread over many crossing wires, which would have to switch
+together and against the clock edge. ``lead_0`` runs in the north strip beside
+three corridor nets, whose switching times relative to the trunk's edge were
+not analysed. No limit is set for the bound, and no analysis of switching
+windows was made, so the finding stays open.
+
+3 Mutant check with a longer time-out
+=====================================
+
+The sign-off's ``patience`` key multiplies every tool's time-out. The top's
+mutant check was run once with ``patience = 8`` on a branch (not taken):
+
+.. code-block:: sh
+
+   taskset -c 0-7 signoff run signoff/tnr_top.toml -j 8 --only mutants --out <scratch>/mut_p8
+
+It took 616 s and gave the same result, 23 of 30 caught, with the note
+"survivors were not tried for differences that no output uses: the design
+is too large" and "0 others proved equivalent". Each of its proofs still ran
+under a limit of 20 s of processor time (``prlimit --cpu=20`` in every
+``proofN.log.cmd``), and each log was empty. Reading the check's own model
+of the top and hashing its logic takes 11.3 s of processor time alone (167,830
+latches and 1,656,534 AND nodes), so no proof can finish at the top's size
+within that limit, and the longer time-out does not reach it. The pending
+row of the top's mutants now gives this as a limit of the tool.
+
+4 Timer warnings on the engine parasitics
+=========================================
+
+Each flat session printed 80 warnings that several entries of the engine's
+parasitics are summed, 10 for each engine instance. Each names a top net
+that joins one of an engine's ``scan_out`` pins to a ``scan_in`` pin of the
+same engine, where the top's scan stitching passes a chain straight back
+into the engine. Both engine port nets then map to one flat net, and the
+timer adds their parasitics. These nets carry scan data only, timed in mode
+shift at 10 ns, so the summing does not bear on the figures of mode func.
+
+5 Final-stage violation check
+=============================
+
+The final stage of each level now stops without saving its database where
+the router's check leaves a marker or an antenna violation, or where its
+report holds a line of another form or is missing. On run 026's reports it
+reads no marker and no antenna violation on either level, and 5 markers in
+the top's ``route_hold`` report, which ``route_fix`` clears. ``make
+markers-bad-input`` gave:
+
+.. code-block:: text
+
+   stopped as it must: one short (final: 1 routing violations and 0 antenna violations left ...)
+   stopped as it must: unread line (route_markers: unread line in tests/markers/unread_line.rpt: ...)
+   stopped as it must: missing report (route_markers: no report tests/markers/no_such.rpt)
+   stopped as it must: one antenna (final: 0 routing violations and 1 antenna violations left ...)
+   final-stage violation check stops on every bad report
+
+The check has not yet stopped a real build. Its first whole build is run
+031.
