@@ -59,4 +59,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 027  2026-12-25  engine mutant proofs      -       -        -     -         -    -        ``027-mutant-proofs.rst``
 028  2026-12-25  top insertion trials      45.6    0        10.1  -         0    -        ``028-insertion-trials.rst``
 029  2026-12-25  top sign-off, trial FAIL  -63.0   -156.5   16.1  -         0    -        ``029-levelled-tree-signoff.rst``
+030  2026-12-25  trunk coupling, mutants   -       -        -     -         -    -        ``030-coupling-and-mutant-limits.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
