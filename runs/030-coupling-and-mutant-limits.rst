@@ -116,3 +116,55 @@ markers-bad-input`` gave:
 
 The check has not yet stopped a real build. Its first whole build is run
 031.
+
+6 Survivors 22 and 1 at the top's ports
+=======================================
+
+Run 022 argued that mutant 22 changes no top port, and run 027 left
+mutant 1 undecided. Both were simulated in a scratch probe that is not in
+the repository. The clean ``tnr_top`` and a copy in which only the named
+engine instance (``u_engine_2`` or ``u_engine_5``) carries the mutant ran
+side by side in one Verilator build with the sign-off's options. Both took
+the same inputs, the memory model answered the clean copy, and every output
+bit was compared at every edge of both clocks. A difference was counted
+twice, once strictly and once only where the specification fixes the value:
+valid and ready outputs and ``ring_irq`` always, data only while its valid is
+1. With mutant 4, which the bench catches, as a bad input, the comparator
+found 474 strict and 303 fixed differences on ``axi_wdata``.
+
+The runs and their fixed-value differences are given below.
+
+=======  ============================================================  ======  ===========
+mutant   stimulus                                                      trials  differences
+=======  ============================================================  ======  ===========
+22       the ten bench runs, from zeros and from a random start        20      0
+22       a status update pending over a ring reset, BLOCKS read        168     466 samples
+         back at each of the 7 packet phases
+22       both resets in random orders, lengths and overlaps, then      80      0
+         a checked frame (80 of 80 frames matched the model)
+22       ring reset pulses of 0.2 to 70 ns, under the 8-cycle          84      46 samples
+         minimum
+1        the ten bench runs, from zeros and from a random start        20      0
+1        core resets over a whole frame and every 9 cycles over        60      0
+         its end, each followed by a frame with BLOCK_CYCLES checked
+1        random orders of both resets                                  60      0
+=======  ============================================================  ======  ===========
+
+Mutant 22 acts as run 027 found: engine 2's ring reset is released one
+clk_ring edge early after every ring reset. Engine 1 is still in reset in
+that cycle, so no ring byte differs. A status update that was pending over
+the reset, however, lands in engine 2's ``BLOCKS`` register one ring cycle
+earlier, and a ``BLOCKS`` read whose byte passes engine 2 in exactly that
+cycle returns 0x78 on ``ring_out_data`` against 0x00 from the clean design,
+with ``ring_out_valid`` at 1. After that cycle both hold the same value.
+Neither the specification (section 3.3) nor the interface datasheet
+(sections 4.1 and 4.3) fixes the cycle in which a status update reaches
+``BLOCKS``, so a check on it would copy the RTL's timing, and none was added.
+
+Mutant 1 held ``counting`` at 1 and ``frame_cycles`` at values such as 1867
+after a core reset in mid-frame, and no port differed in any run, as run
+022 argued: both are cleared again at ``frame_start`` before they are read.
+A simulation cannot prove the two equal, and mutant 1 stays undecided.
+
+The ten bench runs of the clean design took 35.7 s together in that
+session. Verilator has two states and models no metastability.
