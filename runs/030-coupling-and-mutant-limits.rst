@@ -114,8 +114,9 @@ markers-bad-input`` gave:
    stopped as it must: one antenna (final: 0 routing violations and 1 antenna violations left ...)
    final-stage violation check stops on every bad report
 
-The check has not yet stopped a real build. Its first whole build is run
-031.
+The kit's LEF holds no antenna rules, so the antenna count of a real build
+is 0 by construction and only the marker count can stop it. The check has
+not yet stopped a real build. Its first whole build is run 031.
 
 6 Survivors 22 and 1 at the top's ports
 =======================================
