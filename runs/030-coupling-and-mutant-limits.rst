@@ -169,3 +169,23 @@ A simulation cannot prove the two equal, and mutant 1 stays undecided.
 
 The ten bench runs of the clean design took 35.7 s together in that
 session. Verilator has two states and models no metastability.
+
+7 Engine clock tree, stage by stage
+===================================
+
+The latest engine register of run 026, flat at SS, is clocked 259.6 ps after
+its engine's pin (engine 2, pin at 353.2 ps, register at 612.8 ps). Its way
+from the pin passes seven cells: the root at the pin, two tree levels, a
+leaf that drives 16 clock gates, the gate, a buffer under the gate, and a
+BUFx4 that drives 19 registers in 46.5 ps. It covers about 198 um, so the
+engine's tree takes about 1.3 ps a micron where the top's trunk takes 0.42
+to 0.47. On the clock stage's estimates the same way reads 255.2 ps, and
+the tree builder's own figure for the whole tree is 224.3 to 243.1 ps. In
+scratch sessions from run 026's placed engine, not in the repository, the
+tree was built again with BUFx12f as the driver of every register cluster
+(241.6 ps at the latest register on the builder's figure) and with BUFx12f,
+BUFx16f and BUFx24 alone (252.5 ps), against 243.1 ps as committed. The
+choice of buffers does not shorten the tree. Its latency follows from the
+number of levels, which the builder sets from the 18,339 registers and
+the clock gates, so a shorter engine tree needs fewer levels below the
+gates. That was not tried in this run.
