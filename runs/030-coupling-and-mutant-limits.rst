@@ -13,8 +13,10 @@ This run measures on the databases of run 026 (a clean checkout of commit
 94b9908) and changes no layout. It bounds crosstalk on the clock trunks
 (design review, finding C5), repeats the top's mutant check with a longer
 time-out, traces the timer's warnings on the engine parasitics in the flat
-check, and shows the final stage's new violation check fail on bad reports.
-The measurements ran from commits 1dfcd06 and b4a3f75 on cores 0 to 7.
+check, shows the final stage's new violation check fail on bad reports,
+simulates two mutant survivors beside the clean top, and follows the
+engine's clock tree stage by stage. The measurements ran from commits
+b4a3f75 and 1dfcd06 on cores 0 to 7, the simulations on cores 12 to 14.
 
 2 Crosstalk bound on the clock trunks
 =====================================
