@@ -190,4 +190,9 @@ BUFx16f and BUFx24 alone (252.5 ps), against 243.1 ps as committed. The
 choice of buffers does not shorten the tree. Its latency follows from the
 number of levels, which the builder sets from the 18,339 registers and
 the clock gates, so a shorter engine tree needs fewer levels below the
-gates. That was not tried in this run.
+gates. One scratch session took out the single buffer that stood under 53
+of the 162 gates and sized every SLVT gate to ICGx8DC after the builder's
+tree. On the flow's estimates the registers then came 222.3 to 325.9 ps
+after the pin, against 235.5 to 255.2 ps, as the gates then drove their
+whole subtrees' first level alone. A tree built with fewer levels from the
+start was not tried.

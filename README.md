@@ -143,31 +143,48 @@ The test command is
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
-engine's early sign-off, the top's load over eight memory seeds, the floorplan check
-and the final stage's violation check on bad reports. The final stage of
-each level saves no database where the router's check leaves a marker or
-an antenna violation, or where its report holds a line that the flow
-cannot read (`flow/lib/markers.tcl`); `make markers-bad-input` shows it stop
-on each of these;
-a clean clone of commit 94b9908 passed it in 20 minutes on 8 threads, with
-an empty home folder, beside run 026. `make cases`
-regenerates the test cases from the reference model (`model/`), `make
-own-checks` runs the project's own checks (scan shift, unknown outputs after
-reset, flat timing, channels and utilization, SLVT share, the top's load
-over eight memory seeds), `make signoff` rebuilds both levels to GDS, runs
-the whole sign-off of each, the rule checker on every routed database and
-the own checks, and `make handoff` then writes the hand-off views (GDS, LEF,
-Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff` and reads
-each back. `make mutant-proofs` applies each of the top's surviving
-mutants to a copy of the RTL and tries to prove the mutated engine equal to
-the clean one, or else the unit that holds the change, from zeros. It fails
-while any verdict differs from the one listed for it in
+engine's early sign-off, the top's load over eight memory seeds, the
+floorplan check and the final stage's violation check on bad reports. A
+clean clone of commit 1225d61 passed it with an empty home folder in 41
+minutes on three cores, beside run 031 (20 minutes on 8 threads for commit
+94b9908 in run 026).
+
+`make cases` regenerates the test cases from the reference model
+(`model/`). `make own-checks` runs the project's own checks (scan shift,
+unknown outputs after reset, flat timing, channels and utilization, SLVT
+share, the top's load over eight memory seeds). `make signoff` rebuilds
+both levels to GDS, runs the whole sign-off of each, the rule checker on
+every routed database and the own checks, and `make handoff` then writes
+the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and a manifest)
+into `build/handoff` and reads each back.
+
+The final stage of each level saves no database where the router's check
+leaves a marker or an antenna violation, or where its report holds a line
+that the flow cannot read (`flow/lib/markers.tcl`). `make
+markers-bad-input` shows it stop on each of these.
+
+`make flat-coupling`, after `make flat-timing`, times the flat design at
+SS with the top's coupling capacitances counted not at all early and twice
+late. It bounds crosstalk on the clock trees and is judged against no
+limit. On run 026's databases the clk_core engine pins moved by up to
++59.8 and -54.9 ps (`runs/030-coupling-and-mutant-limits.rst`).
+
+`make mutant-proofs` applies each of the top's surviving mutants to a copy
+of the RTL and tries to prove the mutated engine equal to the clean one, or
+else the unit that holds the change, from zeros. It stands in for the
+sign-off's own analysis of survivors, which cannot run at the top's size:
+its proofs stop at 20 s of processor time, which the `patience` key does
+not lengthen (run 030). The top's mutant row in `signoff/pending` is
+therefore marked as a limit of the tool. `make mutant-proofs` fails while
+any verdict differs from the one listed for it in
 `tests/mutants/mutants.toml`, and it fails today, as mutant 1 stays
 undecided (run 027). Its first run took 19 minutes on four cores with a
 miter budget of 300 s, where mutant 1 alone now takes about 23 minutes at
-the present 1200 s. It is not part of `make ci` or `make signoff`. Integration notes are in `doc/integration.rst`, the engine pin
-order in `doc/engine_pins.rst` and the rule script in `doc/rules.rst`. The tools of each
-step are named in `tools/README.rst`.
+the present 1200 s. It is not part of `make ci` or `make signoff`.
+
+Integration notes are in `doc/integration.rst`, the engine pin order in
+`doc/engine_pins.rst` and the rule script in `doc/rules.rst`. The tools of
+each step are named in `tools/README.rst`.
 
 The project needs the `signoff` command, the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst` (with their versions and
