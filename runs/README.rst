@@ -60,4 +60,6 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 028  2026-12-25  top insertion trials      45.6    0        10.1  -         0    -        ``028-insertion-trials.rst``
 029  2026-12-25  top sign-off, trial FAIL  -63.0   -156.5   16.1  -         0    -        ``029-levelled-tree-signoff.rst``
 030  2026-12-25  trunk coupling, mutants   -       -        -     -         -    -        ``030-coupling-and-mutant-limits.rst``
+031  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``031-make-signoff.rst``
+031  2026-12-25  top sign-off OPEN         13.3    0        20.7  -         0    -        ``031-make-signoff.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================

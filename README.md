@@ -10,18 +10,21 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
 ![Routed top with its eight engines, run 026](doc/images/tnr_top_routed.png)
 
-**Status: the engine is signed off; the top is not.** Run 026 rebuilt both
-levels from a clean checkout of commit 94b9908 with the steps of `make
-signoff` and ran the whole sign-off of each. The engine ended SIGNOFF PASS
-(29 checks, setup +111.2 ps at SS, hold +0.5 ps at FF). The top ended
-SIGNOFF OPEN: 28 checks pass, setup (+13.3 ps at SS), hold (+20.7 ps at FF),
-slew, clocks and port skew, static drop, DRC and LVS among them, and its
-mutant check stays open at 23 of 30 against 26. The
-project's flat timing check passes every skew and the clk_ring insertion
-(587.1 ps at SS) and misses the clk_core insertion delay: 647.1 ps at SS
-against 595. Every miss stands in `signoff/pending` with its figure and
-cause, and `runs/026-make-signoff.rst` gives the report lines. Only SIGNOFF
-PASS is signed off.
+**Status: the engine is signed off; the top is not.** Run 031 rebuilt both
+levels from a clean checkout of commit 1dfcd06 with the steps of `make
+signoff` and ran the whole sign-off of each. Both final layouts equal run
+026's byte for byte. The engine ended SIGNOFF PASS (29 checks, setup +111.2
+ps at SS, hold +0.5 ps at FF). The top ended SIGNOFF OPEN: 28 checks pass,
+setup (+13.3 ps at SS), hold (+20.7 ps at FF), slew, clocks and port skew,
+static drop, DRC and LVS among them, and its mutant check stays open at 23
+of 30 against 26. That row is marked as a limit of the tool, since the
+check's analysis of survivors cannot run at the top's size, and the
+project's own proofs stand in for it (see below). The project's flat timing
+check passes every skew and the clk_ring insertion (587.1 ps at SS) and
+misses the clk_core insertion delay: 647.1 ps at SS against 595. Every miss
+stands in `signoff/pending` with its figure and cause, and
+`runs/031-make-signoff.rst` gives the report lines. Only SIGNOFF PASS is
+signed off.
 
 **RTL freeze: commit ea341e7.** The RTL in `rtl/` is frozen as of that
 commit. An RTL change after it needs a reason from a report, a review or a
@@ -72,8 +75,16 @@ which levels every register net of the top's trees, brought the SS skew to
 its limit. Its whole sign-off from a clean checkout (run 029) failed
 the top's slack check at the slices' clock gates (-63.0 ps at SS) and its
 clock slew check (63.4 ps at TT against 60), so it is not in the committed
-flow. No release run has been made since
-release 1.0.
+flow. Run 030 found that the mutant check's proofs stop at 20 s of
+processor time, which the sign-off's `patience` key does not lengthen, and
+that survivor 22 changes a port only in a cycle that the specification
+leaves open, while survivor 1 changed none. It also bounded crosstalk on
+the clock trunks (up to +59.8 ps at the clk_core engine pins at SS with the
+top's couplings doubled) and traced the engine's latest register, 612.8 ps
+after the top's clock pin, through seven cells of its own tree. The final
+stage of each level now stops on a routing marker left, and run 031
+rebuilt both levels with it. No release run has been made since release
+1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -93,13 +104,13 @@ delay arc must be slower at SS than at TT, and at TT than at FF
 handoff`). A view written with several corners loaded carries the slow
 delays in its fast model and hides hold misses at the level above. `make
 handoff-bad-input` shows the check fail on a fast view that holds the slow
-delays. On the views of run 026 the check passes, with FF delays at 0.49 to
+delays. On the views of runs 026 and 031 the check passes, with FF delays at 0.49 to
 0.62 of the SS ones for the engine's 436 arcs and 0.54 to 0.69 for the
 top's 780.
 
 The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
 `doc/integration.rst` and the rule script with its reports in
-`doc/rules.rst` and `signoff/reports/026/`.
+`doc/rules.rst` and `signoff/reports/031/`.
 
 ## Targets and results
 
@@ -109,30 +120,30 @@ the SRAMs rest on their typical-only timing model and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 026 |
-| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis, 40,144 counted by the size check (passes) | run 026 |
+| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 031 |
+| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis, 40,144 counted by the size check (passes) | run 031 |
 | blend lanes | 4 to 8 | 4 (nearest the size estimate) | `runs/001-first-synthesis.rst` |
-| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 026 (engine sign-off bench) |
-| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 026 (top bench, own checks) |
-| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 026 |
-| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 026 |
-| top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 026 |
-| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 026 |
-| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance, not taken | run 026 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
-| skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 026 (own checks) |
-| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 026 (clocks check) |
-| channels between engines | at most 8 um | 7.92 um | run 026 (own checks) |
-| engine starting utilization | 56% | 56.0% | run 026 (own checks) |
-| SLVT share | at most 25% a level | engine 5.7%, top 8.5% | run 026 (own checks) |
-| static IR drop, engine share | at most 1.0% | 0.52% | run 026 |
-| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 026 |
-| manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 026 (`signoff/reports/026/`) |
-| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 026 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs | run 026, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst` |
-| DRC of the merged top GDS | no class beyond a stock block's | passes | run 026 |
-| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 026 (own checks) |
-| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 026 |
-| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 026 (own checks) |
+| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 031 (engine sign-off bench) |
+| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 031 (top bench, own checks) |
+| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 031 |
+| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 031 |
+| top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 031 |
+| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 031 |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance, not taken | run 031 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
+| skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 031 (own checks) |
+| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 031 (clocks check) |
+| channels between engines | at most 8 um | 7.92 um | run 031 (own checks) |
+| engine starting utilization | 56% | 56.0% | run 031 (own checks) |
+| SLVT share | at most 25% a level | engine 5.7%, top 8.5% | run 031 (own checks) |
+| static IR drop, engine share | at most 1.0% | 0.52% | run 031 |
+| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 031 |
+| manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 031 (`signoff/reports/031/`) |
+| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 031 |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open | run 031, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst` |
+| DRC of the merged top GDS | no class beyond a stock block's | passes | run 031 |
+| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 031 (own checks) |
+| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 031 |
+| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 031 (own checks) |
 
 ## Using the repository
 
@@ -145,9 +156,8 @@ coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds, the
 floorplan check and the final stage's violation check on bad reports. A
-clean clone of commit 1225d61 passed it with an empty home folder in 41
-minutes on three cores, beside run 031 (20 minutes on 8 threads for commit
-94b9908 in run 026).
+clean clone of the tree of commit 57399bd passed it with an empty home
+folder in 21 minutes on seven cores, beside run 031.
 
 `make cases` regenerates the test cases from the reference model
 (`model/`). `make own-checks` runs the project's own checks (scan shift,
