@@ -157,7 +157,7 @@ table gives the cause found and what now covers it.
        and the sign-off's port budgets and port skew.
      - open: the sign-off's port budgets and port skew pass at every corner, and the flat skew
        passes (94.9 ps at SS, 81.9 ps at FF), but the flat check reads a clk_core insertion of
-       647.1 ps at SS against 595 (run 026); three attempts at the insertion reached 623.5 ps at
+       647.1 ps at SS against 595 (runs 026 and 031); three attempts at the insertion reached 623.5 ps at
        best (run 016), and the last of four trials on the top's register tree balance (run 028)
        reached 634.3 ps but failed the top's setup at its clock gates (run 029)
    * - R3
@@ -254,7 +254,7 @@ covers each are given below.
      - The miss is stated with the latest registers measured (8.3).
      - Flat timing check, insertion at SS.
      - open: the latest register is the spine's, 647.1 ps at SS against 595,
-       the north strip's AXI registers 646.1 ps at the latest (run 026)
+       the north strip's AXI registers 646.1 ps at the latest (runs 026 and 031)
    * - C3
      - The AXI hold budget is not stated in the plan, and with the port
        registers now 0.6 um apart along the edge their hold paths differ.

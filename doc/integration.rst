@@ -15,10 +15,11 @@ spine, and a strip along the north edge with the AXI port registers and clock
 port buffers. The block runs clk_core at 1.0625 GHz (941 ps) and clk_ring at
 100 MHz, and the two clocks are asynchronous to each other.
 
-Layout figures come from run 026, the last whole sign-off of both levels,
-built from a clean checkout of commit 94b9908, unless a section names an
-earlier run. The engine passed its sign-off in run 026, and the top's was
-left open on its mutant check (section 10).
+Layout figures come from run 026, built from a clean checkout of commit
+94b9908, unless a section names an earlier run. Run 031, the last whole
+sign-off of both levels (commit 1dfcd06), rebuilt both layouts byte for
+byte and gave the same figures. The engine passed its sign-off in both
+runs, and the top's was left open on its mutant check (section 10).
 
 2 Outline and pins
 ==================
@@ -291,10 +292,10 @@ bound itself.
 10 Open items and checks not made
 =================================
 
-The top is not signed off. Its whole sign-off in run 026 passed 28 checks,
-among them setup, hold, slew and capacitance, clocks and port skew, static
-drop, DRC, LVS, equivalence and levels, and left its mutant check open
-(runs/026). The items that bear on integration are listed below.
+The top is not signed off. Its whole sign-off in runs 026 and 031 passed 28
+checks, among them setup, hold, slew and capacitance, clocks and port skew,
+static drop, DRC, LVS, equivalence and levels, and left its mutant check
+open (run 031). The items that bear on integration are listed below.
 
 ===============================  ==============================================  =====
 item                             state                                           run
