@@ -79,9 +79,9 @@ mutant check was run once with ``patience = 8`` on a branch (not taken):
 
 It took 616 s and gave the same result, 23 of 30 caught, with the note
 "survivors were not tried for differences that no output uses: the design
-is too large" and "0 others proved equivalent". Each of its proofs still ran
-under a limit of 20 s of processor time (``prlimit --cpu=20`` in every
-``proofN.log.cmd``), and each log was empty. Reading the check's own model
+is too large" and "0 others proved equivalent". Each of its 50 proofs still
+ran under a limit of 20 s of processor time (``prlimit --cpu=20`` in every
+``proofN.log.cmd``), and all 50 logs were empty. Reading the check's own model
 of the top and hashing its logic takes 11.3 s of processor time alone (167,830
 latches and 1,656,534 AND nodes), so no proof can finish at the top's size
 within that limit, and the longer time-out does not reach it. The pending
