@@ -187,7 +187,11 @@ scratch sessions from run 026's placed engine, not in the repository, the
 tree was built again with BUFx12f as the driver of every register cluster
 (241.6 ps at the latest register on the builder's figure) and with BUFx12f,
 BUFx16f and BUFx24 alone (252.5 ps), against 243.1 ps as committed. The
-choice of buffers does not shorten the tree. Its latency follows from the
+choice of buffers does not shorten the tree. Clusters of 64 registers
+within 60 um, or a slew aim doubled to 75 ps, took a level off some ways
+and gave 235.3 and 235.9 ps, 8 ps less, but with clock slews of 58.4 and
+73.5 ps at the registers, against the sign-off's 60 ps at TT. A longest
+way of 150 um between tree cells changed nothing. Its latency follows from the
 number of levels, which the builder sets from the 18,339 registers and
 the clock gates, so a shorter engine tree needs fewer levels below the
 gates. One scratch session took out the single buffer that stood under 53
