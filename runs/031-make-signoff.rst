@@ -122,7 +122,9 @@ to 0.69).
 changes since 1dfcd06 are records and documents alone, with an empty
 environment but for ``PATH`` and ``CPUS=8-14``, in 1,244 s (21 minutes),
 beside the top's sign-off on cores 0 to 7. That clone was taken before the
-commit's message was reworded, under the name 1c6afe0.
+commit's message was reworded, under the name 1c6afe0. It passed again on a
+clean clone of commit 2740d48, which holds this record, on cores 0 to 7 in
+1,082 s (18 minutes).
 
 6 Not covered
 =============
