@@ -137,10 +137,15 @@ proc trunk_engine_mean {pin_name} {
 }
 
 # The routed trunk reaches the engine columns up to 60 ps apart, as its
-# wires wander on the way. The earliest column gets a delay buffer at its
-# tap's input while the columns are more than three quarters of a buffer
-# apart. Extracted buffers come out slower than estimated, so this runs once,
-# on the first round after routing.
+# wires wander on the way. A column that comes more than one and a half
+# buffers before the latest column gets a delay buffer at its tap's input,
+# until it is within that of the latest. The latest column is never
+# delayed, and the others are held to its arrival as it stood before: the
+# buffers come out slower once routed and extracted than estimated here,
+# and a loop that always delayed the earliest column passed the latest one
+# and went on to the others: with four buffers on each trunk, two columns
+# ended 33 and 39 ps after the latest column's arrival (run 032). This runs
+# once, on the first round after routing.
 proc trunk_column_arrival {pin_name column} {
     return [get_property [get_pins u_engine_[expr {2 * $column}]/$pin_name] arrival_max_rise]
 }
@@ -148,33 +153,35 @@ proc trunk_column_arrival {pin_name column} {
 proc trunk_equalize {clock pin_name buffer_cell limit} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set step 25.0
-    set added 0
-    while {$added < $limit} {
-        set arrival {}
-        for {set column 0} {$column < 4} {incr column} {
-            lappend arrival [trunk_column_arrival $pin_name $column]
-        }
-        set late 0
-        set early 0
-        for {set column 1} {$column < 4} {incr column} {
-            if {[lindex $arrival $column] > [lindex $arrival $late]} { set late $column }
-            if {[lindex $arrival $column] < [lindex $arrival $early]} { set early $column }
-        }
-        set spread [expr {[lindex $arrival $late] - [lindex $arrival $early]}]
-        if {$spread <= 0.75 * $step} break
-        set tap ${clock}_trunk_tap_$early
-        set box [[$block findInst $tap] getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        unset_dont_touch [get_nets [[[[$block findInst $tap] findITerm A] getNet] getName]]
-        unset_dont_touch [get_cells $tap]
-        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $tap/A] -location $location \
-            -buffer_name ${clock}_trunk_even_$added -net_name ${clock}_trunk_even_${added}_out]
-        set_dont_touch [get_cells [list $tap [get_full_name $buffer]]]
-        incr added
-        set step [expr {max(10.0, [trunk_column_arrival $pin_name $early] - [lindex $arrival $early])}]
+    set arrival {}
+    for {set column 0} {$column < 4} {incr column} {
+        lappend arrival [trunk_column_arrival $pin_name $column]
     }
-    puts [format "trunk: %s engine columns within %.1f ps of each other behind %d buffers" $clock $spread $added]
+    set target [tcl::mathfunc::max {*}$arrival]
+    set added 0
+    for {set column 0} {$column < 4} {incr column} {
+        set step 25.0
+        while {$added < $limit && $target - [trunk_column_arrival $pin_name $column] > 1.5 * $step} {
+            set before [trunk_column_arrival $pin_name $column]
+            set tap ${clock}_trunk_tap_$column
+            set box [[$block findInst $tap] getBBox]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            unset_dont_touch [get_nets [[[[$block findInst $tap] findITerm A] getNet] getName]]
+            unset_dont_touch [get_cells $tap]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $tap/A] -location $location \
+                -buffer_name ${clock}_trunk_even_$added -net_name ${clock}_trunk_even_${added}_out]
+            set_dont_touch [get_cells [list $tap [get_full_name $buffer]]]
+            incr added
+            set step [expr {max(10.0, [trunk_column_arrival $pin_name $column] - $before)}]
+        }
+    }
+    set arrival {}
+    for {set column 0} {$column < 4} {incr column} {
+        lappend arrival [trunk_column_arrival $pin_name $column]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrival] - [tcl::mathfunc::min {*}$arrival]}]
+    puts [format "trunk: %s engine columns within %.1f ps of each other behind %d buffers, the latest at %.1f ps" \
+        $clock $spread $added $target]
 }
 
 # The engines clock their registers about engine_latency after their clock
