@@ -62,4 +62,10 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 030  2026-12-25  trunk coupling, mutants   -       -        -     -         -    -        ``030-coupling-and-mutant-limits.rst``
 031  2026-12-25  engine sign-off PASS      111.2   0        0.5   -         0    -        ``031-make-signoff.rst``
 031  2026-12-25  top sign-off OPEN         13.3    0        20.7  -         0    -        ``031-make-signoff.rst``
+032  2026-12-25  engine gate copies, A      49.0    0        8.5   -         0    -        ``032-engine-tree-and-gate-copies.rst``
+032  2026-12-25  top gate copies, A, final  3.8     0        6.2   -         0    -        ``032-engine-tree-and-gate-copies.rst``
+032  2026-12-25  engine copies, B, final    45.9    -        10.1  -         0    -        ``032-engine-tree-and-gate-copies.rst``
+032  2026-12-25  top, B, final              16.9    0        17.8  -         0    -        ``032-engine-tree-and-gate-copies.rst``
+032  2026-12-25  engine slew fix, PASS      111.2   0        1.1   -         0    -        ``032-engine-tree-and-gate-copies.rst``
+032  2026-12-25  top on slew fix, final     -5.9    -5.9     16.7  -         0    -        ``032-engine-tree-and-gate-copies.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================

@@ -83,8 +83,22 @@ the clock trunks (up to +59.8 ps at the clk_core engine pins at SS with the
 top's couplings doubled) and traced the engine's latest register, 612.8 ps
 after the top's clock pin, through seven cells of its own tree. The final
 stage of each level now stops on a routing marker left, and run 031
-rebuilt both levels with it. No release run has been made since release
-1.0.
+rebuilt both levels with it. Run 032 copied the clock gates before the
+tree builder, so that each copy drives at most 64 registers: the engine's
+latest register came 22.1 ps sooner flat, but in the same builds the
+trunk's route put the latest clk_core engine pin up to 29.4 ps later and
+the top's own register tree spread over up to 96.7 ps, and the best build
+read 620.1 ps of clk_core insertion with the FF skew (100.5 ps) and the
+clk_ring insertion (620.4 ps) over their limits, so it is not taken. Run
+032 also found that the trunks' column levelling could pass the latest
+column and cascade; its fix is in the committed flow, and the top built
+with it equals run 031's final layout. It found that the engine's repair leaves SRAM input
+pins that the flow reads over the 320 ps slew limit unrepaired, as the
+SRAM views set no limit there. Run 031's engine passes the sign-off's slew
+check, and the fix (branch `flow-fixes`) passed the engine's whole
+sign-off, but the top built on it missed setup by 5.9 ps at a slice's
+clock gate in the flow's own timing, so that fix is not taken and the
+weakness stays listed. No release run has been made since release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -129,7 +143,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 031 |
 | top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 031 |
 | slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 031 |
-| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance, not taken | run 031 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst` |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance and 620.1 ps with copies of the engine's clock gates, neither taken | run 031 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst`, `runs/032-engine-tree-and-gate-copies.rst` |
 | skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 031 (own checks) |
 | AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 031 (clocks check) |
 | channels between engines | at most 8 um | 7.92 um | run 031 (own checks) |
