@@ -339,3 +339,6 @@ both fixes. No clock slew against the sign-off's 60 ps was read on the
 estimates of section 3. Mutant, equivalence and scan checks at the top did not run with
 the top's gate copies. No sign-off or own check ran on the build of the
 second fix alone, whose final layouts are run 031's.
+
+CI (``.ci/run``, an empty environment but ``PATH``) passed on a clean
+clone of commit bda1bbe in 1067 s on cores 0 to 7.

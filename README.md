@@ -170,7 +170,7 @@ coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds, the
 floorplan check and the final stage's violation check on bad reports. A
-clean clone of commit 2740d48 passed it with an empty home folder in 18
+clean clone of commit bda1bbe passed it with an empty home folder in 18
 minutes on eight cores.
 
 `make cases` regenerates the test cases from the reference model
