@@ -47,7 +47,7 @@ kit_libs      = $(foreach flavour,LVT RVT SLVT,\
 SLOW_LIBS    := $(call kit_libs,SS)
 SEQ_LIBS     := $(foreach flavour,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 
-.PHONY: FORCE rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
+.PHONY: FORCE engine-latency-bad-input rules engine-synth engine-floorplan engine-place engine-clock engine-eco engine-abstract \
         top-synth top-floorplan top-place top-clock top-eco rules-check floorplan-check top-floorplan-check early rules-bad-input markers-bad-input floorplan-bad-input \
         engine-picture top-picture pictures engine-density tool-versions engine-equivalence equivalence-bad-input \
         early-engine early-top
@@ -170,7 +170,9 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(RULES_TOP) FORCE
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP)/floorplan.odb $(TOP_FLOW) flow/tnr_top/place.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
 
+# The top's clock balance must follow the engine's trees (engine_latency.py)
 $(TOP)/clock.stamp: $(TOP)/place.odb FORCE
+	$(PYTHON) flow/checks/engine_latency.py --clocks $(TOP_ENGINE_VIEWS)/tnr_engine.clocks --setup flow/tnr_top/setup.tcl
 	@$(STAMP) $@ $(TOP)/place.odb $(TOP_FLOW) flow/tnr_top/clock.tcl $(TOP_SDC) $(RULES_TOP) $(TOOL_STAMP)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -299,6 +301,20 @@ rules-bad-input: $(RULES_ENGINE)
 	for rule in a b c; do grep -q "^violations $$rule: [1-9]" $(BUILD)/rules/bad_engine.rpt \
 	    || { echo "rule $$rule not caught"; exit 1; }; done
 	@echo "rule checker fails on the bad DEF as it must"
+
+# The clock balance check must pass on run 031's engine and fail on run
+# 033's, whose ring registers came 84.5 ps later (their figures typed in)
+LATENCY_BAD := $(BUILD)/tests/latency
+engine-latency-bad-input:
+	mkdir -p $(LATENCY_BAD)
+	printf '%s\n' 'clk_core 18325 232.5 213.5 254.6' 'clk_ring 461 119.7 117.8 121.1' > $(LATENCY_BAD)/good.clocks
+	printf '%s\n' 'clk_core 18325 232.4 220.7 249.1' 'clk_ring 461 204.2 195.4 205.4' > $(LATENCY_BAD)/bad.clocks
+	$(PYTHON) flow/checks/engine_latency.py --clocks $(LATENCY_BAD)/good.clocks --setup flow/tnr_top/setup.tcl
+	if $(PYTHON) flow/checks/engine_latency.py --clocks $(LATENCY_BAD)/bad.clocks --setup flow/tnr_top/setup.tcl \
+	    > $(LATENCY_BAD)/bad.log; then echo "latency check passed a bad engine"; exit 1; fi
+	grep -q '^engine latency: FAIL clk_ring' $(LATENCY_BAD)/bad.log
+	grep -q '^engine latency: pass clk_core' $(LATENCY_BAD)/bad.log
+	@echo "latency check fails on the bad engine as it must"
 
 # The final stage must stop on a router marker, on an antenna violation,
 # on a line of the router's report that it cannot read and on no report

@@ -65,4 +65,28 @@ if {$corner eq "slow"} {
     }
     close $order
     puts "abstract: [llength $pins] signal pins in $views/tnr_engine.pins"
+
+    # The mean clock arrival at the registers after each clock pin, late at
+    # SS, with the pin driven by nothing: the top balances its own
+    # registers to the engine pins' arrival plus a latency that must follow
+    # these figures (flow/checks/engine_latency.py).
+    set latencies [open $views/tnr_engine.clocks w]
+    puts $latencies [format "# %-9s %9s %8s %8s %8s" clock registers mean_ps min_ps max_ps]
+    foreach clock [lsort [lmap one [all_clocks] { get_name $one }]] {
+        set late {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+            set gate 0
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $out]} { set gate 1 }
+            }
+            if {!$gate} { lappend late [get_property $pin arrival_max_rise] }
+        }
+        if {![llength $late]} { error "abstract: no register on $clock" }
+        puts $latencies [format "%-11s %9d %8.1f %8.1f %8.1f" $clock [llength $late] \
+            [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    }
+    close $latencies
+    puts "abstract: register latencies in $views/tnr_engine.clocks"
 }
