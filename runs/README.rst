@@ -68,4 +68,7 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 032  2026-12-25  top, B, final              16.9    0        17.8  -         0    -        ``032-engine-tree-and-gate-copies.rst``
 032  2026-12-25  engine slew fix, PASS      111.2   0        1.1   -         0    -        ``032-engine-tree-and-gate-copies.rst``
 032  2026-12-25  top on slew fix, final     -5.9    -5.9     16.7  -         0    -        ``032-engine-tree-and-gate-copies.rst``
+033  2026-12-25  top mutants again         -       -        -     -         -    -        ``033-control-output-budget.rst``
+033  2026-12-25  engine outputs 75%, PASS  9.7     0        8.1   -         0    -        ``033-control-output-budget.rst``
+033  2026-12-25  top on 75% engine, final  -7.1    -30.8    9.4   -         0    -        ``033-control-output-budget.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================

@@ -98,7 +98,20 @@ SRAM views set no limit there. Run 031's engine passes the sign-off's slew
 check, and the fix (branch `flow-fixes`) passed the engine's whole
 sign-off, but the top built on it missed setup by 5.9 ps at a slice's
 clock gate in the flow's own timing, so that fix is not taken and the
-weakness stays listed. No release run has been made since release 1.0.
+weakness stays listed. Run 033 traced that gate's miss to the engine's
+control outputs, which the engine drove from minimum-size registers with
+290 ps to spare under a budget of 40% for the top. With 75% left to the top
+on its single-bit handshake and control outputs, and the slew fix, the
+engine passed its whole sign-off and the top's paths after `win_ready`,
+`out_valid` and `ctl_frame_done` gained 76 to 198 ps. But the top built on
+it missed setup by 7.1 ps at the AXI read-ready inputs, and the rebuilt
+engine's clk_ring tree came 84.5 ps later than run 031's, which put the flat
+clk_ring insertion at 697.6 ps and its FF skew at 148.8 ps, so it is not
+taken (branch `handshake-budget`). The top's clock stage now checks first
+that its balance latencies follow the engine's mean register arrival, from
+the engine's abstract, and stops where they do not; it passes on run 031's
+engine and fails on run 033's. The mutant check ran again at sign-off 1.6d
+with the same 23 of 30. No release run has been made since release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -153,7 +166,7 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | static IR drop, top share | at most 2.0% | 0.99% (passes) | run 031 |
 | manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 031 (`signoff/reports/031/`) |
 | engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 031 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open | run 031, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst` |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open; 23 of 30 again at sign-off 1.6d | run 031, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst`, `runs/033-control-output-budget.rst` |
 | DRC of the merged top GDS | no class beyond a stock block's | passes | run 031 |
 | no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 031 (own checks) |
 | coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 031 |
@@ -169,7 +182,8 @@ which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds, the
-floorplan check and the final stage's violation check on bad reports. A
+floorplan check, the final stage's violation check on bad reports and the
+clock balance check on a bad engine's figures. A
 clean clone of commit bda1bbe passed it with an empty home folder in 18
 minutes on eight cores.
 
@@ -186,6 +200,15 @@ The final stage of each level saves no database where the router's check
 leaves a marker or an antenna violation, or where its report holds a line
 that the flow cannot read (`flow/lib/markers.tcl`). `make
 markers-bad-input` shows it stop on each of these.
+
+The top's clock stage first compares the latencies to which it balances its
+register trees (`engine_clock_latency` and `ring_engine_latency` in
+`flow/tnr_top/setup.tcl`) with the engine's mean register arrival after
+each clock pin, which the engine's abstract writes (`tnr_engine.clocks`),
+and stops unless each latency lies between that mean and the mean plus 40
+ps (`flow/checks/engine_latency.py`). An engine rebuilt with other trees
+needs the latencies set again. `make engine-latency-bad-input` shows the
+check pass on run 031's engine figures and fail on run 033's.
 
 `make flat-coupling`, after `make flat-timing`, times the flat design at
 SS with the top's coupling capacitances counted not at all early and twice
