@@ -13,7 +13,8 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 **Status: the engine is signed off; the top is not.** Run 031 rebuilt both
 levels from a clean checkout of commit 1dfcd06 with the steps of `make
 signoff` and ran the whole sign-off of each. Both final layouts equal run
-026's byte for byte. The engine ended SIGNOFF PASS (29 checks, setup +111.2
+026's byte for byte, and the flow of this commit rebuilds them byte for
+byte (run 033). The engine ended SIGNOFF PASS (29 checks, setup +111.2
 ps at SS, hold +0.5 ps at FF). The top ended SIGNOFF OPEN: 28 checks pass,
 setup (+13.3 ps at SS), hold (+20.7 ps at FF), slew, clocks and port skew,
 static drop, DRC and LVS among them, and its mutant check stays open at 23
