@@ -2,9 +2,9 @@
 .. 033-control-output-budget.rst : engine control outputs, a top trial on them
 .. ----------------------------------------------------------------------------
 
-===========================================================================
+============================================================================
 Run 033: the engine's control outputs, a top built on them, the mutant check
-===========================================================================
+============================================================================
 
 1 Run
 =====
