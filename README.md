@@ -185,7 +185,7 @@ placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds, the
 floorplan check, the final stage's violation check on bad reports and the
 clock balance check on a bad engine's figures. A
-clean clone of commit bda1bbe passed it with an empty home folder in 18
+clean clone of commit 2a334b3 passed it with an empty home folder in 19
 minutes on eight cores.
 
 `make cases` regenerates the test cases from the reference model
