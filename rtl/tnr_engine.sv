@@ -175,10 +175,12 @@ module tnr_engine #(
 
   tnr_ring_node u_ring_node (
     .clk_ring          (clk_ring),
+    .rst_ring_n        (rst_ring_n),
     .rst_ring_n_local  (rst_ring_local_n),
     .clk_core          (clk_core),
     .rst_core_n_local  (rst_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
     .ring_out_valid    (ring_out_valid),

@@ -12,7 +12,7 @@ module tnr_reset_sync (
   logic meta_q;
   logic sync_q;
 
-  // The only flops with an asynchronous reset in the design
+  // Asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta_q <= 1'b0;

@@ -7,6 +7,8 @@ module tnr_ring_hop #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
+  input  logic        test_mode,
 
   input  logic        in_valid,
   input  logic [7:0]  in_data,
@@ -21,6 +23,27 @@ module tnr_ring_hop #(
 
   localparam logic [7:0] HOP_SELF      = 8'h00;
   localparam logic [7:0] HOP_BROADCAST = 8'hFF;
+
+  // ==========================================================================
+  // Parser reset
+  // ==========================================================================
+
+  // The parser and forwarding leave reset at the first rising edge after the
+  // pin's release, so that a packet sent right after a ring reset is taken,
+  // while the registers wait for the two-flop synchronizer. The release is
+  // sampled at the falling edge, which leaves it half a period to settle.
+  logic release_q;
+  logic parse_rst_n;
+
+  always_ff @(negedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= 1'b1;
+    end
+  end
+
+  assign parse_rst_n = test_mode ? rst_pin_n : release_q;
 
   // ==========================================================================
   // Packet position
@@ -55,7 +78,7 @@ module tnr_ring_hop #(
   // packet is never read or passed on as a new header. The input is watched
   // during reset too, so an idle ring is parsed from the first cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!parse_rst_n) begin
       position_q <= 3'd0;
       aligned_q  <= ~in_valid;
     end else if (!in_valid) begin
@@ -73,7 +96,7 @@ module tnr_ring_hop #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!parse_rst_n) begin
       hop_self_q      <= 1'b0;
       hop_broadcast_q <= 1'b0;
       take_write_q    <= 1'b0;
@@ -167,7 +190,7 @@ module tnr_ring_hop #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!parse_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= in_valid & aligned_q;

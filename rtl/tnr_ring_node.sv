@@ -4,10 +4,12 @@
 
 module tnr_ring_node (
   input  logic         clk_ring,
+  input  logic         rst_ring_n,
   input  logic         rst_ring_n_local,
   input  logic         clk_core,
   input  logic         rst_core_n_local,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   // ring, clk_ring
   input  logic         ring_in_valid,
@@ -95,6 +97,8 @@ module tnr_ring_node (
   ) u_hop (
     .clk            (clk_ring),
     .rst_n          (rst_ring_n_local),
+    .rst_pin_n      (rst_ring_n),
+    .test_mode      (test_mode),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (ring_out_valid),

@@ -4,10 +4,12 @@
 
 module tnr_ring_root (
   input  logic        clk_ring,
+  input  logic        rst_ring_n,
   input  logic        rst_ring_n_local,
   input  logic        clk_core,
   input  logic        rst_core_n_local,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // external ring, clk_ring
   input  logic        ring_in_valid,
@@ -45,8 +47,9 @@ module tnr_ring_root (
   localparam logic [7:0]  ADDR_OUT_HI  = 8'h09;
   localparam logic [7:0]  ADDR_CYCLES  = 8'h0B;
 
-  // START reaches the core this many ring cycles after its write, so that
-  // engine writes sent just before it have crossed in every engine first
+  // START reaches the core this many ring cycles after its write or after
+  // the running frame's end, so that engine writes sent before it have
+  // crossed in every engine first
   localparam int          START_DELAY  = 64;
 
   // Frame configuration as carried with START
@@ -95,6 +98,8 @@ module tnr_ring_root (
   ) u_hop (
     .clk            (clk_ring),
     .rst_n          (rst_ring_n_local),
+    .rst_pin_n      (rst_ring_n),
+    .test_mode      (test_mode),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (chain_out_valid),
@@ -160,42 +165,56 @@ module tnr_ring_root (
   // ==========================================================================
 
   logic                    start_write;
-  logic                    start_delay_q;
+  logic                    start_wait_q;
   logic [5:0]              start_count_q;
   logic                    start_request_q;
   logic                    start_unseen_q;
   logic                    start_take;
   logic                    busy_sync;
+  logic                    core_idle;
   logic [CONFIG_WIDTH-1:0] start_config;
 
   assign start_write = reg_write & (reg_address == ADDR_CTRL) & reg_write_data[0];
+  assign core_idle   = ~busy_sync & ~start_unseen_q;
 
-  // A START written while the core is in reset is dropped, and so is one
-  // still waiting when a core reset begins. Further STARTs before this one
-  // has been passed on are merged with it.
+  // The delay runs only while the core is idle, so a START queued during a
+  // frame waits for its end and then for the delay. Ring writes sent before
+  // that frame ended reach every engine's core first, and the frame takes
+  // the bases of the moment it is passed on. A further START before this
+  // one has been passed on merges with it and restarts the delay. A START
+  // written while the core is in reset is dropped, and so is one still
+  // waiting when a core reset begins.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n_local || !core_reset_seen_n) begin
-      start_delay_q   <= 1'b0;
+      start_wait_q    <= 1'b0;
       start_count_q   <= 6'd0;
       start_request_q <= 1'b0;
       start_unseen_q  <= 1'b0;
     end else begin
-      if (start_write && !start_delay_q && !start_request_q) begin
-        start_delay_q <= 1'b1;
+      if (start_write) begin
+        start_wait_q  <= 1'b1;
         start_count_q <= 6'd0;
-      end else if (start_delay_q) begin
+      end else if (start_wait_q && core_idle) begin
         start_count_q <= start_count_q + 6'd1;
         if (start_count_q == 6'(START_DELAY - 1)) begin
-          start_delay_q   <= 1'b0;
-          start_request_q <= 1'b1;
+          start_wait_q <= 1'b0;
         end
+      end else begin
+        start_count_q <= 6'd0;
       end
 
       if (start_take) begin
         start_request_q <= 1'b0;
-        start_unseen_q  <= 1'b1;
+      end else if (start_write) begin
+        start_request_q <= 1'b0;
+      end else if (start_wait_q && core_idle && start_count_q == 6'(START_DELAY - 1)) begin
+        start_request_q <= 1'b1;
+      end
+
+      if (start_take) begin
+        start_unseen_q <= 1'b1;
       end else if (busy_sync) begin
-        start_unseen_q  <= 1'b0;
+        start_unseen_q <= 1'b0;
       end
     end
   end
@@ -268,7 +287,7 @@ module tnr_ring_root (
   logic        busy;
   logic        status_write;
 
-  assign busy         = busy_sync | start_delay_q | start_request_q | start_unseen_q;
+  assign busy         = busy_sync | start_wait_q | start_request_q | start_unseen_q;
   assign status_write = reg_write & (reg_address == ADDR_STATUS);
 
   // A report wins over a clearing write in the same cycle

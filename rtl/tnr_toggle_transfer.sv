@@ -67,10 +67,12 @@ module tnr_toggle_transfer #(
     end
   end
 
-  // Held data, stable until the receiver echoes the toggle
+  // Held data, stable until the receiver echoes the toggle. It has no reset
+  // value, and its gate stays shut in the sender's reset, so a word taken
+  // just before that reset is not changed while the receiver may sample it.
   tnr_clock_gate u_cg_hold (
     .clk     (clk_send),
-    .en      (send_take | ~rst_send_n),
+    .en      (send_take),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );

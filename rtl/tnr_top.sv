@@ -736,10 +736,12 @@ module tnr_top (
 
   tnr_ring_root u_ring_root (
     .clk_ring         (clk_ring),
+    .rst_ring_n       (rst_ring_n),
     .rst_ring_n_local (rst_ring_n_local),
     .clk_core         (clk_core),
     .rst_core_n_local (rst_core_n_local),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
