@@ -107,6 +107,10 @@ set_output_delay {*}$ring_clock -min 0            $ring_outputs
 
 set crossing_bound 941
 
+# The ring parser samples rst_ring_n at the falling edge, so the pin starts on
+# clk_ring as at the top; the bound below replaces this delay
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
+
 # core to ring: two-flop or toggle synchronizers, bounded by one functional core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # ring to core: two-flop or toggle synchronizers, bounded by one functional core period
@@ -120,7 +124,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n: no hold relation for an asynchronous input
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_ring_n: asserted asynchronously into the reset synchronizers, bounded by one functional core period
+# rst_ring_n: asserted asynchronously into the reset synchronizers and the ring parser's reset, bounded by one functional core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_ring_n]
 # rst_ring_n: no hold relation for an asynchronous input
 set_false_path -hold -from [get_ports rst_ring_n]

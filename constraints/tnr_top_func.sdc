@@ -131,7 +131,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n: no hold relation for an asynchronous input
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_ring_n: asserted asynchronously into the reset synchronizers, bounded by one functional core period
+# rst_ring_n: asserted asynchronously into the reset synchronizers and the ring parser's reset, bounded by one functional core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_ring_n]
 # rst_ring_n: no hold relation for an asynchronous input
 set_false_path -hold -from [get_ports rst_ring_n]

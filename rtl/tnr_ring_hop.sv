@@ -32,18 +32,17 @@ module tnr_ring_hop #(
   // pin's release, so that a packet sent right after a ring reset is taken,
   // while the registers wait for the two-flop synchronizer. The release is
   // sampled at the falling edge, which leaves it half a period to settle.
+  // The pin stops forwarding at once, as the synchronizer would.
   logic release_q;
   logic parse_rst_n;
+  logic forward_rst_n;
 
-  always_ff @(negedge clk or negedge rst_pin_n) begin
-    if (!rst_pin_n) begin
-      release_q <= 1'b0;
-    end else begin
-      release_q <= 1'b1;
-    end
+  always_ff @(negedge clk) begin
+    release_q <= rst_pin_n;
   end
 
-  assign parse_rst_n = test_mode ? rst_pin_n : release_q;
+  assign parse_rst_n   = test_mode ? rst_pin_n : release_q;
+  assign forward_rst_n = parse_rst_n & rst_pin_n;
 
   // ==========================================================================
   // Packet position
@@ -190,7 +189,7 @@ module tnr_ring_hop #(
   end
 
   always_ff @(posedge clk) begin
-    if (!parse_rst_n) begin
+    if (!forward_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= in_valid & aligned_q;

@@ -79,6 +79,18 @@ to     = ["u_rst_sync_ring.meta_q", "u_rst_sync_ring.sync_q"]
 modes  = ["func"]
 reason = "tnr_reset_sync of the ring reset, released in clk_ring"
 
+# The ring parser's own synchronizer is a single stage on the falling edge,
+# with half a clk_ring period to settle, so that the parser leaves reset at
+# the next rising edge; the reset scheme asks for two stages. The raw pin
+# also clears the forwarding valid at once, as the synchronizer's
+# asynchronous assertion would.
+[[crossing]]
+scheme = "other"
+from   = ["rst_ring_n"]
+to     = ["u_ring_root.u_hop.release_q", "u_ring_root.u_hop.out_valid"]
+modes  = ["func"]
+reason = "the ring parser's reset synchronizer, one stage on the falling edge of clk_ring whose output is first used at the next rising edge, 5 ns later, and the raw ring reset clearing the forwarding valid, which only asserts it (specification 3.2)"
+
 # Each engine has its own two reset synchronizers, which the engine's own
 # sign-off judges; the top passes the raw reset ports to the engine pins.
 [[crossing]]

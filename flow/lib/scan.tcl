@@ -6,8 +6,8 @@
 # Flop swap
 # ============================================================================
 
-# Replaces every flop that has a scan twin (DFFHQN by SDFH, DFFLQN by SDFL) at
-# the same drive and threshold. The new cell takes the old name, so registers
+# Replaces every rising-edge flop (DFFHQN by SDFH) at the same drive and
+# threshold. Falling-edge flops stay out, since a chain shifts on one edge. The new cell takes the old name, so registers
 # keep pairing with the RTL. SI takes the D net until the chains are stitched.
 proc scan_swap_flops {scan_enable} {
     set block [ord::get_db_block]
@@ -18,7 +18,7 @@ proc scan_swap_flops {scan_enable} {
 
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} {
+        if {![regexp {^DFF(H)QNx([0-9]+)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} {
             if {[regexp {^DFF} $master]} { lappend kept "[$inst getName] ($master)" }
             continue
         }

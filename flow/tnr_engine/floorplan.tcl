@@ -144,6 +144,30 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Ring region
+# ============================================================================
+
+# The clk_ring registers and gates stay in the south strip at the inner end
+# of the west bank, near the ring pins. Left free, a small change of the
+# netlist moved them 70 um north, and the clk_ring tree came 65 ps later.
+set region_x0 [expr {$core_x0 + $bank_width - $pin_channel}]
+set region_x1 [expr {$region_x0 + 70.0}]
+set region_y1 [expr {$core_y0 + 2 * $south_strip}]
+set ring_region [odb::dbRegion_create $block ring_registers]
+odb::dbBox_create $ring_region [expr {round($region_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($region_x1 * $dbu)}] [expr {round($region_y1 * $dbu)}]
+set ring_members 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[scan_clock_port $clock_pin] ne "clk_ring"} continue
+    $ring_region addInst $inst
+    incr ring_members
+}
+puts [format "floorplan: %d clk_ring registers and gates in x %.1f to %.1f, y %.1f to %.1f um" \
+    $ring_members $region_x0 $region_x1 $core_y0 $region_y1]
+
+# ============================================================================
 # Pins
 # ============================================================================
 
