@@ -148,7 +148,9 @@ reset       minimum assertion    path from the port
 rst_core_n  32 clk_core cycles   at most 941 ps to the synchronizers, from
                                  the clk_core edge at the pin
 rst_ring_n  8 clk_ring cycles    at most 941 ps to the synchronizers, from
-                                 the clk_ring edge at the pin
+                                 the clk_ring edge at the pin, and released
+                                 within 4 ns after a clk_ring edge for a
+                                 packet at the next edge
 ==========  ===================  ===========================================
 
 rst_core_n must also reset the NoC's side of both AXI ports (ARESETn), and its
@@ -159,8 +161,8 @@ reduction.
 
 The register ring is byte-wide in clk_ring with no back-pressure, and a packet
 is seven bytes on consecutive valid cycles. Node 0 is the top's ring root and
-node e + 1 is engine e. A write of CTRL.START starts a frame 64 clk_ring
-cycles later, and ``ring_irq`` is a level in clk_ring, raised by STATUS.DONE
+node e + 1 is engine e. A write of CTRL.START starts a frame after 64
+clk_ring cycles in which the core is idle, and ``ring_irq`` is a level in clk_ring, raised by STATUS.DONE
 while IRQ_EN is set. Packets and registers are given in section 4 of the
 interface datasheet.
 
@@ -170,7 +172,9 @@ interface datasheet.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10
 ns. In functional mode both are 0. ``scan_en`` opens the functional clock
 gates, and ``test_mode`` bypasses the reset synchronizers, so the reset ports
-act on the registers directly. The chains are listed below (run 026).
+act on the registers directly. The reset synchronizers and each ring node's
+falling-edge synchronizer are not scanned. The chains are listed below (run
+026).
 
 =========  ========  =========================  ===============  =============
 chains     clock     ports                      flops a chain    engine chains

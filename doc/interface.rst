@@ -198,15 +198,21 @@ packet of seven bytes. A node that has lost the packet boundaries, after a
 packet broke off or after its reset, forwards nothing until it sees a cycle
 without a valid byte. A node leaves its reset aligned when its input was idle
 in the last cycle of the reset, so a packet sent in the first ring cycle after
-a reset is taken. Address bits 6:0 of the base
+a reset is taken. Each node samples the release of rst_ring_n at the falling
+edge of clk_ring, so a release within 4 ns after a clk_ring edge at the pin
+ends the reset at the next edge, and byte 0 may come at that edge. A later
+release ends it one cycle later. Address bits 6:0 of the base
 registers read as 0.
 
 4.2 Top registers (node 0)
 --------------------------
 
-The delay of START lets engine writes sent just before it reach every
-engine's core first. A START written while a frame runs waits for its end, and
-further STARTs before it is taken merge with it.
+The delay of START lets engine writes sent before it reach every engine's
+core first. It counts 64 clk_ring cycles while the core is idle, so a START
+written while a frame runs waits for that frame's end and then for its delay.
+The frame then uses every write sent before the running frame ended, and the
+bases as they are when the delay ends. A START written while an earlier one
+waits merges with it and restarts the delay.
 
 The top's registers are listed below. Reset values apply at rst_ring_n. The
 frame height and the first-frame flag are engine registers only, since the
@@ -218,7 +224,8 @@ address  name          kind  reset        function
 =======  ============  ====  ===========  =======================================
 0x00     ID            RO    0x544E5201   block identity and revision
 0x01     CTRL          RW    0            bit 0 START (write 1 starts a frame
-                                          64 clk_ring cycles later, reads 0),
+                                          64 idle clk_ring cycles later,
+                                          reads 0),
                                           bit 1 IRQ_EN
 0x02     STATUS        RW1C  0            bit 0 BUSY (RO), bit 1 DONE (sticky,
                                           write 1 clears, drives ring_irq with

@@ -198,11 +198,17 @@ are 1 and every register shifts at 100 MHz.
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_ring_n``). It is
 asserted asynchronously and released through a reset synchronizer in every
-engine and in the top. All other flip-flops use a synchronous reset or none,
-because no ASAP7 scan flop has an asynchronous reset.
+engine and in the top. The packet parser of each ring node has a synchronizer
+of its own, a single stage on the falling edge of clk_ring, so that it leaves
+reset at the first rising edge after the release while the ring registers
+wait two edges. All other flip-flops use a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset.
 
 Every functional clock gate is enabled while its domain's local reset is
 asserted, so that registers behind a closed gate still load their reset values.
+The held data of a crossing is the exception. It has no reset value, and its
+gate opens only when a transfer is taken, so the word stays as it was taken
+through the sender's reset.
 
 The minimum lengths below count cycles of a running clock.
 
@@ -653,5 +659,9 @@ load at 8K120                     7680 x 4320 x 120 / 8 / 64 blocks a second
                                   of them is 91%
 read latency at full rate         4 periods of 124 cycles, 467 ns (5.4)
 AXI port budgets                  376 ps from the mean register arrival (8.3)
+ring reset release                the parser's synchronizer samples at the
+                                  falling edge, 5 ns after the rising one;
+                                  the pin's way to it is bounded at 941 ps,
+                                  which leaves 4 ns after the edge (3.2)
 static drop                       3% shared as 1.0% engine and 2.0% top (8.4)
 ================================  ============================================
