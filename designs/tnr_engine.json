@@ -68,7 +68,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_first",
       "+test=reset_both"
     ]
   },

@@ -1707,6 +1707,46 @@ module tnr_engine_tb;
     check_status("ring reset across the status update");
   endtask
 
+  // Ring reset with the input idle throughout, released release_ns after
+  // a clk_ring edge. A packet sent with ring_now then has its byte 0 at the
+  // next edge, the first ring cycle after the reset.
+  task automatic ring_reset_idle(input real release_ns);
+    @(posedge clk_ring);
+    #(RING_DRIVE_NS);
+    rst_ring_n = 1'b0;
+    repeat (RING_RESET_EDGES) @(posedge clk_ring);
+    #(release_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // A packet in the first ring cycle after a ring reset must be taken and
+  // forwarded one cycle later, as it would be at any other time
+  task automatic first_cycle_packet(input real release_ns, input logic [55:0] sent,
+                                    input logic [55:0] expected, input string what);
+    ring_reset_idle(release_ns);
+    ring_call(sent, '0, 1, 7, 1'b1, 1'b0);
+    if (ring_found == 0)
+      fail($sformatf("%s in the first ring cycle after rst_ring_n: not forwarded, so not taken", what));
+    else if (ring_reply_a !== expected)
+      fail($sformatf("%s in the first ring cycle after rst_ring_n came back as %014h, expected %014h", what,
+                     ring_reply_a, expected));
+  endtask
+
+  task automatic run_ring_first();
+    // reset released 1 ns after the edge
+    first_cycle_packet(RING_DRIVE_NS, ring_packet(8'h00, CMD_READ, REG_ID, 32'h0),
+                       ring_packet(8'h00, CMD_READ | CMD_DONE, REG_ID, ID_VALUE), "read of ID");
+    first_cycle_packet(RING_DRIVE_NS, ring_packet(8'h00, CMD_WRITE, REG_NOISE_INIT, 32'h155),
+                       ring_packet(8'h00, CMD_WRITE | CMD_DONE, REG_NOISE_INIT, 32'h155), "write of NOISE_INIT");
+    reg_expect(REG_NOISE_INIT, 32'h155, "write of NOISE_INIT in the first ring cycle after rst_ring_n");
+
+    // reset released 3 ns after the edge, NOISE_INIT back at its reset value
+    first_cycle_packet(3.0, ring_packet(8'h00, CMD_READ, REG_NOISE_INIT, 32'h0),
+                       ring_packet(8'h00, CMD_READ | CMD_DONE, REG_NOISE_INIT, RESET_NOISE),
+                       "read of NOISE_INIT, reset released 3 ns after an edge,");
+    expect_reset_registers("after the ring resets of the first-cycle packets");
+  endtask
+
   // Both resets: everything returns to reset, then frames run as from power-up
   task automatic run_reset_both();
     latency_mode   = 2;
@@ -1773,9 +1813,20 @@ module tnr_engine_tb;
 
   initial begin : main_sequence
     string test;
+    string tests [$];
+    int    from;
     int    seed;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+
+    // A run may name several tests, separated by commas, run in that order
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_request   ^= 32'(seed) * 32'h9E37_79B9;
@@ -1802,20 +1853,22 @@ module tnr_engine_tb;
     wait_ring(4);
     expect_reset_registers("after power-up reset");
 
-    case (test)
-      "workload":   run_workload();
-      "seam":       run_seam();
-      "upleft":     run_upleft();
-      "frames":     run_frames();
-      "edge_left":  run_edge("e_edge_left");
-      "edge_right": run_edge("e_edge_right");
-      "ties":       run_ties();
-      "stalls":     run_stalls(seed);
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload":   run_workload();
+        "seam":       run_seam();
+        "upleft":     run_upleft();
+        "frames":     run_frames();
+        "edge_left":  run_edge("e_edge_left");
+        "edge_right": run_edge("e_edge_right");
+        "ties":       run_ties();
+        "stalls":     run_stalls(seed);
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        "ring_first": run_ring_first();
+        default:      fail($sformatf("unknown test %s", tests[i]));
+      endcase
 
     // quiet at the end
     wait_core(200);
