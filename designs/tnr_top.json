@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 38,
+    "seconds": 49,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -71,11 +71,13 @@
       "+test=stalls +seed=1",
       "+test=heights",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,ring_first",
       "+test=both_resets",
       "+test=start_in_reset",
       "+test=core_sweep",
-      "+test=ring_sweep"
+      "+test=ring_sweep",
+      "+test=queued_curve",
+      "+test=queued_base"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,6 +74,11 @@ module tnr_tb_memory #(
   int unsigned late_after      = 0;
   int unsigned late_cycles     = 0;
 
+  // The last write response of a frame waits while hold_last_response is set, even once the bench
+  // has begun its bookkeeping of the next frame
+  bit          hold_last_response = 0;
+  bit          last_response_held = 0;
+
   int unsigned random_state    = 32'h1234_5678;
 
   // ==========================================================================
@@ -370,14 +375,15 @@ module tnr_tb_memory #(
     end
     aw_queue.delete();
     w_queue.delete();
-    w_index         = 0;
-    open_reads      = 0;
-    b_outstanding   = 0;
-    w_beats_held    = 0;
-    r_partial       = 0;
-    last_r_id       = -1;
-    last_r_was_last = 0;
-    last_r_cycle    = -10;
+    w_index            = 0;
+    open_reads         = 0;
+    b_outstanding      = 0;
+    w_beats_held       = 0;
+    r_partial          = 0;
+    last_r_id          = -1;
+    last_r_was_last    = 0;
+    last_r_cycle       = -10;
+    last_response_held = 0;
   endfunction
 
   initial clear_queues();
@@ -601,7 +607,11 @@ module tnr_tb_memory #(
         for (int i = 0; i < IDS; i++)
           if (b_queue[i].size() != 0 && b_queue[i][0].due <= cycle)
             eligible.push_back(i);
-        if (eligible.size() != 0) begin
+        last_response_held = hold_last_response && (last_response_held || eligible.size() != 0
+                             && b_outstanding == 1 && tiles_written == rows * COLUMNS);
+        if (last_response_held)
+          bvalid <= 1'b0;
+        else if (eligible.size() != 0) begin
           int choice;
           choice = eligible[random_next() % eligible.size()];
           bvalid <= 1'b1;

@@ -22,6 +22,10 @@ module tnr_top_tb;
   // specification, section 5.3). The bench cannot read BLEND_LANES, so it is restated here.
   localparam int PERIOD_MAX = 124;
 
+  // Ring cycles from a START write to its frame start on an idle core (interface datasheet,
+  // section 4.2)
+  localparam int START_DELAY = 64;
+
   localparam int SMALL      = 0;
   localparam int WORKLOAD   = 1;
 
@@ -356,27 +360,45 @@ module tnr_top_tb;
                             {expected_out[c][k][8 * t + 2 * j + 1], expected_out[c][k][8 * t + 2 * j]});
   endfunction
 
+  // Engines whose stripe differed in the last output check, as a list of indices
+  string bad_engines = "";
+
   // Every output tile of the frame against the model, exactly
-  function automatic void check_output(int c, int k);
+  function automatic void check_output_at(int c, int k, logic [39:0] base);
     int unsigned bad;
+    bit          stripe_bad [ENGINES];
     logic [255:0] seen;
     logic [255:0] expected;
     bad = 0;
+    bad_engines = "";
+    for (int e = 0; e < ENGINES; e++)
+      stripe_bad[e] = 0;
     for (int t = 0; t < case_rows[c] * COLUMNS; t++)
       for (int j = 0; j < 4; j++) begin
-        seen     = u_memory.read_beat(64'((out_base(c, k) >> 5) + 40'(4 * t + j)));
+        seen     = u_memory.read_beat(64'((base >> 5) + 40'(4 * t + j)));
         expected = {expected_out[c][k][8 * t + 2 * j + 1], expected_out[c][k][8 * t + 2 * j]};
         if (seen !== expected) begin
           bad++;
+          stripe_bad[t % COLUMNS / 120] = 1;
           if (bad <= 4)
             fail($sformatf("%s frame %0d tile (%0d, %0d) beat %0d: %h, expected %h", case_name[c], k,
                            t / COLUMNS, t % COLUMNS, j, seen, expected));
         end
       end
+    for (int e = 0; e < ENGINES; e++)
+      if (stripe_bad[e] && bad_engines == "")
+        bad_engines = $sformatf("%0d", e);
+      else if (stripe_bad[e])
+        bad_engines = $sformatf("%s %0d", bad_engines, e);
     if (bad != 0)
-      fail($sformatf("%s frame %0d: %0d output beats differ from the model", case_name[c], k, bad));
+      fail($sformatf("%s frame %0d: %0d output beats differ from the model, in the stripes of engines %s",
+                     case_name[c], k, bad, bad_engines));
     else
       note($sformatf("%s frame %0d: all %0d output tiles match the model", case_name[c], k, case_rows[c] * COLUMNS));
+  endfunction
+
+  function automatic void check_output(int c, int k);
+    check_output_at(c, k, out_base(c, k));
   endfunction
 
   // ==========================================================================
@@ -399,6 +421,10 @@ module tnr_top_tb;
   ring_packet_t ring_queue [$];
   ring_packet_t ring_pending [$];
   logic [31:0]  ring_data;
+  longint       ring_in_start;
+  longint       ring_out_start;
+  longint       ring_return_start;
+  event         ring_last_byte;
   bit           ring_fragments_allowed = 0;
   int unsigned  ring_dropped = 0;
   int unsigned  ring_returned = 0;
@@ -438,6 +464,7 @@ module tnr_top_tb;
     sent = ring_pending.pop_front();
     ring_data = data;
     ring_returned++;
+    ring_return_start = ring_out_start;
     if (ring_bytes[2] != sent.address || ring_bytes[1][1:0] != sent.command[1:0])
       fail($sformatf("%s: packet returned as command %h address %h", register_label(sent), ring_bytes[1],
                      ring_bytes[2]));
@@ -457,6 +484,8 @@ module tnr_top_tb;
     if (!rst_ring_n) begin
       ring_count = 0;
     end else if (ring_out_valid) begin
+      if (ring_count == 0)
+        ring_out_start = ring_cycle;
       ring_bytes[ring_count] = ring_out_data;
       ring_count++;
       if (ring_count == 7) begin
@@ -477,7 +506,7 @@ module tnr_top_tb;
   endfunction
 
   // Bytes change on the falling edge. A packet marked now starts at once, so that byte 0 is sampled
-  // by the first rising edge after the call.
+  // by the first rising edge after the call. The edges that take bytes 0 and 6 are marked.
   initial begin
     ring_packet_t packet;
     byte unsigned bytes [7];
@@ -493,6 +522,10 @@ module tnr_top_tb;
         ring_drive_valid = 1'b1;
         ring_drive_data  = bytes[i];
         @(posedge clk_ring);
+        if (i == 0)
+          ring_in_start = ring_cycle;
+        if (i == 6)
+          -> ring_last_byte;
         @(negedge clk_ring);
       end
       ring_drive_valid = 1'b0;
@@ -641,6 +674,9 @@ module tnr_top_tb;
   int unsigned irq_count_at_start;
   int unsigned frame_serial    = 0;
   int unsigned frame_tiles     = 0;
+  int unsigned frame_bursts    = 0;
+  int          running_case    = 0;
+  int          running_frame   = 0;
   longint      done_cycle;
   longint      last_frame_cycles;
 
@@ -775,8 +811,11 @@ module tnr_top_tb;
     u_memory.begin_frame(frame_serial, in_base(c, k), (k == 0) ? 40'h0 : out_base(c, k - 1), out_base(c, k),
                          case_rows[c], k == 0);
     frame_serial++;
-    frame_tiles = case_rows[c] * COLUMNS;
-    irq_allowed = irq_enabled;
+    frame_tiles   = case_rows[c] * COLUMNS;
+    frame_bursts  = u_memory.write_bursts;
+    running_case  = c;
+    running_frame = k;
+    irq_allowed   = irq_enabled;
     irq_count_at_start = irq_count;
     if (!now)
       repeat (9) @(posedge clk_ring);
@@ -873,7 +912,7 @@ module tnr_top_tb;
     if (every_block_cycles)
       check_block_cycles(c);
     void'(u_memory.end_frame());
-    check_output(c, k);
+    check_output_at(c, k, u_memory.out_base);
   endtask
 
   initial begin
@@ -1603,13 +1642,273 @@ module tnr_top_tb;
   endtask
 
   // ==========================================================================
+  // Ring packets after a ring reset
+  // ==========================================================================
+
+  // Ring reset with ring_in idle throughout, released 1 ns after a clk_ring edge, so that a packet
+  // posted now has its byte 0 at the next edge, the first ring cycle after the reset
+  task automatic ring_reset_idle();
+    ring_sync();
+    @(posedge clk_ring);
+    #1.0;
+    rst_ring_n  = 1'b0;
+    irq_allowed = 0;
+    reset_shadows();
+    repeat (8) @(posedge clk_ring);
+    #1.0;
+    rst_ring_n = 1'b1;
+  endtask
+
+  // A packet in the first ring cycle after a ring reset must come back taken, with as many ring
+  // cycles from ring_in to ring_out as any other packet
+  task automatic first_cycle_packet(byte unsigned hop, byte unsigned command, byte unsigned address,
+                                    logic [31:0] data, logic [31:0] expect_value);
+    ring_packet_t packet;
+    int unsigned  returned;
+    string        label;
+    packet.hop     = hop;
+    packet.command = command;
+    packet.address = address;
+    label = $sformatf("%s in the first ring cycle after rst_ring_n", register_label(packet));
+    ring_reset_idle();
+    returned = ring_returned;
+    ring_post(hop, command, address, data, command == READ, expect_value, 32'hFFFF_FFFF, 0, 1);
+    ring_sync();
+    if (ring_returned == returned)
+      fail($sformatf("%s never came back, so no node took it", label));
+    else if (ring_return_start - ring_in_start != longint'(ring_delay))
+      fail($sformatf("%s came back %0d ring cycles after it went in, not %0d", label,
+                     ring_return_start - ring_in_start, ring_delay));
+    else
+      note($sformatf("%s came back taken", label));
+  endtask
+
+  task automatic run_ring_first();
+    // The ring delay is learnt from a packet that no reset touches
+    top_expect(ID, TOP_ID);
+    ring_sync();
+
+    // identities of the top and of the last engine
+    first_cycle_packet(TOP, READ, ID, 32'h0, TOP_ID);
+    first_cycle_packet(8'(ENGINES), READ, ID, 32'h0, ENGINE_ID);
+
+    // writes of an engine register and a top register, read back
+    first_cycle_packet(8'd4, WRITE, CURVE_0, 32'h1122_3344, 32'h0);
+    engine_shadow[3][CURVE_0] = 32'h1122_3344;
+    engine_expect(3, CURVE_0, 32'h1122_3344);
+    ring_sync();
+
+    first_cycle_packet(TOP, WRITE, CUR_BASE_LO, 32'h1234_5680, 32'h0);
+    top_shadow[CUR_BASE_LO] = 32'h1234_5680;
+    check_registers(1);
+  endtask
+
+  // ==========================================================================
+  // Queued frames
+  // ==========================================================================
+
+  // Late write made while the next frame was queued, and the one that the running frame must use
+  string late_write   = "";
+  string running_late = "";
+
+  // While a frame runs, the next frame's top registers and a START, which waits for the running
+  // frame's end. The running frame has started first, so none of these can reach it. With a
+  // late write, one register is written again once the START has crossed.
+  task automatic queue_frame(int c, int k, bit late = 0, byte unsigned late_address = 8'h00,
+                             logic [31:0] late_value = 0, string late_name = "");
+    longint written;
+    int     waited;
+    waited = 0;
+    while (u_memory.first_read_cycle < 0 && waited < 4000) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (u_memory.first_read_cycle < 0)
+      fail($sformatf("%s frame %0d never started", case_name[running_case], running_frame));
+    configure_top(c, k);
+    broadcast_write(E_FLAGS, (k == 0) ? 32'd1 : 32'd0);
+    top_write(CTRL, START);
+    ring_sync();
+    if (!late)
+      return;
+    repeat (START_DELAY) @(posedge clk_ring);
+    repeat (200) @(posedge clk_core);
+    if (u_memory.write_bursts >= frame_bursts + frame_tiles)
+      fail($sformatf("%s frame %0d ended before %s was written again", case_name[running_case], running_frame,
+                     late_name));
+    top_write(late_address, late_value);
+    ring_sync();
+    written    = ring_cycle;
+    late_write = $sformatf("%s written to %h once the START had crossed", late_name, late_value);
+    while (u_memory.write_bursts < frame_bursts + frame_tiles && ring_cycle - written < 4000)
+      @(posedge clk_ring);
+    note($sformatf("%s, %0d ring cycles before the last output tile of the frame then running", late_write,
+                   ring_cycle - written));
+  endtask
+
+  // Tiles written and current tiles read by the running frame, against the bases of a late write
+  function automatic void check_late_bases();
+    int unsigned current_reads;
+    if (running_late == "")
+      return;
+    current_reads = 0;
+    for (int e = 0; e < ENGINES; e++)
+      current_reads += u_memory.cur_next[e];
+    if (u_memory.tiles_written != frame_tiles)
+      fail($sformatf("%s frame %0d wrote %0d of %0d tiles at OUT_BASE %h, with %s",
+                     case_name[running_case], running_frame, u_memory.tiles_written, frame_tiles,
+                     u_memory.out_base, running_late));
+    if (current_reads != frame_tiles)
+      fail($sformatf("%s frame %0d read %0d of %0d current tiles at CUR_BASE %h, with %s",
+                     case_name[running_case], running_frame, current_reads, frame_tiles, u_memory.cur_base,
+                     running_late));
+  endfunction
+
+  // Once the running frame has written its last tile: its output checked, and the memory set for
+  // the queued frame k of case c with the bases that it must use
+  task automatic next_frame(int c, int k, logic [39:0] current, logic [39:0] reference, logic [39:0] out);
+    int waited;
+    waited = 0;
+    while (!(u_memory.write_bursts >= frame_bursts + frame_tiles && u_memory.open_reads == 0)
+           && waited < 60000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited == 60000)
+      fail($sformatf("%s frame %0d: %0d of %0d tiles written", case_name[running_case], running_frame,
+                     u_memory.write_bursts - frame_bursts, frame_tiles));
+    check_late_bases();
+    void'(u_memory.end_frame());
+    check_output_at(running_case, running_frame, u_memory.out_base);
+    u_memory.begin_frame(frame_serial, current, reference, out, case_rows[c], k == 0);
+    frame_serial++;
+    frame_tiles   = case_rows[c] * COLUMNS;
+    frame_bursts  = u_memory.write_bursts;
+    running_case  = c;
+    running_frame = k;
+    running_late  = late_write;
+    late_write    = "";
+    start_cycle   = u_memory.cycle;
+  endtask
+
+  // DONE of the frame before the queued one, read and cleared
+  task automatic clear_done();
+    logic [31:0] value;
+    int          polls;
+    value = 0;
+    polls = 0;
+    while (!value[1] && polls < 100) begin
+      repeat (10) @(posedge clk_ring);
+      ring_read(TOP, STATUS, value);
+      polls++;
+    end
+    if (!value[1])
+      fail("STATUS.DONE never set for the frame before the queued one");
+    top_write(STATUS, DONE);
+    ring_sync();
+  endtask
+
+  // Frame 0 of the small case runs with CURVE_0 at 0, frame 1 is queued behind it, and the memory
+  // holds back frame 0's last write response. A broadcast of the case's CURVE_0 is sent, and the
+  // response is given k ring cycles after its byte 6 has entered node 0. Frame 1 must use the new
+  // curve in every engine.
+  task automatic run_queued_curve();
+    logic [31:0] curve;
+    int          waited;
+    string       ahead;
+    u_memory.read_latency   = 30;
+    u_memory.latency_spread = 30;
+    irq_enabled             = 0;
+    load_case(SMALL);
+    for (int i = 0; i < 4; i++)
+      curve[8 * i +: 8] = case_params[SMALL][4 + i][7:0];
+    if (curve == 32'h0)
+      fail("the small case's CURVE_0 is 0, the value that frame 0 runs with");
+
+    for (int k = 0; k <= 8; k += 2) begin
+      configure_frame(SMALL, 0, 1);
+      broadcast_write(CURVE_0, 32'h0);
+      ring_sync();
+      u_memory.hold_last_response = 1;
+      start_frame(SMALL, 0);
+      queue_frame(SMALL, 1);
+
+      waited = 0;
+      while (!u_memory.last_response_held && waited < 60000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!u_memory.last_response_held)
+        fail("frame 0's last write response was never held back");
+      next_frame(SMALL, 1, in_base(SMALL, 1), out_base(SMALL, 0), out_base(SMALL, 1));
+
+      broadcast_write(CURVE_0, curve);
+      @(ring_last_byte);
+      repeat (k) @(posedge clk_ring);
+      u_memory.hold_last_response = 0;
+      start_cycle = u_memory.cycle;
+      ring_sync();
+      clear_done();
+      finish_frame(SMALL, 1);
+      ahead = $sformatf("CURVE_0 broadcast %0d ring cycles ahead of frame 0's last write response", k);
+      if (bad_engines != "")
+        fail($sformatf("%s: engines %s ran frame 1 on the old curve", ahead, bad_engines));
+      note($sformatf("%s: frame 1's first read %0d clk_core cycles after it", ahead,
+                     u_memory.first_read_cycle - start_cycle));
+    end
+  endtask
+
+  // Frames 1 and 2 of the small case are each queued while the frame before runs, and 200
+  // clk_core cycles after START has crossed, one base is written again, long before that frame
+  // ends: OUT_BASE_LO for frame 1, CUR_BASE_LO for frame 2. Each must use the base written last.
+  task automatic run_queued_base();
+    logic [39:0] moved_out;
+    logic [39:0] moved_current;
+    u_memory.read_latency   = 30;
+    u_memory.latency_spread = 30;
+    irq_enabled             = 0;
+    load_case(SMALL);
+
+    // Moved regions keep their high bytes. Frame 1's input is copied to its moved region.
+    moved_out     = out_base(SMALL, 1) + 40'h00_2000_0000;
+    moved_current = in_base(SMALL, 1) + 40'h00_2000_0000;
+    for (int b = 0; b < case_rows[SMALL] * COLUMNS * 4; b++)
+      u_memory.write_beat(64'((moved_current >> 5) + 40'(b)),
+                          u_memory.read_beat(64'((in_base(SMALL, 1) >> 5) + 40'(b))));
+
+    configure_frame(SMALL, 0, 1);
+    start_frame(SMALL, 0);
+
+    queue_frame(SMALL, 1, 1, OUT_BASE_LO, moved_out[31:0], "OUT_BASE_LO");
+    next_frame(SMALL, 1, in_base(SMALL, 1), out_base(SMALL, 0), moved_out);
+    clear_done();
+
+    queue_frame(SMALL, 1, 1, CUR_BASE_LO, moved_current[31:0], "CUR_BASE_LO");
+    next_frame(SMALL, 1, moved_current, out_base(SMALL, 0), out_base(SMALL, 1));
+    clear_done();
+    finish_frame(SMALL, 1);
+    check_late_bases();
+    running_late = "";
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     int unsigned seed;
+    string       tests [$];
+    int          from;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+
+    // A run may name several tests, separated by commas, run in that order
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     void'($value$plusargs("seed=%d", seed));
     random_state          = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     u_memory.random_state = 32'h1234_5678 ^ (seed * 32'h0011_0011);
@@ -1627,19 +1926,23 @@ module tnr_top_tb;
     join
     repeat (4) @(posedge clk_ring);
 
-    case (test_name)
-      "workload":       run_workload();
-      "zero_latency":   run_zero_latency();
-      "stalls":         run_stalls();
-      "heights":        run_heights();
-      "core_reset":     run_core_reset();
-      "ring_reset":     run_ring_reset();
-      "both_resets":    run_both_resets();
-      "start_in_reset": run_start_in_reset();
-      "core_sweep":     run_core_reset_sweep();
-      "ring_sweep":     run_ring_reset_sweep();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload":       run_workload();
+        "zero_latency":   run_zero_latency();
+        "stalls":         run_stalls();
+        "heights":        run_heights();
+        "core_reset":     run_core_reset();
+        "ring_reset":     run_ring_reset();
+        "both_resets":    run_both_resets();
+        "start_in_reset": run_start_in_reset();
+        "core_sweep":     run_core_reset_sweep();
+        "ring_sweep":     run_ring_reset_sweep();
+        "ring_first":     run_ring_first();
+        "queued_curve":   run_queued_curve();
+        "queued_base":    run_queued_base();
+        default:          fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_run();
   end
 
