@@ -127,6 +127,21 @@ xcheck-bad-input: $(CELL_MODELS)
 	@echo "unknown-state check fails on the bad netlist as it must"
 
 # ============================================================================
+# Toggle crossing through a sender reset
+# ============================================================================
+
+# The crossing's own testbench, on the RTL in four states
+TOGGLE       := $(CHECKS)/toggle
+TOGGLE_FILES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/tnr_clock_gate.sv rtl/tnr_sync.sv rtl/tnr_reset_sync.sv \
+                rtl/tnr_toggle_transfer.sv tests/crossing/toggle_transfer_tb.sv
+
+.PHONY: toggle-check
+
+toggle-check:
+	mkdir -p $(TOGGLE)
+	$(call run_bench,toggle_transfer_tb,$(TOGGLE_FILES),$(TOGGLE)/sim.log,BENCH,$(SIM_RUN))
+
+# ============================================================================
 # Flat timing across the hierarchy
 # ============================================================================
 

@@ -180,7 +180,8 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks on both levels, the engine's flow through
+coverage and mutant checks on both levels, the toggle crossing's own
+testbench (`make toggle-check`), the engine's flow through
 placement, equivalence of the placed engine netlist with the RTL, the
 engine's early sign-off, the top's load over eight memory seeds, the
 floorplan check, the final stage's violation check on bad reports and the
