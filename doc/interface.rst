@@ -101,6 +101,10 @@ scan_in             in    16     shift     chain inputs, chain 15 is clk_ring
 scan_out            out   16     shift     chain outputs
 ==================  ====  =====  ========  ======================================
 
+``ctl_frame_start`` may come no sooner than 8 clk_ring cycles after
+``rst_core_n`` is released, so that the ring node has sent its registers to
+the core again. The top starts no frame that soon.
+
 3 Links
 =======
 
@@ -158,6 +162,7 @@ fields of a message are given below.
 bits    field       meaning
 ======  ==========  ===========================================================
 37:0    state       block state of section 2.7 of the specification
+47:38   reserved    0
 48      direction   0 to the left neighbour, 1 to the right
 49      index       0 for the first block of the pair, 1 for the second
 59:50   row         block row r
@@ -179,13 +184,16 @@ specification bounds the messages in flight to four.
 The ring is byte-wide, clocked by clk_ring, with no back-pressure. A packet is
 seven bytes on seven consecutive valid cycles. Node 0 is the top's ring root,
 and node ``e + 1`` is engine e. Each node forwards every byte one cycle later.
+A byte that enters the top's ring_in leaves its ring_out 10 clk_ring cycles
+later (node 0, the eight engine nodes and node 0's output register).
 
 ====  ========  ===============================================================
 byte  field     meaning
 ====  ========  ===============================================================
-0     hop       node number; each node decrements it, and the node that sees
-                0 takes the packet. 0xFF is a broadcast to every engine, never
-                decremented.
+0     hop       node number, which each node forwards less 1 until it is 0.
+                The taking node forwards 0, and a node takes a packet of hop
+                0 only while done is clear. 0xFF is a broadcast to every
+                engine, never decremented.
 1     command   bit 0 write, bit 1 read, bit 7 done (set by the taking node)
 2     address   register address
 3-6   data      32-bit data, least significant byte first
@@ -222,7 +230,8 @@ address  name          kind  reset        function
                                           bit 1 IRQ_EN
 0x02     STATUS        RW1C  0            bit 0 BUSY (RO), bit 1 DONE (sticky,
                                           write 1 clears, drives ring_irq with
-                                          IRQ_EN), bit 2 RESP_ERR (sticky)
+                                          IRQ_EN), bit 2 RESP_ERR (sticky,
+                                          write 1 clears)
 0x04     CUR_BASE_LO   RW    0            current frame base, bits 31:0
 0x05     CUR_BASE_HI   RW    0            current frame base, bits 39:32
 0x06     REF_BASE_LO   RW    0            reference frame base, bits 31:0
@@ -231,6 +240,9 @@ address  name          kind  reset        function
 0x09     OUT_BASE_HI   RW    0            output frame base, bits 39:32
 0x0B     FRAME_CYCLES  RO    0            clk_core cycles of the last frame
 =======  ============  ====  ===========  =======================================
+
+BUSY can fall up to 9 clk_ring cycles before the frame's DONE, RESP_ERR and
+FRAME_CYCLES are set, so software waits for DONE or ring_irq.
 
 4.3 Engine registers (node e + 1)
 ---------------------------------
@@ -252,10 +264,20 @@ address  name          kind  reset        function
 0x11     CURVE_1       RW    0x50607080   curve entries 7 to 4
 0x12     CURVE_2       RW    0x18203040   curve entries 11 to 8
 0x13     CURVE_3       RW    0x00040810   curve entries 15 to 12
-0x20     BLOCKS        RO    0            blocks output in the last frame
-0x21     BLOCK_CYCLES  RO    0            cycles from the first block's period
-                                          to the last block's, over blocks - 1
+0x20     BLOCKS        RO    0            blocks of the last frame (120 R),
+                                          loaded when its last block's period
+                                          starts
+0x21     BLOCK_CYCLES  RO    0            cycles from the start of the first
+                                          block's period to the start of the
+                                          last block's, held at 0xFFFFFF,
+                                          divided by blocks - 1 and rounded
+                                          down, 0xFFFF when larger, loaded
+                                          with BLOCKS
 =======  ============  ====  ===========  =======================================
+
+Unlisted addresses read 0 and ignore writes. A frame that ends while
+rst_ring_n is asserted can leave BLOCKS and BLOCK_CYCLES at 0 or at its own
+values.
 
 5 Requests that meet
 ====================
@@ -279,9 +301,18 @@ AXI read IDs                           one ID an engine; bursts of one ID
                                        return in order, different IDs in any
                                        order, interleaved beat by beat
 AXI write responses                    counted per frame; order is free
+STATUS clear and the event that sets   a report that lands in the cycle of the
+the bit                                clearing write sets the bit
 frame start against open writes        START waits until every write response
                                        of the previous frame has returned
 ring write and frame start             a write during a frame is used from the
                                        next frame start
-ring command during core reset         discarded
+register write during core reset       kept and used by the next frame
+START and core reset                   discarded if its frame has not started
+                                       when the reset is asserted, and may be
+                                       discarded just after the release
+                                       (section 3.2 of the specification)
+frame end and core reset               a reset soon after the last write
+                                       response can lose DONE and FRAME_CYCLES
+                                       (section 3.2 of the specification)
 =====================================  ========================================

@@ -228,9 +228,17 @@ rst_core_n alone            All clk_core state returns to reset. The AXI
                             port, reset by the same signal as AXI requires of
                             ARESETn, drops its own. Ring registers keep their
                             values, and the engine's ring node sends them to
-                            the core again, so the next frame uses them. A
-                            ring command that was written during the core
-                            reset is discarded.
+                            the core again, so the next frame uses them.
+                            Register writes during the core reset are kept
+                            and used by the next frame, and only START is
+                            discarded. A START whose frame has not started
+                            when rst_core_n is asserted is discarded, like
+                            one written during the reset. A START whose last
+                            byte enters node 0 within 2 clk_ring cycles after
+                            rst_core_n is released may also be discarded. A
+                            core reset within 95 clk_core cycles after a
+                            frame's last write response can lose its DONE
+                            and FRAME_CYCLES (section 10).
 rst_ring_n alone            Ring registers return to their reset values. The
                             core keeps the configuration of the running frame,
                             and takes the reset values at the next frame start
@@ -430,7 +438,8 @@ neighbour. The engine stalls block (r, 0) until the left neighbour's state of
 blocks (r-1, 118) and (r-1, 119) has arrived, and block (r, 118) until the
 right neighbour's (r-1, 0) and (r-1, 1) have, except at the frame edges. The
 engines therefore run within one block row of their neighbours, and the seam
-receiver needs four entries for each direction.
+receiver needs four entries for each direction. In a first frame no seam
+message is sent or awaited.
 
 6 Top
 =====
@@ -654,4 +663,39 @@ load at 8K120                     7680 x 4320 x 120 / 8 / 64 blocks a second
 read latency at full rate         4 periods of 124 cycles, 467 ns (5.4)
 AXI port budgets                  376 ps from the mean register arrival (8.3)
 static drop                       3% shared as 1.0% engine and 2.0% top (8.4)
+START after a core reset          node 0 sees the release through the core's
+                                  synchronizer (2 clk_core cycles) and two
+                                  clk_ring flops, and drops a START whose last
+                                  byte enters before the second flop has
+                                  risen, at most 14 ns after the release (3.2)
+DONE against a core reset         the done report is taken 9 clk_core cycles
+                                  (8.5 ns) after the last write response, and
+                                  the first clk_ring edge to sample its toggle
+                                  comes within 11 ns. DONE is set at the fifth
+                                  edge from that one, and the report is
+                                  dropped whole if node 0's two-flop view of
+                                  the core reset has fallen by then, as it has
+                                  for a reset before the third edge: 39.4 ns,
+                                  42 clk_core cycles. An error report taken up
+                                  to 8 cycles after the response holds the
+                                  crossing until its echo returns, which adds
+                                  5 clk_ring cycles: 95 (3.2)
+BUSY ahead of DONE                BUSY falls at the second clk_ring edge to
+                                  sample its register low. The done report is
+                                  taken 3 clk_core cycles after that register
+                                  fell, so its toggle is sampled at most one
+                                  edge later, and DONE is set at the fifth
+                                  edge from that one: up to 4 clk_ring cycles.
+                                  An error report taken up to 2 clk_core
+                                  cycles after the register fell holds the
+                                  crossing until its echo returns, 5 clk_ring
+                                  cycles more: 9 (interface datasheet, section
+                                  4.2)
+engine start after a core reset   the core's receiver of the ring registers is
+                                  enabled 9 clk_core cycles after the release.
+                                  The node sees it through two clk_ring flops
+                                  and sends the registers at the next edge,
+                                  and they land within 7 clk_core cycles, at
+                                  most 47 ns after the release (interface
+                                  datasheet, section 2)
 ================================  ============================================
