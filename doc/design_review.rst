@@ -68,8 +68,8 @@ passes.
      - A 2-beat R buffer per engine stalled the whole R channel when two
        same-ID bursts came back to back.
      - medium
-     - A 3-beat buffer per engine in each slice, and a bound of 4 cycles of
-       RREADY low (6).
+     - A 3-beat buffer per engine in each slice (6). No bound is given for
+       RREADY low, which follows the engines' window links.
      - Top run ``+test=workload`` with back-to-back same-ID bursts and long
        latency, block_cycles against the locked load goal.
      - closed: top workload 124.00 cycles a block, RREADY low 2 cycles at most (top bench of commit 0e91a69)

@@ -270,7 +270,8 @@ reads in flight                 up to 12 tiles an engine, ARID is the engine
                                 index (0 to 7)
 read data order                 in order for one ID, any order and beat
                                 interleaving between IDs
-RREADY                          low for at most 4 cycles in a row
+RREADY                          no bound is given for its time low, which
+                                follows the engines' window links
 write responses                 counted per frame, in any order, and a frame
                                 starts only after the previous frame's have
                                 returned

@@ -123,8 +123,9 @@ exactly one tile of eight words on the window link, ``win_last`` on the
 eighth, in the order of the requests, whatever their kind. The engine keeps
 up to twelve requests in flight. A current tile is requested only when a
 current-block entry is free, and a reference tile only when its line slots are
-free, so ``win_ready`` falls only for a few cycles while a word waits for its
-macro (7 cycles at most in the engine bench).
+free, so ``win_ready`` falls only while reference words wait to enter the line
+store, whose writes wait for cycles in which the search leaves their macros.
+No bound is given for the time it stays low.
 
 In each frame the engine requests its tiles of each kind in the fixed order
 below, and the top counts them in its spine slice to form the addresses.

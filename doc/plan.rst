@@ -489,11 +489,12 @@ spread and arbitration apart, and a lead above the seam slack still costs a
 few cycles at row 1.
 
 The R channel is shared by the eight engines in arrival order, so one engine
-that stops taking window words would hold RREADY low for all. Each engine
-drains its window at one word a cycle but for a few cycles while a word waits
-for a macro, and each slice holds three beats and a link register an engine.
-RREADY is therefore low for at most 4 cycles in a row (2 seen in the top
-workload run).
+that stops taking window words holds RREADY low for all. The read master's
+three-beat queue stops at its head beat while that beat's engine holds three
+beats in its slice and one in its link register. An engine frees a beat in two
+cycles at the fastest, and takes longer while its ``win_ready`` is low, for
+which no bound is given (Tawny-TNR interface datasheet, section 3.2). No bound
+is therefore given for the time RREADY stays low.
 
 7 Integration requirements
 ==========================
