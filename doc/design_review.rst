@@ -180,10 +180,11 @@ table gives the cause found and what now covers it.
      - Two tiles in flight limited the read latency to about 257 ns at 8K120,
        and no latency was budgeted.
      - medium
-     - Six current-block entries, and a loaded latency of at most 421 ns
-       stated to the SoC (5.4, 7).
+     - Six current-block entries, and a loaded latency of at most 442 ns
+       (470 cycles) stated to the SoC (5.4, 7).
      - Top workload with a read latency of a few hundred cycles.
-     - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block
+     - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block, and
+       124.00 at 470 cycles, the bound (run 034)
    * - R6
      - Registers behind a closed clock gate never saw a synchronous reset.
      - high

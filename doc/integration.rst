@@ -263,9 +263,10 @@ The throughput rests on the NoC conditions below (specification, sections
 ==============================  ================================================
 condition                       value
 ==============================  ================================================
-loaded read latency             at most 467 ns (496 cycles) from AR to the last
-                                R beat of a tile, at the 124-cycle block period
-latency that still holds 8K120  at most 514 ns (546 cycles)
+loaded read latency             at most 442 ns (470 cycles) from AR to the last
+                                R beat of a tile, at the 124-cycle block period,
+                                not counting cycles with RREADY low
+latency that still holds 8K120  at most 502 ns (534 cycles), counted alike
 reads in flight                 up to 12 tiles an engine, ARID is the engine
                                 index (0 to 7)
 read data order                 in order for one ID, any order and beat
@@ -277,18 +278,21 @@ write responses                 counted per frame, in any order, and a frame
                                 returned
 ==============================  ================================================
 
-The current-block buffer holds four tiles ahead of the block being searched,
-so a tile requested at the end of one block period is needed four periods
-later. That gives 4 x 124 = 496 cycles at the default of four blend lanes,
-and 4 x 136.6 = 546 cycles at the period that an 8K frame at 120 frames a
-second allows.
+An engine requests a current tile 128 cycles after the start of the period
+five blocks before the tile's own, and can start the tile's period 3 cycles
+after its last window word. The top adds 9 cycles from the request to AR and
+9 from the last of four back-to-back R beats to the last window word. That
+leaves 5 x 124 - 149 = 471 cycles at the default of four blend lanes, with
+none in hand, and 5 x 136.6 - 149 = 534 cycles at the period that an 8K frame
+at 120 frames a second allows (specification, sections 5.4 and 10).
 
-The block periods were measured with shorter latencies. The engine bench
-answered each request after 400 cycles and measured 123.62 cycles a block,
-and the top bench began each read burst 300 to 364 cycles after AR and
-measured 124.00, and 124.00 on each of eight memory seeds (runs 019 and
-026). No bench measured the period with reads at the
-bound itself.
+The engine bench answered each request after 400 cycles and measured 123.62
+cycles a block, and the top bench began each read burst 300 to 364 cycles
+after AR and measured 124.00, and 124.00 on each of eight memory seeds (runs
+019 and 026). Run 034 gave the top bench's workload a memory that returns
+each read's last R beat a fixed number of cycles after its AR, and measured
+124.00 cycles a block at 470 cycles, 124.12 at 471 and 136.61 at 534. At 470,
+RREADY low held some reads to 484 cycles at the port.
 
 10 Open items and checks not made
 =================================

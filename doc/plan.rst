@@ -420,14 +420,16 @@ edge  step
 ------------------------
 
 The current-block buffer holds six tiles: block b-1 (being blended), block b
-(being searched) and four requested ahead. Block b-1 is freed at the end of
-period b, and block b+5 is requested then and needed four periods later. The
-read latency from an engine's request to its complete tile may therefore be up
-to ``4 x 124 = 496`` cycles (467 ns) at full rate, and up to
-``4 x 136.6 = 546`` cycles (514 ns) while still sustaining 8K120. The window
-input keeps up to twelve requests in flight, which covers 2.07 tiles a block
-over such a latency. Section 7 states the latency as an integration
-requirement.
+(being searched) and four requested ahead. Block b-1 is freed 125 cycles after
+period b starts, and block b+5 is requested 3 cycles later. Period b+5 can
+start 3 cycles after the tile's last window word, so an engine's request may
+take up to ``5 x 124 - 131 = 489`` cycles to its complete tile at full rate,
+four periods less the engine's own 7 cycles, and up to
+``5 x 136.6 - 131 = 552`` cycles while still sustaining 8K120. After the top's
+18 cycles between the engine and the AXI port, the read itself may take 470
+cycles at full rate and 534 at 8K120 (section 10). The window input keeps up
+to twelve requests in flight, which covers 2.07 tiles a block over such a
+latency. Section 7 states the latency as an integration requirement.
 
 5.5 Seam exchange
 -----------------
@@ -505,8 +507,10 @@ The SoC must meet the conditions below.
 condition                       value
 ==============================  ==============================================
 rst_core_n                      also resets the NoC port of both AXI masters
-loaded read latency             at most 467 ns from AR to the last R beat of a
-                                tile, at 1.0625 GHz, for the 124-cycle period
+loaded read latency             at most 470 cycles (442 ns) from AR to the
+                                last R beat of a tile, at 1.0625 GHz, for the
+                                124-cycle period, and 534 cycles (502 ns) for
+                                8K120, not counting cycles with RREADY low
 AXI clock                       clk_core, with no latency agreement beyond the
                                 port budgets of the specification
 ==============================  ==============================================
@@ -661,7 +665,19 @@ margin                            derivation
 load at 8K120                     7680 x 4320 x 120 / 8 / 64 blocks a second
                                   per engine leave 136.6 cycles a block; 124
                                   of them is 91%
-read latency at full rate         4 periods of 124 cycles, 467 ns (5.4)
+read latency at full rate         the engine requests the tile of block b+5
+                                  128 cycles after period b starts and can
+                                  start period b+5 3 cycles after the tile's
+                                  last word, which leaves 5 x 124 - 131 = 489
+                                  cycles (5.4). The top takes 9 cycles from
+                                  the request to AR and 9 from the last of
+                                  four back-to-back R beats to the last window
+                                  word, so 471 cycles remain with none in
+                                  hand. The top workload measured 124.00
+                                  cycles a block at 470 cycles (442 ns) and
+                                  124.12 at 471 (run 034).
+read latency at 8K120             5 x 136.6 - 131 - 18 = 534 cycles (502 ns),
+                                  136.61 cycles a block measured (run 034)
 AXI port budgets                  376 ps from the mean register arrival (8.3)
 static drop                       3% shared as 1.0% engine and 2.0% top (8.4)
 START after a core reset          node 0 sees the release through the core's

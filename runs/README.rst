@@ -71,4 +71,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 033  2026-12-25  top mutants again         -       -        -     -         -    -        ``033-control-output-budget.rst``
 033  2026-12-25  engine outputs 75%, PASS  9.7     0        8.1   -         0    -        ``033-control-output-budget.rst``
 033  2026-12-25  top on 75% engine, final  -7.1    -30.8    9.4   -         0    -        ``033-control-output-budget.rst``
+034  2026-12-26  top load at read latency  -       -        -     -         -    -        ``034-read-latency.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
