@@ -68,8 +68,8 @@ passes.
      - A 2-beat R buffer per engine stalled the whole R channel when two
        same-ID bursts came back to back.
      - medium
-     - A 3-beat buffer per engine in each slice, and a bound of 4 cycles of
-       RREADY low (6).
+     - A 3-beat buffer per engine in each slice (6). No bound is given for
+       RREADY low, which follows the engines' window links.
      - Top run ``+test=workload`` with back-to-back same-ID bursts and long
        latency, block_cycles against the locked load goal.
      - closed: top workload 124.00 cycles a block, RREADY low 2 cycles at most (top bench of commit 0e91a69)
@@ -180,10 +180,11 @@ table gives the cause found and what now covers it.
      - Two tiles in flight limited the read latency to about 257 ns at 8K120,
        and no latency was budgeted.
      - medium
-     - Six current-block entries, and a loaded latency of at most 421 ns
-       stated to the SoC (5.4, 7).
+     - Six current-block entries, and a loaded latency of at most 442 ns
+       (470 cycles) stated to the SoC (5.4, 7).
      - Top workload with a read latency of a few hundred cycles.
-     - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block
+     - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block, and
+       124.00 at 470 cycles, the bound (run 034)
    * - R6
      - Registers behind a closed clock gate never saw a synchronous reset.
      - high

@@ -234,9 +234,17 @@ rst_core_n alone            All clk_core state returns to reset. The AXI
                             port, reset by the same signal as AXI requires of
                             ARESETn, drops its own. Ring registers keep their
                             values, and the engine's ring node sends them to
-                            the core again, so the next frame uses them. A
-                            ring command that was written during the core
-                            reset is discarded.
+                            the core again, so the next frame uses them.
+                            Register writes during the core reset are kept
+                            and used by the next frame, and only START is
+                            discarded. A START whose frame has not started
+                            when rst_core_n is asserted is discarded, like
+                            one written during the reset. A START whose last
+                            byte enters node 0 within 2 clk_ring cycles after
+                            rst_core_n is released may also be discarded. A
+                            core reset within 95 clk_core cycles after a
+                            frame's last write response can lose its DONE
+                            and FRAME_CYCLES (section 10).
 rst_ring_n alone            Ring registers return to their reset values. The
                             core keeps the configuration of the running frame,
                             and takes the reset values at the next frame start
@@ -418,14 +426,16 @@ edge  step
 ------------------------
 
 The current-block buffer holds six tiles: block b-1 (being blended), block b
-(being searched) and four requested ahead. Block b-1 is freed at the end of
-period b, and block b+5 is requested then and needed four periods later. The
-read latency from an engine's request to its complete tile may therefore be up
-to ``4 x 124 = 496`` cycles (467 ns) at full rate, and up to
-``4 x 136.6 = 546`` cycles (514 ns) while still sustaining 8K120. The window
-input keeps up to twelve requests in flight, which covers 2.07 tiles a block
-over such a latency. Section 7 states the latency as an integration
-requirement.
+(being searched) and four requested ahead. Block b-1 is freed 125 cycles after
+period b starts, and block b+5 is requested 3 cycles later. Period b+5 can
+start 3 cycles after the tile's last window word, so an engine's request may
+take up to ``5 x 124 - 131 = 489`` cycles to its complete tile at full rate,
+four periods less the engine's own 7 cycles, and up to
+``5 x 136.6 - 131 = 552`` cycles while still sustaining 8K120. After the top's
+18 cycles between the engine and the AXI port, the read itself may take 470
+cycles at full rate and 534 at 8K120 (section 10). The window input keeps up
+to twelve requests in flight, which covers 2.07 tiles a block over such a
+latency. Section 7 states the latency as an integration requirement.
 
 5.5 Seam exchange
 -----------------
@@ -436,7 +446,8 @@ neighbour. The engine stalls block (r, 0) until the left neighbour's state of
 blocks (r-1, 118) and (r-1, 119) has arrived, and block (r, 118) until the
 right neighbour's (r-1, 0) and (r-1, 1) have, except at the frame edges. The
 engines therefore run within one block row of their neighbours, and the seam
-receiver needs four entries for each direction.
+receiver needs four entries for each direction. In a first frame no seam
+message is sent or awaited.
 
 6 Top
 =====
@@ -486,11 +497,12 @@ spread and arbitration apart, and a lead above the seam slack still costs a
 few cycles at row 1.
 
 The R channel is shared by the eight engines in arrival order, so one engine
-that stops taking window words would hold RREADY low for all. Each engine
-drains its window at one word a cycle but for a few cycles while a word waits
-for a macro, and each slice holds three beats and a link register an engine.
-RREADY is therefore low for at most 4 cycles in a row (2 seen in the top
-workload run).
+that stops taking window words holds RREADY low for all. The read master's
+three-beat queue stops at its head beat while that beat's engine holds three
+beats in its slice and one in its link register. An engine frees a beat in two
+cycles at the fastest, and takes longer while its ``win_ready`` is low, for
+which no bound is given (Tawny-TNR interface datasheet, section 3.2). No bound
+is therefore given for the time RREADY stays low.
 
 7 Integration requirements
 ==========================
@@ -501,8 +513,10 @@ The SoC must meet the conditions below.
 condition                       value
 ==============================  ==============================================
 rst_core_n                      also resets the NoC port of both AXI masters
-loaded read latency             at most 467 ns from AR to the last R beat of a
-                                tile, at 1.0625 GHz, for the 124-cycle period
+loaded read latency             at most 470 cycles (442 ns) from AR to the
+                                last R beat of a tile, at 1.0625 GHz, for the
+                                124-cycle period, and 534 cycles (502 ns) for
+                                8K120, not counting cycles with RREADY low
 AXI clock                       clk_core, with no latency agreement beyond the
                                 port budgets of the specification
 ==============================  ==============================================
@@ -657,11 +671,58 @@ margin                            derivation
 load at 8K120                     7680 x 4320 x 120 / 8 / 64 blocks a second
                                   per engine leave 136.6 cycles a block; 124
                                   of them is 91%
-read latency at full rate         4 periods of 124 cycles, 467 ns (5.4)
+read latency at full rate         the engine requests the tile of block b+5
+                                  128 cycles after period b starts and can
+                                  start period b+5 3 cycles after the tile's
+                                  last word, which leaves 5 x 124 - 131 = 489
+                                  cycles (5.4). The top takes 9 cycles from
+                                  the request to AR and 9 from the last of
+                                  four back-to-back R beats to the last window
+                                  word, so 471 cycles remain with none in
+                                  hand. The top workload measured 124.00
+                                  cycles a block at 470 cycles (442 ns) and
+                                  124.12 at 471 (run 034).
+read latency at 8K120             5 x 136.6 - 131 - 18 = 534 cycles (502 ns),
+                                  136.61 cycles a block measured (run 034)
 AXI port budgets                  376 ps from the mean register arrival (8.3)
 ring reset release                the parser's synchronizer samples at the
                                   falling edge, 5 ns after the rising one;
                                   the pin's way to it is bounded at 941 ps,
                                   which leaves 4 ns after the edge (3.2)
 static drop                       3% shared as 1.0% engine and 2.0% top (8.4)
+START after a core reset          node 0 sees the release through the core's
+                                  synchronizer (2 clk_core cycles) and two
+                                  clk_ring flops, and drops a START whose last
+                                  byte enters before the second flop has
+                                  risen, at most 14 ns after the release (3.2)
+DONE against a core reset         the done report is taken 9 clk_core cycles
+                                  (8.5 ns) after the last write response, and
+                                  the first clk_ring edge to sample its toggle
+                                  comes within 11 ns. DONE is set at the fifth
+                                  edge from that one, and the report is
+                                  dropped whole if node 0's two-flop view of
+                                  the core reset has fallen by then, as it has
+                                  for a reset before the third edge: 39.4 ns,
+                                  42 clk_core cycles. An error report taken up
+                                  to 8 cycles after the response holds the
+                                  crossing until its echo returns, which adds
+                                  5 clk_ring cycles: 95 (3.2)
+BUSY ahead of DONE                BUSY falls at the second clk_ring edge to
+                                  sample its register low. The done report is
+                                  taken 3 clk_core cycles after that register
+                                  fell, so its toggle is sampled at most one
+                                  edge later, and DONE is set at the fifth
+                                  edge from that one: up to 4 clk_ring cycles.
+                                  An error report taken up to 2 clk_core
+                                  cycles after the register fell holds the
+                                  crossing until its echo returns, 5 clk_ring
+                                  cycles more: 9 (interface datasheet, section
+                                  4.2)
+engine start after a core reset   the core's receiver of the ring registers is
+                                  enabled 9 clk_core cycles after the release.
+                                  The node sees it through two clk_ring flops
+                                  and sends the registers at the next edge,
+                                  and they land within 7 clk_core cycles, at
+                                  most 47 ns after the release (interface
+                                  datasheet, section 2)
 ================================  ============================================
