@@ -74,10 +74,15 @@ if {$routed} {
         trunk_equalize clk_ring clk_ring $trunk_tap_cell $balance_limit
     }
     trunk_balance clk_core clk_core $engine_clock_latency $balance_buffer $balance_limit clkbuf_0_clk_core clkbuf_0_clk_core
+    # Roots by name first, since a balance may remove a buffer that a list
+    # of instances still holds
+    set north_roots {}
     foreach inst [$block getInsts] {
-        if {![string match clk_core_north_root_* [$inst getName]]} continue
+        if {[string match clk_core_north_root_* [$inst getName]]} { lappend north_roots [$inst getName] }
+    }
+    foreach root $north_roots {
         trunk_balance clk_core clk_core [expr {$engine_clock_latency + $north_clock_offset}] $balance_buffer $balance_limit \
-            [$inst getName] [$inst getName]
+            $root $root
     }
     trunk_balance clk_ring clk_ring $ring_engine_latency $balance_buffer $balance_limit clkbuf_0_clk_ring clkbuf_0_clk_ring
     read_sdc $sdc_func

@@ -92,7 +92,10 @@ set reset_layers     M6-M7
 # subtrees are balanced later by an offset: their buffers speed up more at
 # the fast corner than the engines' long trunk does, and balanced level at
 # the slow corner they came 60 ps early at the fast one, where the flat skew
-# was then 108.1 ps (run 019).
+# was then 108.1 ps (run 019). The top's clk_ring registers are balanced to
+# the engine's mean ring register arrival, 115.7 ps after its pin at the
+# slow corner (run 035), with a few ps to spare: at 135 the latest of them
+# came 4.8 ps over the insertion limit.
 set clock_root_buffer    BUFx16f_ASAP7_75t_SL
 set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew       40
@@ -104,7 +107,7 @@ set trunk_spacing_layers M2:M7
 set trunk_spacing        *3
 set engine_clock_latency 260
 set north_clock_offset   25
-set ring_engine_latency  135
+set ring_engine_latency  120
 set ring_lead_gap        1.0
 set ring_lead_steps      3
 set balance_buffer       BUFx2_ASAP7_75t_SL
