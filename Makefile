@@ -33,12 +33,11 @@ help:
 
 # The benches, the top's load over eight memory seeds, the final stage's
 # violation check on bad reports, the clock balance check on a bad engine's
-# figures, the engine flow through placement, the
-# placed engine's equivalence with the RTL, the engine's early sign-off and
-# the floorplan targets, in that order. The
-# top's early check needs the routed engine's views, so it runs with make
-# signoff, whose whole top sign-off covers it.
-ci: bench-check throughput-check markers-bad-input engine-latency-bad-input engine-place engine-equivalence early-engine floorplan-check
+# figures, the engine flow through placement, the placed engine's
+# equivalence with the RTL, the early sign-off of the placed engine and of
+# the top's synthesized netlist, and the floorplan targets, in that order
+ci: bench-check throughput-check markers-bad-input engine-latency-bad-input engine-place engine-equivalence \
+    early-engine early-top floorplan-check
 .NOTPARALLEL: ci
 
 # Coverage and mutants run from the first landing whose benches passed

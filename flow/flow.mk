@@ -236,8 +236,21 @@ early: early-engine early-top
 early-engine: $(ENGINE)/place.odb
 	signoff run signoff/tnr_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/early_engine
 
-early-top: $(TOP)/synth.v
-	signoff run signoff/tnr_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top
+# The top's early netlist takes the engine as a black box without views, so
+# that CI needs no routed engine. Where the engine's views are not built,
+# the sign-off judges no path into or out of the engines.
+TOP_EARLY    := $(TOP)/early
+
+$(TOP_EARLY)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(TOP_SDC) $(TOOL_STAMP)
+
+$(TOP_EARLY)/synth.v: $(TOP_EARLY)/synth.stamp
+	$(SYNTH_RUN) top=tnr_top out=$@ sdc=$(TOP_SDC) "files=$(RTL_FILES)" blackboxes=tnr_engine \
+	    "libs=$(SLOW_LIBS)" > $(TOP_EARLY)/synth.log 2>&1 \
+	    || { tail -20 $(TOP_EARLY)/synth.log; exit 1; }
+
+early-top: $(TOP_EARLY)/synth.v
+	signoff run signoff/tnr_top.toml -j $(THREADS) --early $(TOP_EARLY)/synth.v --out $(BUILD)/signoff/early_top
 
 # ============================================================================
 # Equivalence
