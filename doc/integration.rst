@@ -28,13 +28,13 @@ runs, and the top's was left open on its mutant check (section 10).
 -----------
 
 The outlines of both levels are given below (um and um2), as drawn in the
-final databases of run 026.
+final databases of run 035.
 
 ==========  ========  ======  =======  ===========================================
 level       width     height  area     placement
 ==========  ========  ======  =======  ===========================================
-tnr_top     1182.168  415.8   491,545  the SoC's block
-tnr_engine  288.576   180.9   52,203   eight instances inside tnr_top
+tnr_top     1180.440  415.8   490,827  the SoC's block
+tnr_engine  288.144   180.9   52,125   eight instances inside tnr_top
 ==========  ========  ======  =======  ===========================================
 
 Column k holds ``u_engine_2k`` in the north row (R0) and ``u_engine_2k+1`` in

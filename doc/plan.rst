@@ -527,7 +527,7 @@ AXI clock                       clk_core, with no latency agreement beyond the
 8.1 Engine
 ----------
 
-The engine is a rectangle of 288.6 x 180.9 um, sized from the scan netlist to
+The engine is a rectangle of 288.1 x 180.9 um, sized from the scan netlist to
 56% starting utilization (standard cells plus macros over the core area). All
 pins lie on the south (spine) edge, grouped by interface, with clk_core at the
 middle. Signal pins are on M5 and M3, and clock pins on M6 off the reserved
@@ -544,10 +544,15 @@ centre       x 80 to 160     aligner, SAD, search, blend, current-block buffer;
 south strip  10 um tall      port registers, request, seam and ring logic
 ===========  ==============  ===================================================
 
+The clk_ring registers and clock gates are held to a region of 70 x 20 um in
+the south strip at the inner end of the west bank, near the ring pins. Left
+to placement, they moved 70 um north on a one-gate change of the netlist,
+and the clk_ring tree came 65 ps later (run 035).
+
 8.2 Top
 -------
 
-The top is a rectangle of 1182.2 x 415.8 um with four engine columns placed
+The top is a rectangle of 1180.4 x 415.8 um with four engine columns placed
 west to east. Column k holds ``u_engine_2k`` in the north row (R0, pins south)
 and ``u_engine_2k+1`` in the south row (MX, pins north). Channels between
 engines are 8 um or less. A spine about 40 um tall lies between the rows.
@@ -599,8 +604,8 @@ along the spine in three equal steps to the middle of the four columns,
 then as an H like clk_core's, so that every engine pin is seven buffers and
 about 900 um of wire from the port. The tree builder makes the tree of the
 top's ring registers, which a chain of buffers at its root delays to the
-engines' mean ring register arrival (the pin's arrival plus 135 ps,
-where the engine of run 026 takes 124 ps on average). Each net of both trunks is routed with three spacings to
+engines' mean ring register arrival (the pin's arrival plus 120 ps,
+where the engine of run 035 takes 115.7 ps on average). Each net of both trunks is routed with three spacings to
 its neighbours, as half of a plain trunk wire's capacitance along the spine
 was coupling (run 025).
 
@@ -611,16 +616,17 @@ nets that drive buffers or gates run on M5 and M6 in the engine and on M6
 and M7 at the top.
 
 The trunk was planned at 300 ps to the engine pins. After routing it
-reaches them 334.9 to 353.0 ps after the port at SS (run 026, the layout tool's
-final timing). The wires from the port to the outer columns extract at
+reaches them 335.8 to 357.9 ps after the port at SS (run 035, flat timing
+check). The wires from the port to the outer columns extract at
 about 12 ohm a micron on M6 and M7, which sets that delay more than the
 buffers do. The engine's own tree adds up to 270 ps, and the top's
 register trees, balanced to the engines' mean register arrival, spread
-about it, so the latest register, one of the spine's, comes 647.1 ps after
-the port at SS in the flat timing check (run 026), against 595, a listed
-miss (review R2). The clk_ring trunk
-reaches the engines' clk_ring pins 437.4 to 446.7 ps after its port, and the
-latest clk_ring register comes at 587.1 ps, within the limit (run 026).
+about it, so the latest register, an AXI read data register of the top,
+comes 647.0 ps after the port at SS in the flat timing check (run 035),
+against 595, a listed miss (review R2). The clk_ring trunk reaches the
+engines' clk_ring pins 422.0 to 464.4 ps after its port, and the latest
+clk_ring register, one of engine 5's, comes at 589.5 ps, within the limit
+(run 035).
 
 8.4 Power
 ---------
