@@ -181,12 +181,16 @@ The test command is
 
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the engine's flow through
-placement, equivalence of the placed engine netlist with the RTL, the
-engine's early sign-off, the top's load over eight memory seeds, the
-floorplan check, the final stage's violation check on bad reports and the
-clock balance check on a bad engine's figures. A
-clean clone of commit 2a334b3 passed it with an empty home folder in 19
-minutes on eight cores.
+placement, equivalence of the placed engine netlist with the RTL, the early
+sign-off of the placed engine and of the top's synthesized netlist, the
+top's load over eight memory seeds, the floorplan check, the final stage's
+violation check on bad reports and the clock balance check on a bad
+engine's figures. CI builds no routed engine, so the top is synthesized for
+its early sign-off with the engine as a black box without views, and CI
+leaves the paths into and out of the engines to the top's whole sign-off.
+A clean clone of commit 78c083c passed it with an empty home folder in 36
+minutes on four cores, of which the top's synthesis and early sign-off took
+2 minutes.
 
 `make cases` regenerates the test cases from the reference model
 (`model/`). `make own-checks` runs the project's own checks (scan shift,
