@@ -318,9 +318,10 @@ def chain_checks(args, layout, rules, count, clocks, findings):
     with open(args.chains) as handle:
         chains = [line.split() for line in handle if line.startswith("chain ")]
     findings.check(len(chains) == count, f"{len(chains)} chains written, {count} expected")
+    # Falling-edge flops stay out of the chains, which shift on one edge
     unscanned = [name for name, component in layout.components.items()
-                 if re.match(r"DFF[HL]QNx", component.master)]
-    findings.check(not unscanned, f"{len(unscanned)} flops with a scan twin left unscanned")
+                 if re.match(r"DFFHQNx", component.master)]
+    findings.check(not unscanned, f"{len(unscanned)} rising-edge flops left unscanned")
     lengths = []
     for words in chains:
         index, clock, length, elements = int(words[1]), words[2], int(words[3]), words[4:]
