@@ -149,7 +149,7 @@ to     = [
     "u_ring_root.launch_q", "u_ring_root.report_done_q", "u_ring_root.report_err_q",
     "u_ring_root.resp_err_in_q", "u_ring_root.running_q", "u_ring_root.start_pending_q",
     "u_ring_root.u_cg_config.u_icg", "u_ring_root.u_cg_next.u_icg", "u_ring_root.u_report.toggle_q",
-    "u_ring_root.u_report.u_cg_hold.u_icg", "u_ring_root.u_report.u_sync_back.meta_q",
+    "u_ring_root.u_report.u_sync_back.meta_q",
     "u_ring_root.u_report.u_sync_back.sync_q", "u_ring_root.u_start.enabled_q",
     "u_ring_root.u_start.history_q", "u_ring_root.u_start.settle_q",
     "u_ring_root.u_start.toggle_late_q", "u_ring_root.u_start.u_sync_toggle.meta_q",
