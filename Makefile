@@ -22,7 +22,7 @@ include tests/checks.mk
 .PHONY: help ci bench-check early floorplan-check signoff
 
 help:
-	@echo "make ci            checks that CI runs (about 20 minutes)"
+	@echo "make ci            checks that CI runs (about 25 minutes)"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
 	@echo "make handoff       hand-off views of both levels, after make signoff"
