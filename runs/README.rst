@@ -72,4 +72,9 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 033  2026-12-25  engine outputs 75%, PASS  9.7     0        8.1   -         0    -        ``033-control-output-budget.rst``
 033  2026-12-25  top on 75% engine, final  -7.1    -30.8    9.4   -         0    -        ``033-control-output-budget.rst``
 034  2026-12-26  top load at read latency  -       -        -     -         -    -        ``034-read-latency.rst``
+035  2026-12-26  engine clk_ring trials    -       -        -     -         -    -        ``035-ring-reset-and-start.rst``
+035  2026-12-26  engine sign-off PASS      25.7    0        8.3   -         0    -        ``035-ring-reset-and-start.rst``
+035  2026-12-26  top A (ring 135), final   8.1     0        8.3   -         0    -        ``035-ring-reset-and-start.rst``
+035  2026-12-26  top B (ring 120), final   17.9    0        10.3  -         0    -        ``035-ring-reset-and-start.rst``
+035  2026-12-26  top sign-off FAIL         23.2    0        20.7  -         0    -        ``035-ring-reset-and-start.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================

@@ -8,29 +8,38 @@ stripe address generation, the seam exchange between stripes and the
 register ring root. It is implemented in ASAP7 at 1.0625 GHz (941 ps) as two
 hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
-![Routed top with its eight engines, run 026](doc/images/tnr_top_routed.png)
+![Routed top with its eight engines, run 035](doc/images/tnr_top_routed.png)
 
-**Status: the engine is signed off; the top is not.** Run 031 rebuilt both
-levels from a clean checkout of commit 1dfcd06 with the steps of `make
-signoff` and ran the whole sign-off of each. Both final layouts equal run
-026's byte for byte, and the flow of this commit rebuilds them byte for
-byte (run 033). The engine ended SIGNOFF PASS (29 checks, setup +111.2
-ps at SS, hold +0.5 ps at FF). The top ended SIGNOFF OPEN: 28 checks pass,
-setup (+13.3 ps at SS), hold (+20.7 ps at FF), slew, clocks and port skew,
-static drop, DRC and LVS among them, and its mutant check stays open at 23
-of 30 against 26. That row is marked as a limit of the tool, since the
-check's analysis of survivors cannot run at the top's size, and the
-project's own proofs stand in for it (see below). The project's flat timing
-check passes every skew and the clk_ring insertion (587.1 ps at SS) and
-misses the clk_core insertion delay: 647.1 ps at SS against 595. Every miss
-stands in `signoff/pending` with its figure and cause, and
-`runs/031-make-signoff.rst` gives the report lines. Only SIGNOFF PASS is
-signed off.
+**Status: the engine is signed off; the top is not.** Run 035 rebuilt both
+levels after the repairs of the ring parser's reset, the queued START and
+the toggle crossing's held word, and ran the whole sign-off of each. The
+engine ended SIGNOFF PASS (28 checks, setup +25.7 ps at SS, +107.5 ps in
+mode func, hold +8.3 ps at FF). The top's whole run ended SIGNOFF FAIL: 27
+checks pass, setup (+23.2 ps at SS), hold (+20.7 ps at FF), slew, clocks and
+port skew, static drop, DRC and LVS among them, the mutant check stays open
+at 23 of 30 against 26, and the crossing check failed on one stale name in
+the raw core reset's list. Commit 7443729 corrects that list, and the
+crossing check alone then passed on the same build; the whole top sign-off
+was not run again. The mutant row is marked as a limit of the tool, since
+the check's analysis of survivors cannot run at the top's size, and the
+project's own proofs stand in (see below). The project's flat timing check
+passes every skew and the clk_ring insertion (589.5 ps at SS) and misses
+the clk_core insertion delay: 647.0 ps at SS against 595. Every miss stands
+in `signoff/pending` with its figure and cause, and
+`runs/035-ring-reset-and-start.rst` gives the report lines. Listed
+weaknesses: the engine's repair leaves SRAM input pins that the flow reads
+over 320 ps of slew unrepaired, as the SRAM views set no limit there (run
+032; the sign-off's slew check passes); crosstalk on the clock trunks is
+bounded but not judged (review C5); AXI valid and ready fall at the first
+clock edge of a reset, not at its assertion (review C4). Only SIGNOFF PASS
+is signed off.
 
 **RTL freeze: commit ea341e7.** The RTL in `rtl/` is frozen as of that
 commit. An RTL change after it needs a reason from a report, a review or a
-failing test, recorded in `runs/`. The start barrier of the top
-(`runs/015-throughput-seeds.rst`) is the one change since.
+failing test, recorded in `runs/`. The changes since are the start barrier
+of the top (`runs/015-throughput-seeds.rst`) and the repairs of the ring
+parser's reset, the queued START and the toggle crossing's held word
+(`runs/035-ring-reset-and-start.rst`).
 
 ## Release 1.0
 
@@ -56,63 +65,18 @@ floorplan check's chain trace. Open: the top's slew (77 pins), its mutants
 
 ### Since release 1.0
 
-The top's slew and the flat skew at FF are closed: in run 026 no pin is over
-its slew limit at any corner (77 pins over in run 019), since each net
-between the north strip and the spine has a leg of buffers of its own (run
-023), and the flat skew at FF is 81.9 ps (108.1 in run 019). The flat
-clk_ring insertion, which the crossing legs had pushed to 616.4 ps (run
-024), passes at 587.1 ps with a trunk of its own (run 025).
-Open: the top's mutants (23 of 30) and the flat clk_core insertion delay
-(647.1 ps at SS against 595). The mutant check's own analysis, which would
-replace survivors proved equal and set aside two classes, does not run at
-the top's size. Run 027 proved three of the seven survivors equal (0 and 3
-at their units from zeros, 21 on the engine with scan_en held at 0) and
-found a fourth (24) in a class that the check sets aside; mutant 1 stays
-undecided, and 8 and 22 differ. Run 028 found both ends of the flat clk_core
-range in the top's own register tree, whose subtrees under clock gates
-spread over 91 ps. The last of its four trials on that tree's balance,
-which levels every register net of the top's trees, brought the SS skew to
-67.3 ps and the insertion to 634.3 ps with every other flat figure within
-its limit. Its whole sign-off from a clean checkout (run 029) failed
-the top's slack check at the slices' clock gates (-63.0 ps at SS) and its
-clock slew check (63.4 ps at TT against 60), so it is not in the committed
-flow. Run 030 found that the mutant check's proofs stop at 20 s of
-processor time, which the sign-off's `patience` key does not lengthen, and
-that survivor 22 changes a port only in a cycle that the specification
-leaves open, while survivor 1 changed none. It also bounded crosstalk on
-the clock trunks (up to +59.8 ps at the clk_core engine pins at SS with the
-top's couplings doubled) and traced the engine's latest register, 612.8 ps
-after the top's clock pin, through seven cells of its own tree. The final
-stage of each level now stops on a routing marker left, and run 031
-rebuilt both levels with it. Run 032 copied the clock gates before the
-tree builder, so that each copy drives at most 64 registers: the engine's
-latest register came 22.1 ps sooner flat, but in the same builds the
-trunk's route put the latest clk_core engine pin up to 29.4 ps later and
-the top's own register tree spread over up to 96.7 ps, and the best build
-read 620.1 ps of clk_core insertion with the FF skew (100.5 ps) and the
-clk_ring insertion (620.4 ps) over their limits, so it is not taken. Run
-032 also found that the trunks' column levelling could pass the latest
-column and cascade; its fix is in the committed flow, and the top built
-with it equals run 031's final layout. It found that the engine's repair leaves SRAM input
-pins that the flow reads over the 320 ps slew limit unrepaired, as the
-SRAM views set no limit there. Run 031's engine passes the sign-off's slew
-check, and the fix (branch `flow-fixes`) passed the engine's whole
-sign-off, but the top built on it missed setup by 5.9 ps at a slice's
-clock gate in the flow's own timing, so that fix is not taken and the
-weakness stays listed. Run 033 traced that gate's miss to the engine's
-control outputs, which the engine drove from minimum-size registers with
-290 ps to spare under a budget of 40% for the top. With 75% left to the top
-on its single-bit handshake and control outputs, and the slew fix, the
-engine passed its whole sign-off and the top's paths after `win_ready`,
-`out_valid` and `ctl_frame_done` gained 76 to 198 ps. But the top built on
-it missed setup by 7.1 ps at the AXI read-ready inputs, and the rebuilt
-engine's clk_ring tree came 84.5 ps later than run 031's, which put the flat
-clk_ring insertion at 697.6 ps and its FF skew at 148.8 ps, so it is not
-taken (branch `handshake-budget`). The top's clock stage now checks first
-that its balance latencies follow the engine's mean register arrival, from
-the engine's abstract, and stops where they do not; it passes on run 031's
-engine and fails on run 033's. The mutant check ran again at sign-off 1.6d
-with the same 23 of 30. No release run has been made since release 1.0.
+The top's slew (run 023), the flat skew at FF and the flat clk_ring
+insertion (run 025) are closed. Runs 027 to 033 worked on the flat clk_core
+insertion and the top's mutants without closing either; each record gives
+its figures, and `runs/README.rst` lists every run. Two changes tried there
+and not taken, the engine's SRAM-pin slew fix (run 032) and a larger share
+of the period for the top on the engine's control outputs (run 033), were
+built on branches that this repository does not hold; their records
+describe them. Run 035 repaired four defects of the RTL (a ring packet lost
+in the first ring cycle after a ring reset, a queued START that ran before
+late engine writes arrived or with old bases, and a crossing whose held
+word moved in the sender's reset) and rebuilt both levels. No release run
+has been made since release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -138,7 +102,7 @@ top's 780.
 
 The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
 `doc/integration.rst` and the rule script with its reports in
-`doc/rules.rst` and `signoff/reports/031/`.
+`doc/rules.rst` and `signoff/reports/035/`.
 
 ## Targets and results
 
@@ -148,30 +112,31 @@ the SRAMs rest on their typical-only timing model and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine cells | at most 1.5 times the planned 52,000 (78,000) | 50,271 at synthesis (size check passes) | run 031 |
-| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,238 at synthesis, 40,144 counted by the size check (passes) | run 031 |
+| engine cells | at most 1.5 times the planned 52,000 (78,000) | 49,450 at synthesis (size check passes) | run 035 |
+| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,454 at synthesis, 40,360 counted by the size check (passes) | run 035 |
 | blend lanes | 4 to 8 | 4 (nearest the size estimate) | `runs/001-first-synthesis.rst` |
-| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 031 (engine sign-off bench) |
-| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 031 (top bench, own checks) |
-| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 031 |
-| engine setup and hold, routed, sign-off | 0 ps | +111.2 ps setup (SS), +0.5 ps hold (FF) | run 031 |
-| top setup and hold, routed, sign-off | 0 ps | +13.3 ps setup (SS), +20.7 ps hold (FF) | run 031 |
-| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 268.1 ps at SS | run 031 |
-| insertion delay from the top clock pin | at most 595 ps | clk_core 647.1 ps at SS (flat, open), 453.9 ps at FF; clk_ring 587.1 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance and 620.1 ps with copies of the engine's clock gates, neither taken | run 031 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst`, `runs/032-engine-tree-and-gate-copies.rst` |
-| skew, flat over both levels | at most 100 ps | clk_core 94.9 ps at SS, 86.0 ps at TT, 81.9 ps at FF; clk_ring 75.8 ps at most | run 031 (own checks) |
-| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (35.7 ps at most against 47.05) | run 031 (clocks check) |
-| channels between engines | at most 8 um | 7.92 um | run 031 (own checks) |
-| engine starting utilization | 56% | 56.0% | run 031 (own checks) |
-| SLVT share | at most 25% a level | engine 5.7%, top 8.5% | run 031 (own checks) |
-| static IR drop, engine share | at most 1.0% | 0.52% | run 031 |
-| static IR drop, top share | at most 2.0% | 0.99% (passes) | run 031 |
-| manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 031 (`signoff/reports/031/`) |
-| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 031 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open; 23 of 30 again at sign-off 1.6d | run 031, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst`, `runs/033-control-output-budget.rst` |
-| DRC of the merged top GDS | no class beyond a stock block's | passes | run 031 |
-| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 031 (own checks) |
-| coverage, lines and branches | 90% | engine 99.9% and 99.2%, top 99.7% and 99.3% | run 031 |
-| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 031 (own checks) |
+| throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 035 (engine sign-off bench) |
+| throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 035 (top bench, own checks) |
+| load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 035 |
+| engine setup and hold, routed, sign-off | 0 ps | +25.7 ps setup (SS, shift; +107.5 ps in func), +8.3 ps hold (FF) | run 035 |
+| top setup and hold, routed, sign-off | 0 ps | +23.2 ps setup (SS, shift; +33.5 ps in func), +20.7 ps hold (FF) | run 035 |
+| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 263.9 ps at SS | run 035 |
+| insertion delay from the top clock pin | at most 595 ps | clk_core 647.0 ps at SS (flat, open), 444.5 ps at FF; clk_ring 589.5 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance and 620.1 ps with copies of the engine's clock gates, neither taken | run 035 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst`, `runs/032-engine-tree-and-gate-copies.rst` |
+| skew, flat over both levels | at most 100 ps | clk_core 96.6 ps at SS, 60.9 ps at TT, 74.2 ps at FF; clk_ring 93.7 ps at most (FF) | run 035 (own checks) |
+| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (38.9 ps at most against 47.05) | run 035 (clocks check) |
+| channels between engines | at most 8 um | 7.92 um | run 035 (own checks) |
+| engine starting utilization | 56% | 56.0% | run 035 (own checks) |
+| SLVT share | at most 25% a level | engine 5.9%, top 8.9% | run 035 (own checks) |
+| static IR drop, engine share | at most 1.0% | 0.55% | run 035 |
+| static IR drop, top share | at most 2.0% | 1.04% (passes) | run 035 |
+| manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 035 (`signoff/reports/035/`) |
+| engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 035 |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20, the same seven survivors; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open | run 035, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst` |
+| clock-domain crossings | every crossing listed with its scheme | engine passes; top failed in its whole run on one stale name, and passes alone with the corrected list (commit 7443729) | run 035 |
+| DRC of the merged top GDS | no class beyond a stock block's | passes | run 035 |
+| no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 035 (own checks) |
+| coverage, lines and branches | 90% | engine 99.9% and 99.1%, top 99.7% and 99.2% | run 035 |
+| scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 035 (own checks) |
 
 ## Using the repository
 
@@ -189,7 +154,8 @@ check on bad reports and the clock balance check on a bad engine's
 figures. CI builds no routed engine, so the top is synthesized for its
 early sign-off with the engine as a black box without views, and CI leaves
 the paths into and out of the engines to the top's whole sign-off.
-CI_FIGURE
+A clean clone of commit df3290c passed it with an empty home folder in 25
+minutes on seven cores (run 035).
 
 `make cases` regenerates the test cases from the reference model
 (`model/`). `make own-checks` runs the project's own checks (scan shift,
