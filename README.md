@@ -154,7 +154,7 @@ check on bad reports and the clock balance check on a bad engine's
 figures. CI builds no routed engine, so the top is synthesized for its
 early sign-off with the engine as a black box without views, and CI leaves
 the paths into and out of the engines to the top's whole sign-off.
-A clean clone of commit df3290c passed it with an empty home folder in 25
+A clean clone of commit 24017f8 passed it with an empty home folder in 25
 minutes on seven cores (run 035).
 
 `make cases` regenerates the test cases from the reference model
