@@ -181,7 +181,7 @@ table gives the cause found and what now covers it.
        and no latency was budgeted.
      - medium
      - Six current-block entries, and a loaded latency of at most 442 ns
-       (470 cycles) stated to the SoC (5.4, 7).
+       (470 cycles) stated to the SoC with the cycles it counts (5.4, 7).
      - Top workload with a read latency of a few hundred cycles.
      - closed: top workload at 300 to 364 cycles of latency, 124.00 cycles a block, and
        124.00 at 470 cycles, the bound (run 034)

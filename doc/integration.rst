@@ -269,7 +269,8 @@ condition                       value
 ==============================  ================================================
 loaded read latency             at most 442 ns (470 cycles) from AR to the last
                                 R beat of a tile, at the 124-cycle block period,
-                                not counting cycles with RREADY low
+                                counted as the specification's section 7
+                                states
 latency that still holds 8K120  at most 502 ns (534 cycles), counted alike
 reads in flight                 up to 12 tiles an engine, ARID is the engine
                                 index (0 to 7)

@@ -433,7 +433,8 @@ take up to ``5 x 124 - 131 = 489`` cycles to its complete tile at full rate,
 four periods less the engine's own 7 cycles, and up to
 ``5 x 136.6 - 131 = 552`` cycles while still sustaining 8K120. After the top's
 18 cycles between the engine and the AXI port, the read itself may take 470
-cycles at full rate and 534 at 8K120 (section 10). The window input keeps up
+cycles at full rate and 534 at 8K120 (section 10), counted as section 7
+states. The window input keeps up
 to twelve requests in flight, which covers 2.07 tiles a block over such a
 latency. Section 7 states the latency as an integration requirement.
 
@@ -516,7 +517,8 @@ rst_core_n                      also resets the NoC port of both AXI masters
 loaded read latency             at most 470 cycles (442 ns) from AR to the
                                 last R beat of a tile, at 1.0625 GHz, for the
                                 124-cycle period, and 534 cycles (502 ns) for
-                                8K120, not counting cycles with RREADY low
+                                8K120, not counting cycles in which a beat of
+                                that read waits with RREADY low
 AXI clock                       clk_core, with no latency agreement beyond the
                                 port budgets of the specification
 ==============================  ==============================================
@@ -685,9 +687,10 @@ read latency at full rate         the engine requests the tile of block b+5
                                   the request to AR and 9 from the last of
                                   four back-to-back R beats to the last window
                                   word, so 471 cycles remain with none in
-                                  hand. The top workload measured 124.00
-                                  cycles a block at 470 cycles (442 ns) and
-                                  124.12 at 471 (run 034).
+                                  hand, counted as section 7 states. The
+                                  top workload measured 124.00 cycles a
+                                  block at 470 cycles (442 ns) and 124.12 at
+                                  471 (run 034).
 read latency at 8K120             5 x 136.6 - 131 - 18 = 534 cycles (502 ns),
                                   136.61 cycles a block measured (run 034)
 AXI port budgets                  376 ps from the mean register arrival (8.3)
