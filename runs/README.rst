@@ -77,4 +77,5 @@ run  date        stage reached             WNS     TNS      hold  overflow  DRC 
 035  2026-12-26  top A (ring 135), final   8.1     0        8.3   -         0    -        ``035-ring-reset-and-start.rst``
 035  2026-12-26  top B (ring 120), final   17.9    0        10.3  -         0    -        ``035-ring-reset-and-start.rst``
 035  2026-12-26  top sign-off FAIL         23.2    0        20.7  -         0    -        ``035-ring-reset-and-start.rst``
+036  2026-12-26  top sign-off OPEN         23.2    0        20.7  -         0    -        ``036-top-signoff.rst``
 ===  ==========  ========================  ======  =======  ====  ========  ===  =======  ===================================
