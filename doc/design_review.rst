@@ -155,9 +155,9 @@ table gives the cause found and what now covers it.
        the sign-off judges them (8.3).
      - Flat timing of the routed top and engine (own check ``flat-timing``),
        and the sign-off's port budgets and port skew.
-     - open: the sign-off's port budgets and port skew pass at every corner, and the flat skew
-       passes (94.9 ps at SS, 81.9 ps at FF), but the flat check reads a clk_core insertion of
-       647.1 ps at SS against 595 (runs 026 and 031); three attempts at the insertion reached 623.5 ps at
+     - open: the sign-off's port budgets and port skew pass at every corner (run 036), and the flat skew
+       passes (96.6 ps at SS, 74.2 ps at FF), but the flat check reads a clk_core insertion of
+       647.0 ps at SS against 595 (run 035); three attempts at the insertion reached 623.5 ps at
        best (run 016), and the last of four trials on the top's register tree balance (run 028)
        reached 634.3 ps but failed the top's setup at its clock gates (run 029)
    * - R3
@@ -246,16 +246,16 @@ covers each are given below.
      - None in the plan. The offset was set from the measured FF arrivals.
      - The sign-off's clocks check (port registers within 5% of the period
        of the mean arrival at every corner) and the flat skew at FF.
-     - closed: clocks passes at every corner (runs 023, 024 and 026); flat
-       skew 81.9 ps at FF against 100 (run 026)
+     - closed: clocks passes at every corner (runs 023, 024, 026 and 036); flat
+       skew 74.2 ps at FF against 100 (run 035)
    * - C2
      - The north strip balanced later could carry the latest clock, and
        raise the insertion miss.
      - low
      - The miss is stated with the latest registers measured (8.3).
      - Flat timing check, insertion at SS.
-     - open: the latest register is the spine's, 647.1 ps at SS against 595,
-       the north strip's AXI registers 646.1 ps at the latest (runs 026 and 031)
+     - open: the latest register, an AXI read data register of the top, is
+       clocked 647.0 ps after the port at SS against 595 (run 035)
    * - C3
      - The AXI hold budget is not stated in the plan, and with the port
        registers now 0.6 um apart along the edge their hold paths differ.

@@ -302,19 +302,21 @@ RREADY low held some reads to 484 cycles at the port.
 10 Open items and checks not made
 =================================
 
-The top is not signed off. Its whole sign-off in runs 026 and 031 passed 28
-checks, among them setup, hold, slew and capacitance, clocks and port skew,
-static drop, DRC, LVS, equivalence and levels, and left its mutant check
-open (run 031). The items that bear on integration are listed below.
+The top is not signed off. Its whole sign-off of run 036, on run 035's
+layout, passed 28 checks, among them setup, hold, slew and capacitance,
+clocks and port skew, crossings, static drop, DRC, LVS, equivalence and
+levels, and left its mutant check open. The items that bear on integration
+are listed below.
 
 ===============================  ==============================================  =====
 item                             state                                           run
 ===============================  ==============================================  =====
-setup and hold, sign-off         +13.3 ps setup at SS, +20.7 ps hold at FF        026
-clk_core insertion delay         647.1 ps at SS against 595 (flat)               026
-clk_ring insertion delay         587.1 ps at SS, passes (flat)                   026
-skew over both levels            94.9 ps at SS, 81.9 ps at FF, passes (flat)     026
-slew                             no pin over its limit at any corner             026
+setup and hold, sign-off         +23.2 ps setup at SS, +20.7 ps hold at FF        036
+clk_core insertion delay         647.0 ps at SS against 595 (flat)               035
+clk_ring insertion delay         589.5 ps at SS, passes (flat)                   035
+skew over both levels            clk_core 96.6 ps at SS, 74.2 ps at FF;          035
+                                 clk_ring 93.7 ps at FF; passes (flat)
+slew                             no pin over its limit at any corner             036
 ===============================  ==============================================  =====
 
 The checks below were not made on the block.
@@ -323,7 +325,7 @@ The checks below were not made on the block.
   modes, so neither their transitions nor at-speed capture were checked.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device and did not trace inside the engines (run
-  026).
+  036).
 * The kit has no antenna rules, so no antenna check was made.
 * Crosstalk is not judged. On the clock trunks it is only bounded: with
   every coupling of the top counted twice late and not at all early, the

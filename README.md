@@ -12,21 +12,20 @@ hardened levels, `tnr_engine` (placed eight times) and `tnr_top`.
 
 **Status: the engine is signed off; the top is not.** Run 035 rebuilt both
 levels after the repairs of the ring parser's reset, the queued START and
-the toggle crossing's held word, and ran the whole sign-off of each. The
-engine ended SIGNOFF PASS (28 checks, setup +25.7 ps at SS, +107.5 ps in
-mode func, hold +8.3 ps at FF). The top's whole run ended SIGNOFF FAIL: 27
-checks pass, setup (+23.2 ps at SS), hold (+20.7 ps at FF), slew, clocks and
-port skew, static drop, DRC and LVS among them, the mutant check stays open
-at 23 of 30 against 26, and the crossing check failed on one stale name in
-the raw core reset's list. Commit 7443729 corrects that list, and the
-crossing check alone then passed on the same build; the whole top sign-off
-was not run again. The mutant row is marked as a limit of the tool, since
+the toggle crossing's held word. The engine's whole sign-off ended SIGNOFF
+PASS (28 checks, setup +25.7 ps at SS, +107.5 ps in mode func, hold +8.3 ps
+at FF). The top's whole sign-off on that layout with the committed
+configuration (run 036) ended SIGNOFF OPEN: 28 checks pass, setup (+23.2 ps
+at SS), hold (+20.7 ps at FF), slew, clocks and port skew, crossings,
+static drop, DRC and LVS among them, and the mutant check stays open at 23
+of 30 against 26. The mutant row is marked as a limit of the tool, since
 the check's analysis of survivors cannot run at the top's size, and the
 project's own proofs stand in (see below). The project's flat timing check
 passes every skew and the clk_ring insertion (589.5 ps at SS) and misses
-the clk_core insertion delay: 647.0 ps at SS against 595. Every miss stands
-in `signoff/pending` with its figure and cause, and
-`runs/035-ring-reset-and-start.rst` gives the report lines. Listed
+the clk_core insertion delay: 647.0 ps at SS against 595 (run 035). Every
+miss stands in `signoff/pending` with its figure and cause;
+`runs/035-ring-reset-and-start.rst` and `runs/036-top-signoff.rst` give the
+report lines. Listed
 weaknesses: the engine's repair leaves SRAM input pins that the flow reads
 over 320 ps of slew unrepaired, as the SRAM views set no limit there (run
 032; the sign-off's slew check passes); crosstalk on the clock trunks is
@@ -75,8 +74,9 @@ built on branches that this repository does not hold; their records
 describe them. Run 035 repaired four defects of the RTL (a ring packet lost
 in the first ring cycle after a ring reset, a queued START that ran before
 late engine writes arrived or with old bases, and a crossing whose held
-word moved in the sender's reset) and rebuilt both levels. No release run
-has been made since release 1.0.
+word moved in the sender's reset) and rebuilt both levels, and run 036
+judged the rebuilt top whole with its corrected crossing list. No release
+run has been made since release 1.0.
 
 The hand-off views are built, never committed: after `make signoff`, `make
 handoff` writes into `build/handoff`, and reads each back once,
@@ -102,7 +102,8 @@ top's 780.
 
 The engine's pin order is in `doc/engine_pins.rst`, the integration notes in
 `doc/integration.rst` and the rule script with its reports in
-`doc/rules.rst` and `signoff/reports/035/`.
+`doc/rules.rst` and `signoff/reports/035/`, and the status lines of the top's
+whole sign-off of run 036 in `signoff/reports/036/`.
 
 ## Targets and results
 
@@ -113,29 +114,29 @@ the SRAMs rest on their typical-only timing model and are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | engine cells | at most 1.5 times the planned 52,000 (78,000) | 49,450 at synthesis (size check passes) | run 035 |
-| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,454 at synthesis, 40,360 counted by the size check (passes) | run 035 |
+| top own cells | at most 1.5 times the planned 30,000 (45,000) | 40,454 at synthesis, 40,360 counted by the size check (passes) | run 036 |
 | blend lanes | 4 to 8 | 4 (nearest the size estimate) | `runs/001-first-synthesis.rst` |
 | throughput, engine bench | 124 cycles a block at 4 lanes | 123.62 | run 035 (engine sign-off bench) |
 | throughput, top bench | 124 cycles a block | 124.00; 124.00 on each of 8 memory seeds (bound 124.34) | run 035 (top bench, own checks) |
 | load at 8K120 | at most 91% | 90.5% engine, 90.75% top | run 035 |
 | engine setup and hold, routed, sign-off | 0 ps | +25.7 ps setup (SS, shift; +107.5 ps in func), +8.3 ps hold (FF) | run 035 |
-| top setup and hold, routed, sign-off | 0 ps | +23.2 ps setup (SS, shift; +33.5 ps in func), +20.7 ps hold (FF) | run 035 |
-| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 263.9 ps at SS | run 035 |
+| top setup and hold, routed, sign-off | 0 ps | +23.2 ps setup (SS, shift; +33.5 ps in func), +20.7 ps hold (FF) | run 036 |
+| slew at the top, sign-off | at most 320 ps (Liberty) | no pin over at any corner, worst 263.9 ps at SS | run 036 |
 | insertion delay from the top clock pin | at most 595 ps | clk_core 647.0 ps at SS (flat, open), 444.5 ps at FF; clk_ring 589.5 ps at SS; clk_core 623.5 ps at best in three attempts; 634.3 ps in a trial on the top's tree balance and 620.1 ps with copies of the engine's clock gates, neither taken | run 035 (own checks), `runs/016-insertion.rst`, `runs/028-insertion-trials.rst`, `runs/032-engine-tree-and-gate-copies.rst` |
 | skew, flat over both levels | at most 100 ps | clk_core 96.6 ps at SS, 60.9 ps at TT, 74.2 ps at FF; clk_ring 93.7 ps at most (FF) | run 035 (own checks) |
-| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (38.9 ps at most against 47.05) | run 035 (clocks check) |
+| AXI port registers | within 5% of the period of the mean arrival | passes at every corner (38.9 ps at most against 47.05) | run 036 (clocks check) |
 | channels between engines | at most 8 um | 7.92 um | run 035 (own checks) |
 | engine starting utilization | 56% | 56.0% | run 035 (own checks) |
 | SLVT share | at most 25% a level | engine 5.9%, top 8.9% | run 035 (own checks) |
 | static IR drop, engine share | at most 1.0% | 0.55% | run 035 |
-| static IR drop, top share | at most 2.0% | 1.04% (passes) | run 035 |
+| static IR drop, top share | at most 2.0% | 1.04% (passes) | run 036 |
 | manufacturability rules | 0 on every routed database | 0 on the 10 routed databases of both levels | run 035 (`signoff/reports/035/`) |
 | engine mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 035 |
-| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20, the same seven survivors; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open | run 035, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst` |
-| clock-domain crossings | every crossing listed with its scheme | engine passes; top failed in its whole run on one stale name, and passes alone with the corrected list (commit 7443729) | run 035 |
-| DRC of the merged top GDS | no class beyond a stock block's | passes | run 035 |
+| top mutants | 26 of 30, 14 of 20 control | 23 of 30 (open, a limit of the tool: the check's analysis of survivors cannot run at the top's size), 19 of 20, the same seven survivors; 3 survivors proved equal and 1 in a set-aside class by the project's own proofs, 22 differs only in a cycle that the specification leaves open | run 036, `runs/022-top-mutants.rst`, `runs/027-mutant-proofs.rst`, `runs/030-coupling-and-mutant-limits.rst` |
+| clock-domain crossings | every crossing listed with its scheme | engine and top pass | runs 035 (engine) and 036 (top) |
+| DRC of the merged top GDS | no class beyond a stock block's | passes | run 036 |
 | no unknown control output after reset | engine and top | none unknown on the engine netlist and the top RTL and netlists | run 035 (own checks) |
-| coverage, lines and branches | 90% | engine 99.9% and 99.1%, top 99.7% and 99.2% | run 035 |
+| coverage, lines and branches | 90% | engine 99.9% and 99.1%, top 99.7% and 99.2% | runs 035 (engine) and 036 (top) |
 | scan shift through every chain | all chains | 16 engine and 32 top chains clean | run 035 (own checks) |
 
 ## Using the repository
@@ -154,8 +155,8 @@ check on bad reports and the clock balance check on a bad engine's
 figures. CI builds no routed engine, so the top is synthesized for its
 early sign-off with the engine as a black box without views, and CI leaves
 the paths into and out of the engines to the top's whole sign-off.
-A clean clone of commit 24017f8 passed it with an empty home folder in 25
-minutes on seven cores (run 035).
+A clean clone of commit eb5e9f4 passed it with an empty home folder in 22
+minutes on seven cores (run 036).
 
 `make cases` regenerates the test cases from the reference model
 (`model/`). `make own-checks` runs the project's own checks (scan shift,
@@ -198,6 +199,14 @@ any verdict differs from the one listed for it in
 undecided (run 027). Its first run took 19 minutes on four cores with a
 miter budget of 300 s, where mutant 1 alone now takes about 23 minutes at
 the present 1200 s. It is not part of `make ci` or `make signoff`.
+
+The scripts under `runs/` are the probes and trials that their records
+ran. They save no layout and are outside the build and CI. Those of
+`runs/032/` read run 031's placed engine at commit 1dfcd06; those of
+`runs/033/` ran on the branch `handshake-budget` (commit e78341a), which
+this repository does not hold; those of `runs/034/` and `runs/035/` run at
+the commits that added them, 5c43605 and 1b3d83a, the latter on run 035's
+build.
 
 Integration notes are in `doc/integration.rst`, the engine pin order in
 `doc/engine_pins.rst` and the rule script in `doc/rules.rst`. The tools of
